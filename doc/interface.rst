@@ -1,0 +1,248 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules
+.. ===========================================================================
+
+======================================
+kamacite-dnr interface specification
+======================================
+
+The block has a pixel input stream and a pixel output stream on ``clk``, a
+daisy-chained configuration ring on ``cfg_clk``, and scan. Every port is
+registered at the block edge. This document gives what is seen at the ports
+and in the ring registers, completely enough to verify from.
+
+1. Ports
+========
+
+The ports are listed in the table below.
+
+=============  ====  =====  =========  =============================================
+Port           Dir   Width  Clock      Function
+=============  ====  =====  =========  =============================================
+clk            in    1                 core clock, 1.0 GHz
+rst_n          in    1                 core reset, active low, asynchronous input
+cfg_clk        in    1                 ring clock, 100 MHz, asynchronous to clk
+cfg_rst_n      in    1                 ring reset, active low, asynchronous input
+in_valid       in    1      clk        input pixel valid
+in_ready       out   1      clk        input pixel accepted when high with in_valid
+in_data        in    64     clk        input pixel, see 2.1
+out_valid      out   1      clk        output pixel valid
+out_ready      in    1      clk        output pixel accepted when high with out_valid
+out_data       out   32     clk        output pixel, see 2.2
+ring_in        in    1      cfg_clk    serial ring data in
+ring_shift     in    1      cfg_clk    shift the ring segment one bit
+ring_capture   in    1      cfg_clk    load the segment from the registers
+ring_update    in    1      cfg_clk    copy the segment into the registers
+ring_out       out   1      cfg_clk    serial ring data out
+scan_en        in    1                 scan shift enable and clock-gate test enable
+scan_in        in    9                 scan chain inputs
+scan_out       out   9                 scan chain outputs
+=============  ====  =====  =========  =============================================
+
+Chains 0 to 7 are on ``clk`` and chain 8 on ``cfg_clk``. ``scan_en`` is low
+in functional operation. The chains are stitched in the layout, so in the
+RTL ``scan_out`` is held low and ``scan_in`` is unread.
+
+2. Pixel streams
+================
+
+Both streams transfer a pixel at a rising edge of ``clk`` with ``valid`` and
+``ready`` both high. ``valid`` never waits for ``ready``, and a source holds
+its pixel and keeps ``valid`` high until it is taken.
+
+2.1 Input pixel
+---------------
+
+The input pixel is packed as follows.
+
+=========  =====  ==========================================================
+Bits       Name   Content
+=========  =====  ==========================================================
+9:0        Y      luma, unsigned 10 bits
+19:10      Cb     blue chroma, offset binary, neutral grey at 512
+29:20      Cr     red chroma, offset binary, neutral grey at 512
+39:30      G      near-infrared guide, unsigned 10 bits
+40         FIRST  first pixel of a stripe
+63:41             reserved, ignored
+=========  =====  ==========================================================
+
+A stripe is H rows of 40 pixels in raster order, 40 x H pixels in all, with
+H taken from the configuration applied when its first pixel is accepted.
+The block frames stripes by counting pixels.
+
+* After a core reset, the block accepts and discards pixels until one
+  carries FIRST. That pixel starts the first stripe, so a source that keeps
+  running across a core reset is framed correctly at its next stripe.
+* Once framing has started, the pixel after the last of a stripe starts the
+  next stripe, whatever its FIRST bit. A FIRST bit that disagrees with the
+  count (set on a pixel that is not a stripe's first, or clear on one that
+  is) sets the sticky status bit FRAME_ERROR and does not change framing.
+
+2.2 Output pixel
+----------------
+
+The output pixel is packed as follows.
+
+=========  =====  ==========================================================
+Bits       Name   Content
+=========  =====  ==========================================================
+9:0        Y      filtered luma
+19:10      Cb     filtered blue chroma, offset binary
+29:20      Cr     filtered red chroma, offset binary
+30         FIRST  first output pixel of a stripe (row 0, output column 0)
+31         LAST   last output pixel of a stripe (row H-1, output column 31)
+=========  =====  ==========================================================
+
+The output of a stripe is its 32 x H output pixels (input columns 4 to 35)
+in raster order, exactly as the reference model computes them. Stripes
+leave in the order they arrived. The last rows of a stripe leave without
+waiting for further input.
+
+2.3 Flow control
+----------------
+
+``in_ready`` is low while the core is in reset, until the clear sweep and
+the configuration transfer that follow a core reset are both done, while a
+line-buffer row needed by the next pixel is still in use, and while both
+stripe-table entries hold stripes in flight and the next pixel would start a
+third stripe. ``out_valid`` is low in reset and rises for each final pixel.
+The block sustains one reference block every 24 cycles, which is
+2 x 32 output pixels every 384 cycles, when the input is offered
+continuously and ``out_ready`` stays high.
+
+3. Configuration ring
+=====================
+
+3.1 Segment and operations
+--------------------------
+
+The ring segment is a 32-bit shift register on ``cfg_clk``. At each rising
+edge of ``cfg_clk`` the three controls act on the values that the segment
+and the registers held before the edge:
+
+==============  =============================================================
+Control         Effect at the edge
+==============  =============================================================
+ring_shift      segment <= {ring_in, segment[31:1]}
+ring_capture    segment <= the capture value (3.2), and wins over ring_shift
+ring_update     registers <= fields of the segment as it was before the edge
+==============  =============================================================
+
+``ring_out`` is segment bit 0, so the segment shifts out least significant
+bit first and a ring master shifts a 32-bit value in over 32 edges. Any two
+or all three controls may be high in one cycle, with the effects above:
+ring_update with ring_shift or ring_capture stores the segment's old value.
+
+3.2 Registers
+-------------
+
+The segment's fields are listed below. Update writes the fields marked W.
+Capture loads every field with the value shown.
+
+======  ==============  ===  =======  ===================================================
+Bits    Field           W    Reset    Function, and capture value
+======  ==============  ===  =======  ===================================================
+9:0     HALF_HEIGHT     W    540      H / 2. Update clamps it to 4..1023, so H is even
+                                      and lies in 8..2046. Capture: the register
+25:10   SIGMA2          W    1600     noise variance of a Walsh-Hadamard coefficient
+                                      (16 x pixel variance). Capture: the register
+26      CLEAR_STATUS    W    0        1 on update clears FRAME_ERROR and SUM_HALVED
+                                      in the core. Capture: 0
+27      FRAME_ERROR          0        sticky: a FIRST bit disagreed with the count
+28      SUM_HALVED           0        sticky: an aggregation sum was halved
+29      CORE_READY           0        the core holds the current configuration
+31:30   reserved             0        capture: 0
+======  ==============  ===  =======  ===================================================
+
+The status bits are read from the core through two-flop synchronizers, so
+capture shows them as they were 2 to 3 ``cfg_clk`` edges earlier.
+
+3.3 Configuration transfer
+--------------------------
+
+An update starts a transfer of HALF_HEIGHT, SIGMA2 and CLEAR_STATUS to the
+core with a request and acknowledge handshake. The ring holds the data
+stable from the request until the acknowledge has returned, and the core
+applies it when it sees the request. An update during a transfer is kept and
+sent once the transfer ends, so the core always ends with the last update.
+The applied configuration takes effect at the next stripe's first pixel
+(2.1). A transfer that completes in the cycle in which a first pixel is
+accepted is seen from the following stripe on.
+
+After a core reset the core raises a configuration-needed level, and the
+ring answers with a transfer of its current registers. CORE_READY rises once
+the core holds that configuration.
+
+4. Resets
+=========
+
+Both resets are active low and asynchronous at the pin, and each passes a
+two-flop synchronizer in its own domain. The synchronized resets act
+synchronously.
+
+===========  ==============================================================
+Reset        Effect
+===========  ==============================================================
+rst_n        Clears the whole datapath, the stripe table, every valid flag
+             and the status bits. in_ready and out_valid fall. The ring
+             registers are kept. Any configuration transfer in flight is
+             abandoned on both sides. After the reset, the aggregation sums
+             are swept to zero and a fresh configuration transfer runs, and
+             in_ready rises only when both are done. Framing restarts at
+             the next pixel with FIRST.
+cfg_rst_n    Returns the ring registers and the segment to their reset values
+             and abandons any transfer in flight on both sides. The
+             configuration that the core has applied, and the traffic, are
+             kept. If the core is waiting for a configuration, the ring
+             answers once its reset ends, with its reset values.
+Both         As rst_n, with the ring registers at their reset values.
+===========  ==============================================================
+
+The minimum lengths cover both synchronizers, the other domain's
+synchronizer of the reset, the handshake's clearing and the clock gate's
+latch:
+
+===========  =============================================================
+Reset        Minimum low time
+===========  =============================================================
+rst_n        4 cfg_clk periods and 8 clk periods, whichever is longer
+cfg_rst_n    4 cfg_clk periods and 8 clk periods, whichever is longer
+===========  =============================================================
+
+After ``cfg_rst_n`` rises, the ring master waits 4 ``cfg_clk`` cycles before
+its first ring operation, because the synchronized reset is still active for
+up to 3 edges. A pixel offered in the first cycle after ``rst_n`` rises is
+not accepted (in_ready is low until the sweep and transfer end), and is
+accepted once in_ready rises if it carries FIRST.
+
+5. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+=====================================================  =====================================================
+Case                                                   Outcome
+=====================================================  =====================================================
+Aggregation updates to one pixel 1, 2, 3 or 4 cycles   Each update adds to the sum that includes every
+apart, or from all four blocks of a stack              earlier update (forwarding). The result equals
+                                                       applying them one at a time in stack and block order.
+Normalizer drain against read-modify-write on a bank   Never on one address: a drained row gets no more
+                                                       updates. On the port, aggregation has fixed cycles
+                                                       and the normalizer takes the free ones.
+Line-buffer write against a read                       Never on one address (2.4 of the block
+                                                       specification). On the port the read wins and the
+                                                       write waits.
+ring_shift, ring_capture and ring_update in one cycle  As 3.1: capture wins over shift, update stores the
+                                                       segment as it was before the edge.
+Configuration transfer against a stripe's first pixel  The stripe takes the configuration applied before
+                                                       the edge that accepts its first pixel.
+Update during a transfer                               Kept and sent after it; the last update wins.
+rst_n against traffic                                  As section 4; stripe framing restarts at FIRST.
+rst_n against a configuration transfer                 The transfer is abandoned on both sides and a fresh
+                                                       one follows the reset.
+cfg_rst_n against a configuration transfer             The transfer is abandoned on both sides; the core
+                                                       keeps the configuration it applied last.
+Third stripe against the stripe table                  The third stripe's first pixel waits (in_ready low)
+                                                       until the older stripe's last pixel has left.
+=====================================================  =====================================================

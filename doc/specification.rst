@@ -1,0 +1,490 @@
+.. ===========================================================================
+.. specification.rst : kamacite-dnr block specification
+.. ===========================================================================
+
+======================================
+kamacite-dnr block specification
+======================================
+
+kamacite-dnr is the cross-spectral block-matching denoiser of the
+dual-sensor camera SoC. It cleans 10-bit YCbCr 4:4:4 video from the color
+sensor, using the 10-bit near-infrared image of the monochrome sensor as the
+guide. Matching, Wiener weights and stack weights are computed on the guide
+only, and the color stack is filtered with them. The block is hardened as one
+flat ASAP7 macro clocked at 1.0 GHz, with ten SRAM macros.
+
+Ports, ring registers, reset behaviour and every ordering rule that is
+visible at the block boundary are given in the interface specification
+(kamacite-dnr interface specification). This document gives the function,
+the arithmetic that defines bit-exact results, the micro-architecture, the
+memories, the clocking and the floorplan.
+
+1. Function
+===========
+
+1.1 Stripes and blocks
+----------------------
+
+Pixels arrive in vertical stripes of 40 columns and H rows in raster
+order. Columns 4 to 35 are the stripe's 32 output columns, and columns 0 to
+3 and 36 to 39 are overlap shared with the neighbouring stripes. H is even
+and lies between 8 and 2046. The output is the stripe's 32 x H output
+pixels in raster order.
+
+Reference blocks are 4 x 4 pixels with their top-left corner at
+x = 4, 6, ..., 34 and y = 0, 2, ..., H-4. A stripe therefore has 16
+reference blocks per row pair and 16 x (H/2 - 1) in all. They are processed
+in raster order (y, then x). One reference block and its matches form a
+stack.
+
+1.2 Matching
+------------
+
+Candidates are the 64 blocks at offsets dx, dy in -4..+3 from the reference
+block. The raster index of a candidate is n = 8 (dy + 4) + (dx + 4), so the
+reference block itself has n = 36. A candidate is valid when its block lies
+inside the stripe, that is 0 <= x + dx, x + dx + 3 <= 39, 0 <= y + dy and
+y + dy + 3 <= H - 1. Its score is the sum of absolute differences (SAD) of
+its 16 guide pixels against the reference block's 16 guide pixels.
+
+The stack holds four blocks. Block 0 is the reference block. Blocks 1 to 3
+are the three valid candidates other than the reference with the smallest
+(SAD, n), compared first by SAD and then by raster index. A stripe always has
+at least 32 valid candidates per reference block, so the stack is always
+full.
+
+1.3 Forward transform
+---------------------
+
+The forward transform runs on the guide stack and on each color channel
+(Y, Cb, Cr) of the color stack. Cb and Cr are offset binary with neutral
+grey at 512, so 512 is subtracted from them before the transform and added
+back after the inverse. Y and the guide are used as they are.
+
+For each block, the 4 x 4 pixels P[i][j] (row i, column j) are transformed
+by an unnormalized Walsh-Hadamard transform in natural order:
+
+    T[u][v] = sum over i, j of h(u, i) h(v, j) P[i][j]
+
+where h(u, i) = +1 when u AND i has an even number of one bits, and -1
+otherwise. The coefficient index is k = 4u + v.
+
+The four blocks' coefficients of one index k, a = T0[k], b = T1[k],
+c = T2[k], d = T3[k], then pass a 4-point Haar transform in integer lifting
+form, where >>> is an arithmetic shift (floor division by two):
+
+=========  ================================  ==========================
+Output h   Value                             Meaning
+=========  ================================  ==========================
+2          d1 = a - b                        first-level difference
+3          d2 = c - d                        first-level difference
+1          d3 = s1 - s2                      second-level difference
+0          s3 = s2 + (d3 >>> 1)              average
+=========  ================================  ==========================
+
+with s1 = b + (d1 >>> 1) and s2 = d + (d2 >>> 1). The transform of a stack
+is the array X[h][k], 64 coefficients for the guide (written G[h][k]) and 64
+for each color channel. Every value fits a 16-bit two's complement
+coefficient: a 4 x 4 transform reaches 16 x 1023 = 16,368 and a
+first-level difference 32,736.
+
+1.4 Shrink
+----------
+
+Each of the 64 guide coefficients gives a Wiener weight W[h][k], unsigned
+Q0.10, which scales the coefficient of the same h and k in all three color
+channels. The lifting Haar is not normalized, so its outputs carry different
+noise. With sigma2 the noise variance of a Walsh-Hadamard coefficient (the
+ring register, 16 times the pixel noise variance), the variance used for
+each Haar output is:
+
+=====  ===========================  ==================
+h      Noise variance sigma2_h      Derivation
+=====  ===========================  ==================
+0      sigma2 >> 2                  average of four
+1      sigma2                       difference of two averages of two
+2, 3   2 sigma2                     difference of two blocks
+=====  ===========================  ==================
+
+W = G^2 / (G^2 + sigma2_h) is computed with the 256-entry reciprocal table
+RECIP[i] = floor((2^18 + 256 + i) / (512 + 2 i)), which is 2^17 / (256 + i)
+rounded half up, and lies in 257..512. For a non-zero value D, let
+p = floor(log2 D) and let m be D normalized to nine bits,
+m = D >> (p - 8) for p >= 8 and m = D << (8 - p) otherwise, so that
+256 <= m <= 511. Then RECIP[m - 256] approximates 2^(17) / m.
+
+===================  ==============================================
+Case                 Wiener weight W
+===================  ==============================================
+D = G^2 + sigma2_h   D, unsigned, at most 31 bits
+D = 0                1023 (a zero guide with zero noise is kept)
+p = 0                min(1023, 2 G^2 R)
+p >= 1               min(1023, (2 G^2 R + 2^(p-1)) >> p)
+===================  ==============================================
+
+where R = RECIP[m - 256]. The scaled coefficient of each color channel is
+X' = (X W + 512) >>> 10, a product rounded half up.
+
+The stack weight w is the reciprocal of S, the sum of W^2 over the 64
+guide coefficients (S < 2^26). It is unsigned Q0.10 and lies between 16 and
+1023:
+
+=================  ==================================================
+Case               Stack weight w
+=================  ==================================================
+S = 0              1023
+p <= 21            min(1023, R << (21 - p))
+p >= 22            min(1023, (R + 2^(p-22)) >> (p - 21))
+=================  ==================================================
+
+with p and R found from S as for D. One sigma2 serves all three channels, so
+one W array and one stack weight serve a stack.
+
+1.5 Inverse transform
+---------------------
+
+For each channel and index k, with s3 = X'[0][k], d3 = X'[1][k],
+d1 = X'[2][k] and d2 = X'[3][k], the inverse lifting Haar gives the four
+blocks' coefficients:
+
+    s2 = s3 - (d3 >>> 1),  s1 = d3 + s2
+    T3 = s2 - (d2 >>> 1),  T2 = d2 + T3
+    T1 = s1 - (d1 >>> 1),  T0 = d1 + T1
+
+Each block's coefficients then pass the inverse Walsh-Hadamard transform,
+rounded half up:
+
+    P'[i][j] = (sum over u, v of h(u, i) h(v, j) T[u][v] + 8) >>> 4
+
+512 is added back to Cb and Cr, and every result v is clamped to 0..1023.
+The inverse is computed exactly. The lifting outputs stay within 18 bits
+signed and the transform sums within 22 bits signed, so those are the
+datapath widths.
+
+1.6 Aggregation
+---------------
+
+Each output pixel has a word of four unsigned 16-bit sums: the weight sum and
+the Y, Cb and Cr numerators. A block pixel at stripe column col and row r
+contributes to output pixel (r, col - 4) when 4 <= col <= 35, and is
+dropped otherwise. Its contribution is the stack weight w to the weight sum
+and n = (w v + 8) >> 4 to each numerator, a product rounded half up that is
+at most 65,408.
+
+The four 17-bit results are formed. When none of them reaches 2^16 they are
+stored. When any one does, all four are stored halved (shifted right by
+one), which keeps their ratios, and the sticky status bit SUM_HALVED is set.
+
+Contributions reach a pixel in a fixed order: stacks in processing order,
+and within a stack blocks 0 to 3. Halving makes the result depend on that
+order, so the reference model applies them in the same order.
+
+1.7 Normalizer
+--------------
+
+Output row y is final once reference row
+r_f(y) = min(2 floor((y + 4) / 2), H - 4) has left aggregation. Each channel
+of a final pixel is
+
+    out = min(1023, floor((32 n + s) / (2 s)))
+
+where n is the numerator and s the weight sum, that is n x 16 / s rounded
+half up and saturated to 10 bits. Every output pixel is covered by its own
+reference blocks, and the reference block always ranks first, so s is never
+zero. Reading an entry clears it to zero for the row that next uses its
+slot.
+
+1.8 Accuracy
+------------
+
+The reference model reports the error of the bit-exact result against a
+floating-point version of the same algorithm (real-valued W, stack weight,
+numerators and division, no halving). The error bound is set by the Q0.10
+weights, the 2^4 numerator scale and the halving. The figures stand in the
+model's report (run the model's accuracy target) and are not a pass limit of
+the block.
+
+2. Micro-architecture
+=====================
+
+2.1 Units
+---------
+
+The pipeline runs west to east. Each unit is one module.
+
+=================  =============  ================================================
+Unit               Module         Function
+=================  =============  ================================================
+Input              dnr_input      port registers, stripe framing, stripe table,
+                                  line-buffer writes, ``in_ready``
+Matcher            dnr_match      guide window, SAD of 4 candidates a cycle,
+                                  best four, guide blocks
+Gather             dnr_gather     color block reads, stack staging, stack handoff
+Forward            dnr_forward    Walsh-Hadamard and lifting Haar, LANES color
+                                  lanes and 4 guide lanes
+Shrink             dnr_shrink     Wiener weights, coefficient scaling, stack weight
+Stack buffer       dnr_stack      stack SRAM writes and reads in inverse order
+Inverse            dnr_inverse    inverse Haar, inverse Walsh-Hadamard, clamp,
+                                  pixel staging
+Aggregate          dnr_aggregate  weighting, four banks of read-modify-write with
+                                  forwarding, clear sweep
+Normalize          dnr_normalize  row finality, drain, divide, output stream
+Ring               dnr_ring       ring segment, configuration and status, crossings
+Beat sequencer     dnr_beat       beat counter and stall
+=================  =============  ================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``dnr_sram_sp``, ``dnr_sram_2p``, ``dnr_clock_gate`` and ``dnr_sync``.
+
+2.2 Beats
+---------
+
+A beat is BEAT = 192 / LANES cycles, 24 at the built value LANES = 8. From
+gather to aggregation the datapath advances as a whole, one stack per beat.
+``dnr_beat`` counts ``beat_cycle`` from 0 to BEAT-1 and raises ``beat_last``
+in the last cycle of a beat. Stage registers between units load at the
+clock edge that ends a cycle with ``beat_last`` high (the beat edge).
+
+Aggregation is the only stage that can hold the pipeline. While
+``agg_stall`` is high in cycle BEAT-1, ``beat_last`` stays low and
+``beat_cycle`` stays at BEAT-1, so every unit idles with its stage registers
+unchanged. A stack that enters a stage as a bubble carries valid = 0.
+
+======  ======================  =====================================
+Beat    Stack s is in           Work
+======  ======================  =====================================
+n       gather                  color reads into staging
+n+1     forward, shrink         transform, weights, stack SRAM writes
+n+2     inverse                 stack SRAM reads, inverse, staging
+n+3     aggregate               weighting and read-modify-write
+======  ======================  =====================================
+
+The matcher runs ahead of the beats. It holds one finished result, and the
+gather takes it at a beat edge. Without a result the gather starts a bubble.
+
+2.3 Stage handoffs
+------------------
+
+Stacks pass between the three groups of units on two registered buses,
+which hold their value for a whole beat.
+
+The gather's bus (prefix ``fg_``) carries the stack to the forward unit:
+
+==================  =====  ====================================================
+Signal              Bits   Content
+==================  =====  ====================================================
+fg_valid            1      the bus holds a stack this beat
+fg_tag              1      stripe tag
+fg_ref_x            6      reference x (4..34)
+fg_ref_y            11     reference y (0..H-4)
+fg_block_x          24     block b column at [6b+5:6b], 0..39
+fg_block_y          44     block b row at [11b+10:11b]
+fg_guide            640    guide pixel i of block b at [10(16b+i)+9 : 10(16b+i)]
+fg_color            1920   channel c of pixel i of block b at
+                           [30(16b+i)+10c+9 : 30(16b+i)+10c], Y, Cb, Cr
+==================  =====  ====================================================
+
+Pixel i of a block is row i / 4, column i mod 4 of the block. Block 0 is the
+reference block, so fg_block_x[5:0] = fg_ref_x.
+
+The inverse unit's bus (prefix ``ma_``) carries the filtered stack to
+aggregation. It has the same valid, tag, reference and block fields, plus
+``ma_weight`` (10 bits, the stack weight) and ``ma_pixel`` (1920 bits, the
+clamped inverse output v in the layout of ``fg_color``).
+
+2.4 Line buffers
+----------------
+
+The input unit writes the line buffers and the matcher and gather read them.
+A reader always wins the port. A write waits in the input unit until a cycle
+in which the port is free, and ``in_ready`` falls while a write waits that
+the next pixel would need to replace. Reads never address a row that is
+being written, because of the release rules below, so the order of a read
+and a write in one cycle does not arise.
+
+=======  =========================================  ===========================
+Memory   Word                                       Address
+=======  =========================================  ===========================
+Guide    pixel 5w+i of the row at [10i+9:10i],      8 (row mod 16) + w, w = 0..7
+         i = 0..4, bits 63:50 zero
+Color    bank row mod 4, pixel 2w at [29:0] and     20 ((row / 4) mod 6) + w,
+         2w+1 at [59:30] (Y, Cb, Cr from bit 0),    w = 0..19
+         bits 63:60 zero
+=======  =========================================  ===========================
+
+The input writes row r of the current stripe into the guide buffer only
+while the matcher works on the same stripe at reference row y_m with
+r <= y_m + 11 (rows y_m - 4 to y_m + 8 are in use, including the next row
+pair's window). It writes the color buffers only while the oldest stack
+that still needs them (the matcher's held result or the stack being
+gathered) is on the same stripe at reference row y_g with r <= y_g + 17.
+A stripe's first rows are therefore written only after the previous stripe
+has left the gather.
+
+2.5 Matcher
+-----------
+
+The matcher keeps the guide window of the current row pair in registers and
+fills a shadow window for the next row pair in the guide port's idle cycles,
+so beats run back to back across row pairs. It scores 4 candidates a cycle,
+64 in 16 cycles, ranks them, and hands the four blocks' offsets and guide
+pixels to the gather. Its budget is 16 x 24 = 384 cycles per row pair.
+
+2.6 Forward, shrink and stack buffer
+------------------------------------
+
+The forward unit transforms the guide stack on 4 guide lanes and the color
+stack on LANES color lanes, one 16-bit coefficient per lane and cycle. The
+shrink unit turns each guide coefficient into W as soon as it is formed and
+scales the color coefficients of the same h and k, so the color lanes run
+behind the guide lanes. It accumulates S and forms the stack weight at the
+end of the beat.
+
+The stack buffer is one 64 x 256 SRAM. A word holds the 16 coefficients
+k = 0..15 of one channel c and Haar output h, coefficient k at
+[16k+15:16k]. A stack uses 12 words (c = 0..2, h = 0..3), at address
+12 q + 4 c + h in slot q, and two slots alternate. At 8 lanes the port is busy
+in every cycle of a beat with 12 writes and 12 reads.
+
+2.7 Inverse
+-----------
+
+The inverse unit reads the previous beat's slot channel by channel, runs
+the inverse Haar and the inverse Walsh-Hadamard, clamps, and builds one
+stack of pixels. A pixel is complete only once all three channels are done,
+so the staged stack is copied to the ``ma_`` bus at the beat edge.
+
+2.8 Aggregation
+---------------
+
+The aggregation buffer holds 16 output rows of 32 pixels, row y in slot
+y mod 16. Output pixel (y, x) lies in bank 2 (y mod 2) + (x mod 2) at
+address 16 ((y mod 16) / 2) + x / 2. Every 2 x 2 quad of a block falls one
+pixel in each bank, so the four banks take one quad a cycle with no
+conflict.
+
+A stack enters at the beat edge. The unit issues block 0's four quads, then
+block 1's, block 2's and block 3's, one quad a cycle, 16 cycles, quads in
+raster order inside a block. A pixel outside the output columns is issued
+with its write disabled.
+
+Each bank is a pipeline beside its macro: the read address is registered in
+the first stage, the macro reads in the second, the 16-bit adds with their
+carries run in the third, and the fourth writes. Read-to-write turnaround is
+3 cycles. An update to the same pixel 1, 2 or 3 cycles after an earlier one
+would read stale data (at 3 cycles its read falls on the edge of the
+earlier write, which the macro leaves undefined). Each bank therefore keeps
+the words of the add and write stages and the word written in the previous
+cycle, with their addresses. The address compare runs one stage early and
+registers the bypass select, so the add takes the newest matching word
+instead of the macro's data. The loop is a register, a 16-bit add with its
+carry, the halving select and a 4:1 mux back into the register. The adder is
+a parallel-prefix Ling adder, as in the reference paper on an efficient
+shift-add multiplier with a parallel prefix Ling adder (Section 4).
+
+The loop carries no multicycle or false path. The project's own timing
+script reports its worst setup and hold slack at each corner.
+
+A stack at reference row y writes output rows y-4 to y+6, whose slots last
+held rows y-20 to y-10. It may enter only once every row up to y-10 has been
+drained (for a stack of a new stripe, once the previous stripe has been
+drained completely). Until then ``agg_stall`` holds the beat.
+
+2.9 Normalizer
+--------------
+
+The normalizer drains final rows in raster order, one pixel a cycle at most,
+using the bank port cycles that aggregation leaves free (8 of 24 in a beat
+on each bank). It divides with an exact pipelined divider, drives the
+output stream, and clears each entry. When the stripe's last reference row
+leaves aggregation, rows H-8 to H-1 become final at once and are drained
+without waiting for more input. After the last pixel of a stripe the
+normalizer frees the stripe's table entry.
+
+After a core reset the aggregation unit writes zero to all 512 entries
+(128 cycles with the four banks in parallel) before ``in_ready`` can rise,
+because the macros power up with random contents.
+
+2.10 Stripe table
+-----------------
+
+The input unit latches the applied configuration (H/2 and sigma2) at each
+stripe's first pixel into a two-entry stripe table, and each stack carries a
+one-bit stripe tag. Each unit reads the entry of the stack that it holds,
+so two stripes with different H and sigma2 can be in flight at once. A
+third stripe waits at the input until the normalizer frees the older entry.
+
+3. Memories
+===========
+
+Ten macros hold the buffers. The kit ships no behavioural model for
+fakeram7_128x64 and fakeram7_64x256 and a model with the wrong ports for
+fakeregfile_128x64, so the project has its own models of all three.
+
+================  =====  ===================  ===============================
+Macro             Count  Use                  Organization
+================  =====  ===================  ===============================
+fakeram7_128x64   1      guide rows           16 rows x 8 words, 5 pixels
+fakeram7_128x64   4      color rows           6 rows x 20 words a bank,
+                                              2 pixels a word
+fakeram7_64x256   1      stack buffer         2 slots x 12 words
+fakeregfile_128x64 4     aggregation sums     16 rows x 32 columns over 4 banks
+================  =====  ===================  ===============================
+
+A read of the address written in the same cycle returns undefined data in
+the models, and the design never depends on it. Every macro input comes
+straight from a register and every macro output goes straight into one.
+Each macro's clock is the gated clock of its unit.
+
+4. Clocks, resets and modes
+===========================
+
+``clk`` (1.0 GHz) clocks the datapath and ``cfg_clk`` (100 MHz) the ring.
+They are asynchronous. The crossings are:
+
+=============================  ==========================  ===============
+Crossing                       Scheme                      Direction
+=============================  ==========================  ===============
+configuration transfer         request and acknowledge,    ring to core
+                               data held stable
+configuration-needed level     two-flop synchronizer       core to ring
+status bits (2)                two-flop synchronizer each  core to ring
+core-ready level               two-flop synchronizer       core to ring
+synchronized core reset        two-flop synchronizer       core to ring
+synchronized ring reset        two-flop synchronizer       ring to core
+=============================  ==========================  ===============
+
+Every register has a synchronous reset, because the kit's scan flip-flop
+has no asynchronous reset. Each reset input passes a two-flop synchronizer
+in its own domain. Each unit has one clock gate, open while the unit holds
+work, while its domain's synchronized reset is active and, for aggregation,
+during the clear sweep. Reset behaviour and minimum lengths are in the
+interface specification.
+
+In ``shift`` the tester runs both clocks at 100 MHz with ``scan_en`` high.
+Chains 0 to 7 hold the ``clk`` flip-flops and chain 8 the ``cfg_clk``
+flip-flops, so no chain crosses clocks. ``scan_en`` is also every clock
+gate's test enable. There is no capture-mode constraint set.
+
+5. Timing
+=========
+
+At 1,000 ps the setup uncertainty takes 30 ps and 5% OCV about 45 ps.
+The macros have only a typical view and carry a 10% derate, so a macro read
+is about 240 ps and its setup about 55 ps. Every macro output goes straight
+into a register and every macro input comes from one. Multipliers are split
+across two stages.
+
+Port budgets apply in ``func``, and the ring's in both modes:
+
+=========  ===========  ============
+Ports      Input delay  Output delay
+=========  ===========  ============
+in_*       400 ps       400 ps
+out_*      500 ps       500 ps
+ring_*     4.5 ns       4.5 ns
+scan_*     4.5 ns       4.5 ns (shift only)
+=========  ===========  ============
+
+LVT is the base flavour. SLVT may be used for at most 32% of cells, counted
+by the project's own script.

@@ -1,0 +1,21 @@
+// ===========================================================================
+// dnr_clock_gate.sv : integrated clock gate wrapper
+// ===========================================================================
+
+module dnr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The kit's latch-based gate is instantiated, not inferred, so that
+  // simulation and synthesis see the same latch timing.
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
