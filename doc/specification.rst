@@ -49,9 +49,9 @@ its 16 guide pixels against the reference block's 16 guide pixels.
 
 The stack holds four blocks. Block 0 is the reference block. Blocks 1 to 3
 are the three valid candidates other than the reference with the smallest
-(SAD, n), compared first by SAD and then by raster index. A stripe always has
-at least 32 valid candidates per reference block, so the stack is always
-full.
+(SAD, n), compared first by SAD and then by raster index. Every reference
+block has at least 28 valid candidates (7 x 4 at x = 34 and y = 0), so the
+stack is always full.
 
 1.3 Forward transform
 ---------------------
