@@ -250,14 +250,15 @@ Aggregation is the only stage that can hold the pipeline. While
 ``beat_cycle`` stays at BEAT-1, so every unit idles with its stage registers
 unchanged. A stack that enters a stage as a bubble carries valid = 0.
 
-======  ======================  =====================================
+======  ======================  ===========================================
 Beat    Stack s is in           Work
-======  ======================  =====================================
+======  ======================  ===========================================
 n       gather                  color reads into staging
-n+1     forward, shrink         transform, weights, stack SRAM writes
-n+2     inverse                 stack SRAM reads, inverse, staging
-n+3     aggregate               weighting and read-modify-write
-======  ======================  =====================================
+n+1     forward, shrink         guide transform and weights, Y lanes
+n+2     forward to inverse      Cb and Cr lanes, stack SRAM writes and reads
+n+3     inverse                 inverse transform, staging
+n+4     aggregate               weighting and read-modify-write
+======  ======================  ===========================================
 
 The matcher runs ahead of the beats. It holds one finished result, and the
 gather takes it at a beat edge. Without a result the gather starts a bubble.
@@ -349,9 +350,10 @@ in every cycle of a beat with 12 writes and 12 reads.
 2.7 Inverse
 -----------
 
-The inverse unit reads the previous beat's slot channel by channel, runs
-the inverse Haar and the inverse Walsh-Hadamard, clamps, and builds one
-stack of pixels. A pixel is complete only once all three channels are done,
+The inverse unit reads each channel's four words back 4 cycles after they
+are written, runs the inverse Haar and the inverse Walsh-Hadamard, clamps,
+and builds one stack of pixels. A stack on the ``fg_`` bus in beat m is on
+the ``ma_`` bus in beat m + 3. A pixel is complete only once all three channels are done,
 so the staged stack is copied to the ``ma_`` bus at the beat edge.
 
 2.8 Aggregation
