@@ -1,0 +1,543 @@
+// ===========================================================================
+// dnr_input.sv : input port, stripe framing and line buffers
+// ===========================================================================
+
+module dnr_input (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  // Bits 63 to 41 are reserved and ignored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]  in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [9:0]   config_half_height,
+  input  logic [15:0]  config_sigma2,
+  input  logic         config_valid,
+  input  logic         sweep_done,
+  input  logic         status_clear,
+  output logic         frame_error,
+
+  output logic [19:0]  table_half_height,
+  output logic [31:0]  table_sigma2,
+  input  logic         stripe_release,
+  input  logic         stripe_release_tag,
+
+  output logic         written_tag,
+  output logic [10:0]  written_rows,
+
+  input  logic         fetch_tag,
+  input  logic [10:0]  fetch_row,
+  input  logic         produce_tag,
+  input  logic [10:0]  produce_row,
+  input  logic         result_valid,
+  input  logic         result_tag,
+  input  logic [10:0]  result_row,
+  input  logic         gather_busy,
+  input  logic         gather_tag,
+  input  logic [10:0]  gather_row,
+
+  input  logic         guide_read_enable,
+  input  logic [6:0]   guide_read_address,
+  output logic [63:0]  guide_read_data,
+
+  input  logic [3:0]   color_read_enable,
+  input  logic [27:0]  color_read_address,
+  output logic [255:0] color_read_data
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  logic gated_clk;
+  logic gate_enable;
+
+  dnr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // =========================================================================
+  // Port registers
+  // =========================================================================
+
+  logic        port_valid;
+  logic [40:0] port_pixel;
+  logic [25:0] port_config;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      port_valid <= 1'b0;
+    else
+      port_valid <= in_valid & in_ready;
+  end
+
+  // Loaded at every open edge, so the configuration seen with a pixel is
+  // the one applied before the edge that accepted it.
+  always_ff @(posedge gated_clk) begin
+    port_pixel  <= in_data[40:0];
+    port_config <= {config_half_height, config_sigma2};
+  end
+
+  // =========================================================================
+  // Stripe framing
+  // =========================================================================
+
+  logic        framing_started;
+  logic [5:0]  frame_column;
+  logic [10:0] frame_row;
+  logic [10:0] frame_last_row;
+  logic        frame_tag;
+  logic [1:0]  table_busy;
+
+  logic        frame_at_start;
+  logic        stripe_start;
+  logic        port_keep;
+  logic        new_tag;
+  logic        pixel_tag;
+  logic        frame_column_last;
+  logic        frame_row_last;
+
+  assign frame_at_start    = (frame_column == 6'd0) & (frame_row == 11'd0);
+  assign stripe_start      = port_valid & (framing_started ? frame_at_start : port_pixel[40]);
+  assign port_keep         = port_valid & (framing_started | port_pixel[40]);
+  assign new_tag           = framing_started & ~frame_tag;
+  assign pixel_tag         = stripe_start ? new_tag : frame_tag;
+  assign frame_column_last = (frame_column == 6'd39);
+  assign frame_row_last    = (frame_row == frame_last_row);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      framing_started <= 1'b0;
+      frame_column    <= '0;
+      frame_row       <= '0;
+      frame_last_row  <= '0;
+      frame_tag       <= 1'b0;
+    end else if (port_keep) begin
+      framing_started <= 1'b1;
+      frame_tag       <= pixel_tag;
+      if (stripe_start)
+        frame_last_row <= {port_config[25:16] - 10'd1, 1'b1};
+      if (frame_column_last) begin
+        frame_column <= '0;
+        frame_row    <= frame_row_last ? 11'd0 : frame_row + 11'd1;
+      end else begin
+        frame_column <= frame_column + 6'd1;
+      end
+    end
+  end
+
+  // status
+  logic frame_mismatch;
+
+  assign frame_mismatch = port_valid & framing_started & (frame_at_start != port_pixel[40]);
+
+  // A mismatch in the cycle of a clear is kept, so no error is lost.
+  always_ff @(posedge clk) begin
+    if (reset)
+      frame_error <= 1'b0;
+    else if (frame_mismatch)
+      frame_error <= 1'b1;
+    else if (status_clear)
+      frame_error <= 1'b0;
+  end
+
+  // =========================================================================
+  // Stripe table
+  // =========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      table_busy <= '0;
+    else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (stripe_start && new_tag == entry[0])
+          table_busy[entry] <= 1'b1;
+        else if (stripe_release && stripe_release_tag == entry[0])
+          table_busy[entry] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      table_half_height <= '0;
+      table_sigma2      <= '0;
+    end else if (stripe_start) begin
+      if (new_tag) begin
+        table_half_height[19:10] <= port_config[25:16];
+        table_sigma2[31:16]      <= port_config[15:0];
+      end else begin
+        table_half_height[9:0]   <= port_config[25:16];
+        table_sigma2[15:0]       <= port_config[15:0];
+      end
+    end
+  end
+
+  // =========================================================================
+  // Skid buffer
+  // =========================================================================
+
+  // Entry 0 is the head, and a pop moves every entry down one place.
+  logic [41:0] fifo_entry [FIFO_DEPTH];
+  logic [2:0]  fifo_count;
+  logic [2:0]  fifo_push_place;
+  logic        pop;
+
+  assign fifo_push_place = fifo_count - {2'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      fifo_count <= '0;
+    else
+      fifo_count <= fifo_count + {2'b0, port_keep} - {2'b0, pop};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int place = 0; place < FIFO_DEPTH; place++) begin
+      if (pop && place + 1 < FIFO_DEPTH)
+        fifo_entry[place] <= fifo_entry[place + 1];
+      if (port_keep && fifo_push_place == 3'(place))
+        fifo_entry[place] <= {pixel_tag, stripe_start, port_pixel[39:0]};
+    end
+  end
+
+  // in_ready
+  // The flop counts a pixel as taken whenever it is high and none as
+  // leaving, so four entries hold the port pixel and the one behind it.
+  // The pixel it admits next follows the port pixel and the one taken now,
+  // so it starts a stripe only where those two end the current one.
+  logic accept_now;
+  logic frame_in_last_row;
+  logic table_block;
+
+  assign accept_now        = in_valid & in_ready;
+  assign frame_in_last_row = (frame_row == frame_last_row);
+  assign table_block       = framing_started & table_busy[~frame_tag]
+                           & ((frame_at_start & ~port_valid & ~accept_now)
+                            | (frame_in_last_row & (frame_column == 6'd39) & (port_valid ^ accept_now))
+                            | (frame_in_last_row & (frame_column == 6'd38) & port_valid & accept_now));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      in_ready <= 1'b0;
+    else
+      in_ready <= config_valid & sweep_done & ~table_block
+                & (fifo_count + {2'b0, port_keep} + {2'b0, in_ready} <= 3'd3);
+  end
+
+  // =========================================================================
+  // Pixel consumer
+  // =========================================================================
+
+  logic        head_valid;
+  logic        head_tag;
+  logic        head_first;
+  logic [39:0] head_pixel;
+
+  assign head_valid = (fifo_count != 3'd0);
+  assign {head_tag, head_first, head_pixel} = fifo_entry[0];
+
+  // position of the head pixel
+  logic [5:0]  consume_column;
+  logic [10:0] consume_row;
+  logic [2:0]  consume_phase;
+  logic [2:0]  consume_word;
+  logic [2:0]  consume_slot;
+
+  logic [5:0]  pixel_column;
+  logic [10:0] pixel_row;
+  logic [2:0]  pixel_phase;
+  logic [2:0]  pixel_word;
+  logic [2:0]  pixel_slot;
+
+  assign pixel_column = head_first ? 6'd0  : consume_column;
+  assign pixel_row    = head_first ? 11'd0 : consume_row;
+  assign pixel_phase  = head_first ? 3'd0  : consume_phase;
+  assign pixel_word   = head_first ? 3'd0  : consume_word;
+  assign pixel_slot   = head_first ? 3'd0  : consume_slot;
+
+  // line-buffer release rules
+  // The limits are registered a cycle behind the positions, which only
+  // move forward, so a stale limit is the stricter one.
+  logic        oldest_tag;
+  logic [10:0] oldest_row;
+  logic        guide_limit_tag;
+  logic [11:0] guide_limit_row;
+  logic        color_limit_tag;
+  logic [11:0] color_limit_row;
+  logic        guide_allowed;
+  logic        color_allowed;
+
+  always_comb begin
+    if (gather_busy) begin
+      oldest_tag = gather_tag;
+      oldest_row = gather_row;
+    end else if (result_valid) begin
+      oldest_tag = result_tag;
+      oldest_row = result_row;
+    end else begin
+      oldest_tag = produce_tag;
+      oldest_row = produce_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      guide_limit_tag <= 1'b0;
+      guide_limit_row <= '0;
+      color_limit_tag <= 1'b0;
+      color_limit_row <= '0;
+    end else begin
+      guide_limit_tag <= fetch_tag;
+      guide_limit_row <= {1'b0, fetch_row} + 12'd11;
+      color_limit_tag <= oldest_tag;
+      color_limit_row <= {1'b0, oldest_row} + 12'd17;
+    end
+  end
+
+  // A stripe's first pixel lies on row 0, which every limit admits.
+  assign guide_allowed = (head_tag == guide_limit_tag)
+                       & (head_first | ({1'b0, consume_row} <= guide_limit_row));
+  assign color_allowed = (head_tag == color_limit_tag)
+                       & (head_first | ({1'b0, consume_row} <= color_limit_row));
+
+  // pending writes
+  logic        guide_pending;
+  logic        guide_pending_last;
+  logic [6:0]  guide_pending_address;
+  logic [49:0] guide_pending_data;
+  logic [39:0] guide_assembly;
+
+  logic        color_pending;
+  logic        color_pending_last;
+  logic [1:0]  color_pending_bank;
+  logic [6:0]  color_pending_address;
+  logic [59:0] color_pending_data;
+  logic [29:0] color_assembly;
+
+  logic        guide_completes;
+  logic        color_completes;
+
+  assign guide_completes = ~head_first & (consume_phase == 3'd4);
+  assign color_completes = ~head_first & consume_column[0];
+
+  assign pop = head_valid & guide_allowed & color_allowed
+             & ~(guide_completes & guide_pending)
+             & ~(color_completes & color_pending);
+
+  logic guide_write_now;
+  logic [3:0] color_write_now;
+
+  assign guide_write_now = guide_pending & ~guide_read_enable;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      color_write_now[bank] = color_pending & (color_pending_bank == bank[1:0])
+                            & ~color_read_enable[bank];
+  end
+
+  // consumer position
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      consume_column <= '0;
+      consume_row    <= '0;
+      consume_phase  <= '0;
+      consume_word   <= '0;
+      consume_slot   <= '0;
+    end else if (pop) begin
+      if (pixel_column == 6'd39) begin
+        consume_column <= '0;
+        consume_row    <= pixel_row + 11'd1;
+        consume_phase  <= '0;
+        consume_word   <= '0;
+        if (pixel_row[1:0] == 2'd3)
+          consume_slot <= (pixel_slot == 3'd5) ? 3'd0 : pixel_slot + 3'd1;
+        else
+          consume_slot <= pixel_slot;
+      end else begin
+        consume_column <= pixel_column + 6'd1;
+        consume_row    <= pixel_row;
+        consume_slot   <= pixel_slot;
+        if (pixel_phase == 3'd4) begin
+          consume_phase <= '0;
+          consume_word  <= pixel_word + 3'd1;
+        end else begin
+          consume_phase <= pixel_phase + 3'd1;
+          consume_word  <= pixel_word;
+        end
+      end
+    end
+  end
+
+  // pending flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      guide_pending <= 1'b0;
+      color_pending <= 1'b0;
+    end else begin
+      if (pop && guide_completes)
+        guide_pending <= 1'b1;
+      else if (guide_write_now)
+        guide_pending <= 1'b0;
+      if (pop && color_completes)
+        color_pending <= 1'b1;
+      else if (|color_write_now)
+        color_pending <= 1'b0;
+    end
+  end
+
+  // word assembly
+  logic [6:0] color_row_base;
+
+  always_comb begin
+    case (pixel_slot)
+      3'd0:    color_row_base = 7'd0;
+      3'd1:    color_row_base = 7'd20;
+      3'd2:    color_row_base = 7'd40;
+      3'd3:    color_row_base = 7'd60;
+      3'd4:    color_row_base = 7'd80;
+      default: color_row_base = 7'd100;
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      if (guide_completes) begin
+        guide_pending_data    <= {head_pixel[39:30], guide_assembly};
+        guide_pending_address <= {pixel_row[3:0], pixel_word};
+        guide_pending_last    <= (pixel_word == 3'd7);
+      end else begin
+        guide_assembly[10 * pixel_phase[1:0] +: 10] <= head_pixel[39:30];
+      end
+
+      if (color_completes) begin
+        color_pending_data    <= {head_pixel[29:0], color_assembly};
+        color_pending_bank    <= pixel_row[1:0];
+        color_pending_address <= color_row_base + {2'b0, pixel_column[5:1]};
+        color_pending_last    <= (pixel_column == 6'd39);
+      end else begin
+        color_assembly <= head_pixel[29:0];
+      end
+    end
+  end
+
+  // =========================================================================
+  // Write progress
+  // =========================================================================
+
+  logic       guide_row_flushed;
+  logic       color_row_flushed;
+  logic       guide_row_done;
+  logic       color_row_done;
+  logic [9:0] written_half_height;
+
+  assign guide_row_done      = guide_row_flushed | (guide_write_now & guide_pending_last);
+  assign color_row_done      = color_row_flushed | ((|color_write_now) & color_pending_last);
+  assign written_half_height = written_tag ? table_half_height[19:10] : table_half_height[9:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      guide_row_flushed <= 1'b0;
+      color_row_flushed <= 1'b0;
+      written_tag       <= 1'b0;
+      written_rows      <= '0;
+    end else if (guide_row_done && color_row_done) begin
+      guide_row_flushed <= 1'b0;
+      color_row_flushed <= 1'b0;
+      if (written_rows + 11'd1 == {written_half_height, 1'b0}) begin
+        written_tag  <= ~written_tag;
+        written_rows <= '0;
+      end else begin
+        written_rows <= written_rows + 11'd1;
+      end
+    end else begin
+      guide_row_flushed <= guide_row_done;
+      color_row_flushed <= color_row_done;
+    end
+  end
+
+  // =========================================================================
+  // Line-buffer ports
+  // =========================================================================
+
+  // A reader always wins the port, and the pending write takes the next
+  // free cycle.
+  logic        guide_macro_enable;
+  logic        guide_macro_write;
+  logic [6:0]  guide_macro_address;
+  logic [63:0] guide_macro_data;
+
+  logic [3:0]  color_macro_enable;
+  logic [3:0]  color_macro_write;
+  logic [6:0]  color_macro_address [4];
+  logic [63:0] color_macro_data;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      guide_macro_enable <= 1'b0;
+      guide_macro_write  <= 1'b0;
+      color_macro_enable <= '0;
+      color_macro_write  <= '0;
+    end else begin
+      guide_macro_enable <= guide_read_enable | guide_pending;
+      guide_macro_write  <= guide_write_now;
+      color_macro_enable <= color_read_enable | color_write_now;
+      color_macro_write  <= color_write_now;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (guide_read_enable)
+      guide_macro_address <= guide_read_address;
+    else if (guide_pending)
+      guide_macro_address <= guide_pending_address;
+
+    if (guide_write_now)
+      guide_macro_data <= {14'd0, guide_pending_data};
+
+    for (int bank = 0; bank < 4; bank++) begin
+      if (color_read_enable[bank])
+        color_macro_address[bank] <= color_read_address[7 * bank +: 7];
+      else if (color_write_now[bank])
+        color_macro_address[bank] <= color_pending_address;
+    end
+
+    if (|color_write_now)
+      color_macro_data <= {4'd0, color_pending_data};
+  end
+
+  dnr_sram_sp #(.WORDS(128), .BITS(64)) u_guide_buffer (
+    .clk        (gated_clk),
+    .enable     (guide_macro_enable),
+    .write      (guide_macro_write),
+    .address    (guide_macro_address),
+    .write_data (guide_macro_data),
+    .read_data  (guide_read_data)
+  );
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_color_bank
+    dnr_sram_sp #(.WORDS(128), .BITS(64)) u_color_buffer (
+      .clk        (gated_clk),
+      .enable     (color_macro_enable[bank]),
+      .write      (color_macro_write[bank]),
+      .address    (color_macro_address[bank]),
+      .write_data (color_macro_data),
+      .read_data  (color_read_data[64 * bank +: 64])
+    );
+  end
+
+  // =========================================================================
+  // Clock gate
+  // =========================================================================
+
+  assign gate_enable = reset | in_ready | port_valid | head_valid
+                     | guide_pending | color_pending
+                     | guide_read_enable | (|color_read_enable)
+                     | guide_macro_enable | (|color_macro_enable);
+
+endmodule
