@@ -128,8 +128,14 @@ ring_capture    segment <= the capture value (3.2), and wins over ring_shift
 ring_update     registers <= fields of the segment as it was before the edge
 ==============  =============================================================
 
-``ring_out`` is segment bit 0, so the segment shifts out least significant
-bit first and a ring master shifts a 32-bit value in over 32 edges. Any two
+``ring_out`` is segment bit 0, a flip-flop that changes only just after a
+rising edge of ``cfg_clk``, so the next element of the ring samples it at the
+following rising edge. The segment shifts out least significant bit first,
+and a ring master shifts a 32-bit value in over 32 edges. ``ring_in`` and
+the three controls are sampled directly by the segment's and the registers'
+own flip-flops, which serve as the ring's port registers. An extra register
+stage on them would make a daisy chain of identical blocks on shared
+controls take each bit twice. Any two
 or all three controls may be high in one cycle, with the effects above:
 ring_update with ring_shift or ring_capture stores the segment's old value.
 
@@ -150,12 +156,16 @@ Bits    Field           W    Reset    Function, and capture value
                                       in the core. Capture: 0
 27      FRAME_ERROR          0        sticky: a FIRST bit disagreed with the count
 28      SUM_HALVED           0        sticky: an aggregation sum was halved
-29      CORE_READY           0        the core holds the current configuration
+29      CORE_READY           0        the core has applied a configuration since its
+                                      last reset (stays high while a later update
+                                      is in flight)
 31:30   reserved             0        capture: 0
 ======  ==============  ===  =======  ===================================================
 
-The status bits are read from the core through two-flop synchronizers, so
-capture shows them as they were 2 to 3 ``cfg_clk`` edges earlier.
+A ring reset loads the segment with the reset values of HALF_HEIGHT and
+SIGMA2 and zero elsewhere. The status bits are read from the core through
+two-flop synchronizers, so capture shows them as they were 2 to 3
+``cfg_clk`` edges earlier.
 
 3.3 Configuration transfer
 --------------------------
@@ -165,6 +175,10 @@ core with a request and acknowledge handshake. The ring holds the data
 stable from the request until the acknowledge has returned, and the core
 applies it when it sees the request. An update during a transfer is kept and
 sent once the transfer ends, so the core always ends with the last update.
+With no transfer in flight, the core applies an update about one
+``cfg_clk`` period plus 3 ``clk`` periods after the update edge, and the
+whole handshake takes about 5 ``cfg_clk`` periods. A ring master that waits
+10 ``cfg_clk`` periods after an update, or reads CORE_READY, can rely on it.
 The applied configuration takes effect at the next stripe's first pixel
 (2.1). A transfer that completes in the cycle in which a first pixel is
 accepted is seen from the following stripe on.
