@@ -1,0 +1,86 @@
+# ===========================================================================
+# config.mk : layout flow settings of kamacite_dnr
+# ===========================================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME     = kamacite_dnr
+export DESIGN_NICKNAME = kamacite_dnr
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+# LVT first, so flip-flops, tie cells and clock buffers are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+MACRO_CELLS = fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_LIBS = $(foreach cell,$(MACRO_CELLS),$(LIB_DIR)/$(cell).lib)
+
+# The macros have a typical view only, so both corners read it.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin. The platform assigns this list after the design
+# settings are read, so it is held with override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* DFFL*
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# Leaves scan_en unconstrained in the SDC, so repair sees the shift paths.
+export SCAN_ENABLE_FREE = 1
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Target for the derivation in floorplan_outline.tcl. At RTL freeze the
+# derived DIE_AREA and CORE_AREA are entered here and hold from then on.
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 1.08
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_m7.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan_macros.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan_pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_enable_tree.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,94 @@
+# ===========================================================================
+# pdn.tcl : power grid, rails to M9 straps
+# ===========================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# M9 straps in the open M7 bands
+# ---------------------------------------------------------------------------
+
+# One VDD and one VSS strap in every open band, so each net repeats at the
+# band period of 192 M7 tracks (12.288 um) and every via stack from M6 to
+# M9 stays clear of the reserved tracks.
+set reserved {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend reserved [list [$box xMin] [$box xMax]]
+  }
+}
+set reserved [lsort -integer -index 0 $reserved]
+if {[llength $reserved] < 2} {
+  utl::error FLW 940 "The M7 reservation is missing, so the M9 straps have no place."
+}
+
+set strap_width   1.6
+set strap_spacing 2.0
+set band_period   [expr {double([lindex $reserved 1 0] - [lindex $reserved 0 0]) / $dbu}]
+set first_open    [expr {([lindex $reserved 0 1] + [lindex $reserved 1 0]) / 2.0 / $dbu}]
+set pair_half     [expr {$strap_width + $strap_spacing / 2}]
+
+# Strap offsets count from the core's edge to the centre of the first strap.
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set m9_offset [expr {$first_open - $pair_half + $strap_width / 2 - $core_x0}]
+while {$m9_offset < $strap_width / 2} {
+  set m9_offset [expr {$m9_offset + $band_period}]
+}
+
+# M8 straps run centred in the gaps between the M6 pairs. A strap 1.6 um
+# wide needs 1 um to other metal on M8, so the M8 pads of the M6 to M9 via
+# stacks must stay that far from straps of the other net.
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   5.4
+set m6_offset  0.513
+set m8_width   1.6
+set m8_offset  [expr {$m6_offset + ($m6_width + $m6_spacing) / 2 + $m6_pitch / 2}]
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+# Rails and the M5 and M6 straps follow the platform's grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+
+add_pdn_stripe -layer M1 -width 0.018 -followpins
+add_pdn_stripe -layer M2 -width 0.018 -followpins
+add_pdn_stripe -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -layer M8 -width $m8_width -spacing [expr {$m6_pitch - $m8_width}] \
+  -pitch [expr {2 * $m6_pitch}] -offset $m8_offset
+add_pdn_stripe -layer M9 -width $strap_width -spacing $strap_spacing \
+  -pitch $band_period -offset $m9_offset
+
+add_pdn_connect -layers {M1 M2}
+add_pdn_connect -layers {M2 M5}
+add_pdn_connect -layers {M5 M6}
+
+# The default via arrays break the cut spacing. On the M6 straps V6 takes
+# the wide cut class, 288 nm long, whose ends must stand 45 nm apart, so its
+# pitch along the strap is 0.34 um. V8 keeps 0.114 um, which the GDS check
+# of the wires needs.
+add_pdn_connect -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------------
+# Macro grids
+# ---------------------------------------------------------------------------
+
+# The macros bring their supply as M4 rails, which the M5 straps cross.
+define_pdn_grid -name macros -macro -default -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
