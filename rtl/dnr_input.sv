@@ -412,7 +412,12 @@ module dnr_input (
         guide_pending_address <= {pixel_row[3:0], pixel_word};
         guide_pending_last    <= (pixel_word == 3'd7);
       end else begin
-        guide_assembly[10 * pixel_phase[1:0] +: 10] <= head_pixel[39:30];
+        // Written with a constant select per place, because Yosys turns a
+        // variable part-select into a negative-based select that Verilator
+        // misreads.
+        for (int place = 0; place < 4; place++)
+          if (pixel_phase[1:0] == 2'(place))
+            guide_assembly[10 * place +: 10] <= head_pixel[39:30];
       end
 
       if (color_completes) begin

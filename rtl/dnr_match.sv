@@ -858,9 +858,14 @@ module dnr_match (
     end
   end
 
+  // Written with a constant select per block, because Yosys turns a
+  // variable part-select into a negative-based select that Verilator
+  // misreads.
   always_ff @(posedge gated_clk) begin
     if (extract_active)
-      result_guide[160 * extract_step +: 160] <= extract_pixels;
+      for (int block = 0; block < 4; block++)
+        if (extract_step == 2'(block))
+          result_guide[160 * block +: 160] <= extract_pixels;
   end
 
   // =========================================================================
