@@ -1,0 +1,230 @@
+# ===========================================================================
+# clock_report.tcl : clock skew, insertion delay and tree slew
+# ===========================================================================
+
+set corner $::env(CHECK_CORNER)
+set mode   $::env(CHECK_MODE)
+set stage  $::env(CHECK_STAGE)
+set work   $::env(CHECK_WORK)
+
+proc fail {message} {
+  global corner mode
+  puts "clock_report: FAIL $corner $mode, $message"
+  exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Design and parasitics
+# ---------------------------------------------------------------------------
+
+foreach lef $::env(CHECK_LEF) {
+  read_lef $lef
+}
+foreach library $::env(CHECK_LIBERTY) {
+  read_liberty $library
+}
+read_def $::env(CHECK_DEF)
+
+# ---------------------------------------------------------------------------
+# Constraints and their clock-path slew limits
+# ---------------------------------------------------------------------------
+
+# The timer keeps a clock-path slew limit where no query returns it, so each
+# set_max_transition of the SDC is recorded on its way through. A limit on
+# anything other than a clock (the design) applies to every clock.
+set clock_path_limits [dict create]
+
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  global clock_path_limits
+  if {"-clock_path" in $args} {
+    set values {}
+    foreach argument $args {
+      if {![string match -* $argument]} {
+        lappend values $argument
+      }
+    }
+    set limit   [lindex $values 0]
+    set targets {}
+    foreach object [concat {*}[lrange $values 1 end]] {
+      if {[catch {get_name $object} name] || [llength [get_clocks -quiet $name]] == 0} {
+        set targets [lmap clock [all_clocks] {get_name $clock}]
+        break
+      }
+      lappend targets $name
+    }
+    foreach target $targets {
+      if {![dict exists $clock_path_limits $target] || $limit < [dict get $clock_path_limits $target]} {
+        dict set clock_path_limits $target $limit
+      }
+    }
+  }
+  sdc_set_max_transition {*}$args
+}
+
+set ::clock_tree_built [expr {$stage eq "route"}]
+read_sdc $::env(CHECK_SDC)
+
+rename set_max_transition {}
+rename sdc_set_max_transition set_max_transition
+
+if {$stage eq "route"} {
+  if {$::env(CHECK_SPEF) eq ""} {
+    fail "a routed design needs its SPEF"
+  }
+  read_spef $::env(CHECK_SPEF)
+} elseif {$stage eq "place"} {
+  source $::env(CHECK_RC_TCL)
+  estimate_parasitics -placement
+} else {
+  fail "unknown stage $stage"
+}
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# Walks from the clock port through buffers, inverters and clock gates.
+# Every other load of a clock net is a sink, reached with the number of
+# inversions on its way.
+proc clock_tree {clock} {
+  set port_net [get_nets -quiet $clock]
+  if {[llength $port_net] != 1} {
+    fail "no net of the clock port $clock"
+  }
+  set tree    {}
+  set sinks   {}
+  set pending [list [list $port_net 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net inversions
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend tree $pin
+      set cell [$pin instance]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+        set next [expr {$inversions + [get_property $cell is_inverter]}]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend tree $output
+          set output_net [get_nets -quiet -of_objects $output]
+          if {[llength $output_net] == 1} {
+            lappend pending [list $output_net $next]
+          }
+        }
+      } else {
+        lappend sinks [list $pin $inversions]
+      }
+    }
+  }
+  return [list $tree $sinks]
+}
+
+set propagated 1
+set summary    {}
+set slew_lines {}
+set problems   {}
+set report     [open [file join $work ${corner}_$mode.rpt] w]
+
+puts $report "Clock tree pins at the $corner corner in $mode mode, $stage stage (ps)"
+
+foreach clock {clk cfg_clk} {
+  if {![get_property [get_clocks $clock] is_propagated]} {
+    set propagated 0
+  }
+  lassign [clock_tree $clock] tree sinks
+
+  # insertion delay and skew at the registers
+  set register_arrivals {}
+  set macro_arrivals    {}
+  set unclocked         {}
+  foreach entry $sinks {
+    lassign $entry pin inversions
+    if {$inversions % 2 != 0} {
+      lappend problems "[get_full_name $pin] is reached through an odd number of inverters"
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    if {[get_property [$pin instance] is_memory]} {
+      lappend macro_arrivals $arrival
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend register_arrivals $arrival
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    lappend problems "no rising edge of $clock reaches [llength $unclocked] clock pins, such as [lindex $unclocked 0]"
+  }
+  if {[llength $register_arrivals] == 0} {
+    lappend problems "no register clock pin is reached from $clock"
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$register_arrivals]
+  set latest   [tcl::mathfunc::max {*}$register_arrivals]
+  set mean     [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  if {[llength $macro_arrivals] > 0} {
+    set macro_range [format "%8.1f %8.1f" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+  } else {
+    set macro_range [format "%8s %8s" - -]
+  }
+  lappend summary [format "%-8s %7d %6d %8.1f %8.1f %8.1f %8.1f %s" $clock [llength $register_arrivals] \
+                     [llength $macro_arrivals] $earliest $latest $mean [expr {$latest - $earliest}] $macro_range]
+
+  # slew at every pin of the tree
+  if {[dict exists $clock_path_limits $clock]} {
+    set limit [dict get $clock_path_limits $clock]
+  } else {
+    set limit ""
+  }
+  set worst     ""
+  set worst_pin ""
+  set over      0
+  foreach pin $tree {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      lappend problems "no slew at [get_full_name $pin]"
+      continue
+    }
+    set flag ""
+    if {$limit ne "" && $slew > $limit} {
+      incr over
+      set flag " over"
+    }
+    puts $report [format "%-8s %9.1f%s  %s" $clock $slew $flag [get_full_name $pin]]
+    if {$worst eq "" || $slew > $worst} {
+      set worst     $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend slew_lines [format "%-8s %7d %8.1f %8s %6d  %s" $clock [llength $tree] $worst \
+                        [expr {$limit eq "" ? "none" : $limit}] $over $worst_pin]
+  if {$over > 0} {
+    lappend problems "$over pins of the $clock tree are over the clock-path slew limit of $limit ps"
+  }
+}
+close $report
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+puts "clock_report: $corner $mode, [expr {$propagated ? "propagated" : "ideal"}] clocks, $stage stage (ps)"
+puts [format "%-8s %7s %6s %8s %8s %8s %8s %8s %8s" clock sinks macros ins_min ins_max ins_mean skew mac_min mac_max]
+foreach line $summary {
+  puts $line
+}
+puts [format "%-8s %7s %8s %8s %6s  %s" clock pins slew_max limit over worst_pin]
+foreach line $slew_lines {
+  puts $line
+}
+
+# Arrivals and slews on an ideal clock come from unbuffered nets, so none
+# of them describes the tree that will be built.
+if {!$propagated} {
+  lappend problems "ideal clocks: skew, insertion delay and tree slew are not judged before the tree is built"
+}
+if {[llength $problems] > 0} {
+  fail [join $problems "; "]
+}
+puts "clock_report: PASS $corner $mode"
