@@ -1,0 +1,240 @@
+// ===========================================================================
+// dnr_normalize.sv : row finality, drain, divide and output stream
+// ===========================================================================
+
+module dnr_normalize (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [19:0] table_half_height,
+
+  input  logic        stack_start,
+  input  logic        stack_start_tag,
+  input  logic        row_left,
+  input  logic [10:0] row_left_y,
+  input  logic [3:0]  bank_free,
+  output logic        drain_request,
+  output logic [1:0]  drain_bank,
+  output logic [6:0]  drain_address,
+  input  logic        drain_valid,
+  input  logic [63:0] drain_word,
+  output logic        stripe_active,
+  output logic        stripe_tag,
+  output logic [10:0] rows_drained,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [31:0] out_data,
+  output logic        stripe_release,
+  output logic        stripe_release_tag
+);
+
+  // The result queue has room for every pixel that has been requested and
+  // not yet moved to the output register, so the divider never stalls.
+  localparam int          QUEUE_DEPTH = 8;
+  localparam logic [3:0]  QUEUE_FULL  = 4'(QUEUE_DEPTH);
+  localparam logic [10:0] FIRST_FINAL = 11'd4;
+
+  logic       gated_clk;
+  logic [3:0] outstanding;
+
+  // =========================================================================
+  // Stripe and row finality
+  // =========================================================================
+
+  logic [10:0] stripe_height;
+  logic [10:0] last_reference_row;
+  logic [10:0] last_row;
+  logic [10:0] rows_final;
+  logic [9:0]  half_height;
+  logic        stripe_done;
+
+  assign half_height = table_half_height[10*stack_start_tag +: 10];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stripe_active <= 1'b0;
+      stripe_tag    <= 1'b0;
+    end else if (stripe_done) begin
+      stripe_active <= 1'b0;
+    end else if (stack_start && !stripe_active) begin
+      stripe_active <= 1'b1;
+      stripe_tag    <= stack_start_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stack_start && !stripe_active) begin
+      stripe_height      <= {half_height, 1'b0};
+      last_reference_row <= {half_height, 1'b0} - 11'd4;
+      last_row           <= {half_height, 1'b0} - 11'd1;
+    end
+  end
+
+  // Output row y is final once reference row min(2 floor((y + 4) / 2), H - 4)
+  // has left aggregation, so reference row r finishes rows up to r - 3, and
+  // the last reference row finishes the stripe.
+  always_ff @(posedge clk) begin
+    if (reset || stripe_done)
+      rows_final <= 11'd0;
+    else if (row_left && stripe_active) begin
+      if (row_left_y == last_reference_row)
+        rows_final <= stripe_height;
+      else if (row_left_y >= FIRST_FINAL)
+        rows_final <= row_left_y - 11'd2;
+    end
+  end
+
+  // =========================================================================
+  // Drain requests
+  // =========================================================================
+
+  logic [10:0] drain_row;
+  logic [4:0]  drain_column;
+  logic        drain_pending;
+
+  assign drain_pending = stripe_active & (drain_row < rows_final);
+  assign drain_bank    = {drain_row[0], drain_column[0]};
+  assign drain_address = {drain_row[3:1], drain_column[4:1]};
+  assign drain_request = drain_pending & (outstanding < QUEUE_FULL) & bank_free[drain_bank];
+
+  always_ff @(posedge clk) begin
+    if (reset || stripe_done) begin
+      drain_row    <= 11'd0;
+      drain_column <= 5'd0;
+    end else if (drain_request) begin
+      drain_column <= drain_column + 5'd1;
+      if (drain_column == 5'd31)
+        drain_row <= drain_row + 11'd1;
+    end
+  end
+
+  // =========================================================================
+  // Returned words
+  // =========================================================================
+
+  logic [4:0] return_column;
+  logic       return_first;
+  logic       return_last;
+
+  assign return_first = (rows_drained == 11'd0) & (return_column == 5'd0);
+  assign return_last  = (rows_drained == last_row) & (return_column == 5'd31);
+  assign stripe_done  = drain_valid & return_last;
+
+  always_ff @(posedge clk) begin
+    if (reset || stripe_done) begin
+      rows_drained  <= 11'd0;
+      return_column <= 5'd0;
+    end else if (drain_valid) begin
+      return_column <= return_column + 5'd1;
+      if (return_column == 5'd31)
+        rows_drained <= rows_drained + 11'd1;
+    end
+  end
+
+  // =========================================================================
+  // Divider
+  // =========================================================================
+
+  logic        divided_valid;
+  logic [29:0] divided_pixel;
+  logic [2:0]  divided_flags;
+
+  dnr_divider u_divider (
+    .clk       (clk),
+    .gated_clk (gated_clk),
+    .reset     (reset),
+    .in_valid  (drain_valid),
+    .in_word   (drain_word),
+    .in_flags  ({stripe_tag, return_last, return_first}),
+    .out_valid (divided_valid),
+    .out_pixel (divided_pixel),
+    .out_flags (divided_flags)
+  );
+
+  // =========================================================================
+  // Result queue
+  // =========================================================================
+
+  logic [32:0] queue [QUEUE_DEPTH];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic        queue_pop;
+  logic        queue_pop_registered;
+  logic        out_tag;
+
+  always_ff @(posedge gated_clk) begin
+    if (divided_valid)
+      queue[queue_write] <= {divided_flags, divided_pixel};
+  end
+
+  assign queue_pop = (queue_count != 4'd0) & (~out_valid | out_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write          <= 3'd0;
+      queue_read           <= 3'd0;
+      queue_count          <= 4'd0;
+      queue_pop_registered <= 1'b0;
+    end else begin
+      if (divided_valid)
+        queue_write <= queue_write + 3'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 3'd1;
+      queue_count          <= queue_count + 4'(divided_valid) - 4'(queue_pop);
+      queue_pop_registered <= queue_pop;
+    end
+  end
+
+  // Requests are counted until their pixel leaves the queue. The count
+  // uses the registered pop, so it runs one pixel high for a cycle and
+  // out_ready reaches only the queue pointers and the output register.
+  always_ff @(posedge clk) begin
+    if (reset)
+      outstanding <= 4'd0;
+    else
+      outstanding <= outstanding + 4'(drain_request) - 4'(queue_pop_registered);
+  end
+
+  // =========================================================================
+  // Output register
+  // =========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      out_valid <= 1'b0;
+    else if (queue_pop)
+      out_valid <= 1'b1;
+    else if (out_ready)
+      out_valid <= 1'b0;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (queue_pop)
+      {out_tag, out_data} <= queue[queue_read];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stripe_release     <= 1'b0;
+      stripe_release_tag <= 1'b0;
+    end else begin
+      stripe_release <= out_valid & out_ready & out_data[31];
+      if (out_valid && out_ready && out_data[31])
+        stripe_release_tag <= out_tag;
+    end
+  end
+
+  // =========================================================================
+  // Clock gate
+  // =========================================================================
+
+  dnr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (reset | (outstanding != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+endmodule
