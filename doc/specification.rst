@@ -490,3 +490,79 @@ scan_*     4.5 ns       4.5 ns (shift only)
 
 LVT is the base flavour. SLVT may be used for at most 32% of cells, counted
 by the project's own script.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a 1.5:1 rectangle, wide in the west-to-east direction of the
+data flow, sized for 53% starting utilization. The cell area is taken from
+the synthesized netlist with every flip-flop counted as a scan flip-flop,
+and the macros' area is added:
+
+==========================================  ===============
+Item                                        Value
+==========================================  ===============
+Cell area, flip-flops as SDFH               18,992.8 um2
+Macro area (ten macros)                     4,485.4 um2
+Core area at 53%                            44,298 um2
+Core                                        257.74 x 171.72 um
+Die (core plus 1.08 um margin)              259.90 x 173.88 um
+==========================================  ===============
+
+These figures come from the first placement (run place-01 in the run
+records). The plan's 181 x 121 um assumed about 6,400 flip-flops and 52,000
+cells. The design has 28,908 flip-flops and about 112,000 synthesized cells,
+because every stage buffer and every stack of staging holds whole stacks
+(section 7). The outline is frozen at RTL freeze from the frozen netlist.
+
+6.2 Macros and pins
+-------------------
+
+Macros are placed by the floorplan script, which finds them by instance
+name, as follows.
+
+=====================  ========================================  ===========================
+Macro                  Place                                     Orientation
+=====================  ========================================  ===========================
+Color banks 0 to 3     two on the north and two on the south     pin edge facing east,
+                       edge of the west third                    10 um channel in front
+Guide                  middle of the west third, clear of the    pin edge facing east
+                       15 um west strip
+Stack buffer           flush with the south edge, center         pin edge facing west,
+                                                                 13 um channel
+Aggregation banks      east third, two columns facing each       pin edges facing the
+0 to 3                 other, each on an open M7 band            aggregation logic
+=====================  ========================================  ===========================
+
+The input stream, ring, clocks, resets and scan inputs have their pins on the
+west edge, with ``clk`` mid-west. The output stream and scan outputs are on
+the east edge. All pins are on M4 and M6.
+
+6.3 Routing layers and power
+----------------------------
+
+Signals and clocks route on M1 to M7, and power uses M8 and M9 above the
+stock rails and M5 and M6 straps. A third of the M7 tracks is reserved for
+the chip's sensor buses, as vertical M7 routing blockages of 64 tracks on a
+192-track pitch, left open in the LEF abstract. One VDD and one VSS M9 strap
+and their via stacks lie in each open band between the reserved ones. The
+static IR drop is at most 2% per rail, fed at the bump points of the
+integration notes.
+
+7. Size
+=======
+
+The size was first counted at the first synthesis at LANES = 8 (run
+synth-01). The plan estimated 57,200 cells with about 6,400 registers. The
+measured design is about twice that, because ASAP7's only scan flip-flop
+has an inverted output and no enable, so each register costs a flip-flop,
+an inverter and a hold multiplexer, and because the beat pipeline holds
+whole stacks in registers: the gather's staging and its output bus
+(3,840 bits), the inverse unit's staging and its output bus (3,840 bits), the
+forward unit's chroma hold (1,280 bits), the inverse Haar store
+(1,152 bits) and the matcher's two guide windows. The per-unit figures stand
+in the run record of that synthesis. LANES stays at 8, because fewer lanes
+cannot meet 24 cycles per reference block.

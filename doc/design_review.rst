@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their cover
+.. ===========================================================================
+
+================================
+kamacite-dnr design review
+================================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by reviewers who had no part in it, and again later from the same
+documents. Each finding below was shown with a failing case. The fix is now
+part of the specification, and the last column names the testbench run,
+proof or layout run that covers it. Runs named "bench" are runs of the
+top-level testbench; the model's checks are its self-check and accuracy
+report.
+
+1. First review
+===============
+
+The first review hunted three kinds of fault: ordinary operation, limits and
+mode changes, and the budgets.
+
+===  ================================================  ========  ===============================================  ==========================================
+#    Failing case                                      Severity  Fix                                              Covered by
+===  ================================================  ========  ===============================================  ==========================================
+R1   At w = 16 a 2^-10 numerator scale loses all       serious   Weight sum adds w; numerators keep a finer        bench overflow; model accuracy report
+     precision, and at w = 1023 the 16-bit weight                scale; a sum that would overflow no longer
+     sum saturates after 64 contributions                        saturates (superseded by S3: halving)
+R2   A configuration switch at a stripe's first pixel  serious   Two-entry stripe table latched at each first      bench stripes (H and sigma2 differ)
+     reaches about 120 beats of the old stripe                   pixel, stripe tag on every row and stack
+R3   A stripe's last rows are never drained, and the   serious   Last reference row flushes rows H-8 to H-1; the   bench stripes (last stripe, then idle)
+     next stripe lands on their slots                            next stripe waits at aggregation entry
+R4   "Final once reference row y+4 has left" never     serious   r_f(y) = min(2 floor((y+4)/2), H-4)               every bench run (all stripes complete,
+     fires for odd or last rows                                                                                    H = 8 included)
+R5   Clock gates closed in reset block the             serious   Gates open while the domain's synchronized        bench reset runs from a random start;
+     synchronous resets and the clear sweep                      reset is active and during the sweep              four-state power-up simulation
+R6   A core reset alone loses the configuration        serious   Core raises configuration-needed, the ring        bench reset_core (ring registers kept,
+                                                                 answers with its registers, in_ready waits        traffic checked against configured H)
+R7   An update 3 cycles after another reads on the    serious   Bypass also from the word written in the          forwarding proof; bench dense
+     edge of the earlier write                                   previous cycle, a 4:1 mux
+R8   A new row pair costs the matcher about 25         serious   Shadow window filled in idle guide-port cycles,   bench sustained (cycles per block at
+     cycles per 16 blocks                                        budget 384 cycles per row pair                    the ports)
+R9   The lane rule picks 6 lanes on a small overrun    serious   LANES fixed at 8 (see S5)                         first synthesis count (runs)
+R10  A macro clock pin on a register leaf breaks the   serious   Each macro clock pin on its own buffer, macro     first routed run: clock-pin slew at every
+     60 ps slew limit and needs hold buffers                     clocked about 20 ps ahead                         corner, hold into macros at FF
+R11  Power and IR drop were not budgeted               serious   Power budget, macro power views, bumps 50 um      static IR at the floorplan and at sign-off
+                                                                 apart, register files on open M7 bands
+R12  The outline leaves too little area for full      minor     Outline sized from the scan netlist and the       floorplan from the synthesized netlist
+     scan                                                        first placement's buffers
+R13  Inverse and gather need a whole stack of pixels   minor     One stack of staging in each                      every bench run
+R14  An odd or small H divides by zero                 minor     H held as H/2 and clamped to 4..1023              bench illegal
+R15  A misplaced FIRST flag restarts a stripe          minor     Framing by count, sticky FRAME_ERROR              bench frame
+R16  A ring operation right after a ring reset is     minor     Ring master waits 4 cfg_clk cycles                bench reset_ring
+     dropped
+===  ================================================  ========  ===============================================  ==========================================
+
+2. Second review
+================
+
+The second review worked through the arithmetic and the reset behaviour.
+
+===  ================================================  ========  ===============================================  ==========================================
+#    Failing case                                      Severity  Fix                                              Covered by
+===  ================================================  ========  ===============================================  ==========================================
+S1   Grey Cb = Cr = 512 with a dim guide is shrunk     serious   512 subtracted from Cb and Cr before the          model self-check (grey stays 512); every
+     towards 0, a green cast                                     forward transform and added back before the      bench run compares chroma bit-exactly
+                                                                 clamp
+S2   After a core reset in mid-stripe every later      serious   After a core reset, pixels are discarded until    bench reset_core (source keeps running
+     stripe is framed at the wrong pixel                         one carries FIRST                                 across the reset)
+S3   At w = 16 a 2^-8 numerator scale gives output     serious   Numerators add (w v + 8) >> 4; on a carry all     model accuracy report; bench overflow
+     steps of 16 codes                                           four sums are stored halved
+S4   One sigma2 for Haar outputs whose noise differs   serious   sigma2 / 4 for the average, sigma2 for the        model self-check
+     by a factor of eight                                        second-level and 2 sigma2 for the first-level
+                                                                 differences
+S5   "Nearest 52,000 cells" picks fewer than 8 lanes,  serious   LANES fixed at 8; the outline is sized from the   bench sustained; first synthesis count
+     which cannot meet 24 cycles per block                       8-lane netlist                                    (runs)
+===  ================================================  ========  ===============================================  ==========================================
