@@ -68,6 +68,7 @@
       "+test=illegal",
       "+test=backpressure +seed=1",
       "+test=config",
+      "+test=stall",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_ring +verilator+rand+reset+2",
       "+test=reset_both +verilator+rand+reset+2"

@@ -23,7 +23,7 @@ BENCH_BINARY    := $(BENCH_BUILD)/obj/$(BENCH_TOP)
 BENCH_RANDOM    := +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
 
 BENCH_RUNS      := sustained dense overflow stripes frame illegal backpressure config \
-                   reset_core reset_ring reset_both
+                   stall reset_core reset_ring reset_both
 
 # ---------------------------------------------------------------------------
 # Plusargs of each run
@@ -37,6 +37,7 @@ BENCH_ARGS_frame        := +test=frame
 BENCH_ARGS_illegal      := +test=illegal
 BENCH_ARGS_backpressure := +test=backpressure +seed=$(BENCH_SEED)
 BENCH_ARGS_config       := +test=config
+BENCH_ARGS_stall        := +test=stall
 BENCH_ARGS_reset_core   := +test=reset_core
 BENCH_ARGS_reset_ring   := +test=reset_ring
 BENCH_ARGS_reset_both   := +test=reset_both

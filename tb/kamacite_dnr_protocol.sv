@@ -95,6 +95,38 @@ module kamacite_dnr_protocol (
   else protocol_error("in_ready or out_valid high in the first cycle after rst_n rose");
 
   // =========================================================================
+  // Configuration after a core reset
+  // =========================================================================
+
+  // The ring learns that a core reset has ended, and that its own reset has
+  // ended, through two-flop synchronizers. No configuration transfer can
+  // therefore complete before two cfg_clk edges with both resets released,
+  // and in_ready must stay low until then.
+  localparam int ANSWER_EDGES = 2;
+
+  int ring_answer_edges = 0;
+  bit config_awaited    = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (rst_n !== 1'b1 || cfg_rst_n !== 1'b1)
+      ring_answer_edges <= 0;
+    else if (ring_answer_edges < ANSWER_EDGES)
+      ring_answer_edges <= ring_answer_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      config_awaited <= 1'b1;
+    else if (ring_answer_edges >= ANSWER_EDGES)
+      config_awaited <= 1'b0;
+  end
+
+  ready_after_transfer : assert property (
+    @(posedge clk) disable iff (!core_checks_on)
+    config_awaited && rst_n === 1'b1 |-> !in_ready)
+  else protocol_error("in_ready high after a core reset before the ring could send a configuration");
+
+  // =========================================================================
   // Input stream, as driven by the bench
   // =========================================================================
 

@@ -25,6 +25,10 @@ module kamacite_dnr_tb;
   localparam int          QUIET_CYCLES       = 1000;
   localparam int          SWEEP_POINTS       = 20;
   localparam int          STRIPES_PER_POINT  = 4;
+  localparam int          RING_HOLD_CYCLES   = 300;
+  localparam int          HOLD_PERIOD        = 3000;
+  localparam int          HOLD_CYCLES        = 1500;
+  localparam int          BACKUP_CYCLES      = 512;
 
   localparam int          FIRST_BIT          = 40;
   localparam int          OUT_FIRST_BIT      = 30;
@@ -118,6 +122,7 @@ module kamacite_dnr_tb;
   realtime     clk_period          = 1.0;
   realtime     cfg_phase           = 0.0;
   realtime     reset_length        = 0.0;
+  realtime     ring_hold           = 0.0;
 
   int          reset_kind          = RESET_NONE;
   bit          flow_random         = 1'b0;
@@ -125,6 +130,7 @@ module kamacite_dnr_tb;
   bit          config_test         = 1'b0;
   bit          illegal_test        = 1'b0;
   bit          sustained_test      = 1'b0;
+  bit          stall_test          = 1'b0;
   bit          clocks_on           = 1'b0;
   bit          bench_running       = 1'b0;
   bit          finished            = 1'b0;
@@ -189,6 +195,12 @@ module kamacite_dnr_tb;
   int          stripes_checked     = 0;
   int          stripes_cut         = 0;
   int          checked_since_reset = 0;
+
+  // output holds
+  int          holds               = 0;
+  int          holds_backed_up     = 0;
+  int          blocked_cycles      = 0;
+  bit          hold_backed_up      = 1'b0;
 
   // sustained measurement
   int          measure_seq         = -1;
@@ -446,6 +458,10 @@ module kamacite_dnr_tb;
         config_test  = 1'b1;
         default_case = "random";
       end
+      "stall": begin
+        stall_test   = 1'b1;
+        default_case = "sustained";
+      end
       "reset_core", "reset_ring", "reset_both": begin
         loop_case    = 1'b1;
         default_case = "random";
@@ -683,7 +699,36 @@ module kamacite_dnr_tb;
     end
   endtask
 
+  // A long output hold stalls the beats, so the matcher stops in mid row
+  // pair while the input presses on the line-buffer limits. Unstalled, the
+  // input is never refused for longer than one row pair (384 cycles), so a
+  // longer refusal shows that the hold reached the matcher.
+  task automatic drive_hold();
+    bit holding;
+
+    holding = (cycle % HOLD_PERIOD) >= HOLD_PERIOD - HOLD_CYCLES;
+    if (cycle % HOLD_PERIOD == HOLD_PERIOD - HOLD_CYCLES && source_seq < playlist_length) begin
+      holds++;
+      hold_backed_up = 1'b0;
+    end
+
+    if (in_valid === 1'b1 && in_ready !== 1'b1)
+      blocked_cycles++;
+    else
+      blocked_cycles = 0;
+    if (blocked_cycles >= BACKUP_CYCLES && !hold_backed_up) begin
+      hold_backed_up = 1'b1;
+      holds_backed_up++;
+    end
+
+    out_ready = !holding;
+  endtask
+
   task automatic drive_flow();
+    if (stall_test) begin
+      drive_hold();
+      return;
+    end
     if (!flow_random) begin
       out_ready = 1'b1;
       return;
@@ -954,14 +999,16 @@ module kamacite_dnr_tb;
     return real'(next_random(data_state) % 100000) / 1000.0;
   endfunction
 
-  task automatic reset_pulse(input realtime start, input int kind);
+  task automatic reset_pulse(input realtime start, input int kind, input realtime ring_extra = 0.0);
     #(start - $realtime);
     if (kind != RESET_RING)
       rst_n = 1'b0;
     if (kind != RESET_CORE)
       cfg_rst_n = 1'b0;
     #(reset_length);
-    rst_n     = 1'b1;
+    rst_n = 1'b1;
+    if (ring_extra > 0.0)
+      #(ring_extra);
     cfg_rst_n = 1'b1;
   endtask
 
@@ -1073,10 +1120,27 @@ module kamacite_dnr_tb;
     sweep_index++;
   endtask
 
+  // The core has waited through the longer ring reset, so the first
+  // capture shows the reset values with CORE_READY still low.
+  task automatic check_core_waiting();
+    logic [31:0] captured;
+    string       when;
+
+    when = $sformatf("first capture after a ring reset %0.1f ns longer than the core reset", ring_hold);
+    ring_read(config_value(0), captured);
+    check_fields(captured, RESET_HALF_HEIGHT, RESET_SIGMA2, when);
+    if (captured[CORE_READY_BIT] !== 1'b0)
+      bench_error($sformatf("%s: CORE_READY high before the ring has sent a configuration", when));
+    else
+      $display("CHECKED %s: CORE_READY low, in_ready held low", when);
+  endtask
+
   task automatic ring_master();
     int seq;
 
     wait_ring_reset_end();
+    if (ring_hold > 0.0)
+      check_core_waiting();
     program_config(0);
     seq = 1;
     while (seq < playlist_length) begin
@@ -1154,6 +1218,14 @@ module kamacite_dnr_tb;
       $display("CHECKED status cleared by CLEAR_STATUS");
   endtask
 
+  task automatic check_holds();
+    $display("CHECKED output held %0d times, %0d of them backing the input up for %0d cycles",
+             holds, holds_backed_up, BACKUP_CYCLES);
+    if (holds_backed_up == 0 || holds_backed_up < holds / 2)
+      bench_error($sformatf("only %0d of %0d output holds backed the pipeline up to the input",
+                            holds_backed_up, holds));
+  endtask
+
   // =========================================================================
   // Main sequence
   // =========================================================================
@@ -1189,6 +1261,8 @@ module kamacite_dnr_tb;
     void'(next_random(flow_state));
     cfg_phase    = 1.0 + real'(next_random(flow_state) % 8000) / 1000.0;
     reset_length = (4 * CFG_PERIOD > 8 * clk_period) ? 4 * CFG_PERIOD : 8 * clk_period;
+    if (config_test)
+      ring_hold = CFG_PERIOD * $ceil(RING_HOLD_CYCLES * clk_period / CFG_PERIOD);
 
     source_seq      = (lead_in_count > 0) ? -1 : 0;
     playlist_length = loop_case ? 32'h7FFF_FFFF : stripe_count;
@@ -1211,13 +1285,17 @@ module kamacite_dnr_tb;
 
     $display("RUN test=%s case=%s seed=%0d period %0.3f ns, cfg_clk phase %0.3f ns, reset length %0.3f ns",
              test_name, case_name, seed, clk_period, cfg_phase, reset_length);
+    if (ring_hold > 0.0)
+      $display("RUN power-up ring reset held %0.1f ns past the core reset", ring_hold);
     $display("RUN case: %0d stripes, %0d input words, %0d output words, status %b%s",
              stripe_count, stim_count, expect_count, status_expected,
              loop_case ? $sformatf(", looped for %0d reset sweep points", sweep_points) : "");
 
-    // power-up reset of both domains at the minimum length
+    // Power-up reset of both domains at the minimum length. The config run
+    // holds the ring reset past the clear sweep, so that the core has to
+    // wait for the ring's answer.
     clocks_on = 1'b1;
-    reset_pulse(nudge(3.0 * clk_period), RESET_BOTH);
+    reset_pulse(nudge(3.0 * clk_period), RESET_BOTH, ring_hold);
     bench_running = 1'b1;
 
     fork
@@ -1229,6 +1307,8 @@ module kamacite_dnr_tb;
     repeat (QUIET_CYCLES) @(negedge clk);
     if (sustained_test && !measured)
       bench_error("sustained stripe never completed");
+    if (stall_test)
+      check_holds();
     check_status();
     finish_run();
   endtask
