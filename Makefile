@@ -1,0 +1,60 @@
+# ===========================================================================
+# Makefile : kamacite-dnr build, checks and sign-off
+# ===========================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+DESIGN      := kamacite_dnr
+SIGNOFF     ?= signoff
+SIGNOFF_CFG := signoff/$(DESIGN).toml
+SIGNOFF_J   ?= 8
+
+# tool commands first, then each area's rules
+include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
+include formal/forwarding.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+.PHONY: help ci ci-function ci-early lock signoff signoff-checks
+
+help:
+	@echo "make ci          checks run on every landing"
+	@echo "make bench       every testbench run in the simulator"
+	@echo "make model-check the reference model's self-check"
+	@echo "make formal      forwarding and loop adder proofs"
+	@echo "make synth       synthesis and the size table"
+	@echo "make place       floorplan, scan and placement"
+	@echo "make signoff     the whole layout and the full sign-off"
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# function checks of the sign-off command on the sources
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_J) --out build/signoff/ci-function
+
+# constraints and taps on the placed layout
+ci-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) \
+	  -j $(SIGNOFF_J) --out build/signoff/ci-early
+
+ci: ci-function model-check formal formal-fault place check-floorplan equiv-place ci-early xcheck
+	@echo "ci: every step passed"
+
+lock:
+	$(SIGNOFF) lock
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+signoff-checks: checks
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J)
