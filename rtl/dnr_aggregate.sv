@@ -40,7 +40,8 @@ module dnr_aggregate (
   input  logic [10:0]   rows_drained
 );
 
-  localparam logic [5:0] LAST_REF_X = 6'd34;
+  localparam logic [5:0] FIRST_REF_X = 6'd4;
+  localparam logic [5:0] LAST_REF_X  = 6'd34;
 
   logic       gated_clk;
   logic       gate_enable;
@@ -81,14 +82,17 @@ module dnr_aggregate (
   logic        issue;
   logic        last_issue;
   logic [11:0] drained_limit;
+  logic        stripe_first;
 
   // A stack at reference row y writes rows y-4 to y+6, whose slots last
   // held rows up to y-10, so those rows must have been drained. A stack of
-  // another stripe waits until the open stripe is drained completely.
+  // another stripe, known by its tag or by being a stripe's first, waits
+  // until the open stripe is drained completely.
+  assign stripe_first  = (ma_ref_x == FIRST_REF_X) & (ma_ref_y == 11'd0);
   assign drained_limit = {1'b0, rows_drained} + 12'd9;
 
   assign entry_allowed = ~stripe_active
-                       | ((ma_tag == stripe_tag) & ({1'b0, ma_ref_y} <= drained_limit));
+                       | ((ma_tag == stripe_tag) & ~stripe_first & ({1'b0, ma_ref_y} <= drained_limit));
 
   assign start      = pending & ma_valid & ~issuing & sweep_done & entry_allowed;
   assign issue      = start | issuing;
@@ -201,9 +205,11 @@ module dnr_aggregate (
   end
 
   always_ff @(posedge gated_clk) begin
-    issued_address <= select_address;
-    issued_pixel   <= select_pixel;
-    issued_weight  <= ma_weight;
+    for (int k = 0; k < 4; k++) begin
+      issued_address[k] <= select_address[k];
+      issued_pixel[k]   <= select_pixel[k];
+    end
+    issued_weight <= ma_weight;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -215,12 +221,15 @@ module dnr_aggregate (
   // Contribution products
   // =========================================================================
 
-  // The 10 x 10 products are split by pixel bits into two 10 x 5 halves,
-  // summed in the next stage. The rounding constant rides on the low half.
+  // Each 10 x 10 product is split by pixel bits into 10 x 4, 10 x 4 and
+  // 10 x 2 parts, which the next stage adds. The rounding constant rides on
+  // the low part, whose four low bits can then go: with v = 256 a + 16 b + c,
+  // (w v + 8) >> 4 = 16 w a + w b + ((w c + 8) >> 4).
   logic [3:0]  product_valid;
   logic [6:0]  product_address [4];
-  logic [15:0] product_low     [4][3];
-  logic [14:0] product_high    [4][3];
+  logic [9:0]  product_low     [4][3];
+  logic [13:0] product_middle  [4][3];
+  logic [11:0] product_high    [4][3];
   logic [9:0]  product_weight;
   logic        product_row_end;
 
@@ -234,39 +243,41 @@ module dnr_aggregate (
     end
   end
 
-  logic [14:0] partial_low  [4][3];
-  logic [14:0] partial_high [4][3];
+  logic [13:0] partial_low    [4][3];
+  logic [13:0] partial_middle [4][3];
+  logic [11:0] partial_high   [4][3];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 3; c++) begin
-        partial_low[k][c]  = {5'd0, issued_weight} * {10'd0, issued_pixel[k][10*c +: 5]};
-        partial_high[k][c] = {5'd0, issued_weight} * {10'd0, issued_pixel[k][10*c+5 +: 5]};
+        partial_low[k][c]    = {4'd0, issued_weight} * {10'd0, issued_pixel[k][10*c +: 4]} + 14'd8;
+        partial_middle[k][c] = {4'd0, issued_weight} * {10'd0, issued_pixel[k][10*c+4 +: 4]};
+        partial_high[k][c]   = {2'd0, issued_weight} * {10'd0, issued_pixel[k][10*c+8 +: 2]};
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    product_address <= issued_address;
-    product_weight  <= issued_weight;
+    product_weight <= issued_weight;
     for (int k = 0; k < 4; k++) begin
+      product_address[k] <= issued_address[k];
       for (int c = 0; c < 3; c++) begin
-        product_low[k][c]  <= {1'b0, partial_low[k][c]} + 16'd8;
-        product_high[k][c] <= partial_high[k][c];
+        product_low[k][c]    <= partial_low[k][c][13:4];
+        product_middle[k][c] <= partial_middle[k][c];
+        product_high[k][c]   <= partial_high[k][c];
       end
     end
   end
 
-  logic [19:0] product      [4][3];
   logic [63:0] contribution [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       contribution[k][63:48] = {6'd0, product_weight};
-      for (int c = 0; c < 3; c++) begin
-        product[k][c]               = {product_high[k][c], 5'd0} + {4'd0, product_low[k][c]};
-        contribution[k][16*c +: 16] = product[k][c][19:4];
-      end
+      for (int c = 0; c < 3; c++)
+        contribution[k][16*c +: 16] = {product_high[k][c], 4'd0}
+                                    + {2'd0, product_middle[k][c]}
+                                    + {6'd0, product_low[k][c]};
     end
   end
 

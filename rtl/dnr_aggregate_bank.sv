@@ -103,17 +103,19 @@ module dnr_aggregate_bank (
   assign match_last  = write_enable & (stage2_address == write_address);
   assign match_older = last_valid   & (stage2_address == last_address);
 
-  logic select_read;
-  logic select_write;
-  logic select_last;
-  logic select_older;
+  // Each 16-bit field has its own copy of the selects, so no register in
+  // the loop drives more than 16 mux inputs.
+  logic [3:0] select_read;
+  logic [3:0] select_write;
+  logic [3:0] select_last;
+  logic [3:0] select_older;
 
   // newest match first
   always_ff @(posedge gated_clk) begin
-    select_write <= stage2_update &  match_write;
-    select_last  <= stage2_update & ~match_write &  match_last;
-    select_older <= stage2_update & ~match_write & ~match_last &  match_older;
-    select_read  <= stage2_update & ~match_write & ~match_last & ~match_older;
+    select_write <= {4{stage2_update &  match_write}};
+    select_last  <= {4{stage2_update & ~match_write &  match_last}};
+    select_older <= {4{stage2_update & ~match_write & ~match_last &  match_older}};
+    select_read  <= {4{stage2_update & ~match_write & ~match_last & ~match_older}};
   end
 
   // =========================================================================
@@ -137,16 +139,15 @@ module dnr_aggregate_bank (
   // One-hot bypass select. A clear or drain selects nothing, so its
   // operand is zero.
   logic [63:0] operand;
-
-  assign operand = ({64{select_read}}  & stage3_read_word)
-                 | ({64{select_write}} & write_data)
-                 | ({64{select_last}}  & last_word)
-                 | ({64{select_older}} & older_word);
-
   logic [15:0] field_sum   [4];
   logic [3:0]  field_carry;
 
   for (genvar f = 0; f < 4; f++) begin : g_field
+    assign operand[16*f +: 16] = ({16{select_read[f]}}  & stage3_read_word[16*f +: 16])
+                               | ({16{select_write[f]}} & write_data[16*f +: 16])
+                               | ({16{select_last[f]}}  & last_word[16*f +: 16])
+                               | ({16{select_older[f]}} & older_word[16*f +: 16]);
+
     dnr_ling_adder u_adder (
       .a     (operand[16*f +: 16]),
       .b     (stage3_contribution[16*f +: 16]),
@@ -155,14 +156,16 @@ module dnr_aggregate_bank (
     );
   end
 
-  // any field overflow halves all four
-  logic        halve;
+  // Any field overflow halves all four. Each field forms the decision
+  // itself, and the copies are kept so that synthesis does not join them
+  // into one late net of 64 loads.
+  (* keep *) logic [3:0] halve;
+
   logic [63:0] result;
 
-  assign halve = |field_carry;
-
   for (genvar f = 0; f < 4; f++) begin : g_result
-    assign result[16*f +: 16] = halve ? {field_carry[f], field_sum[f][15:1]} : field_sum[f];
+    assign halve[f]           = |field_carry;
+    assign result[16*f +: 16] = halve[f] ? {field_carry[f], field_sum[f][15:1]} : field_sum[f];
   end
 
   // =========================================================================
@@ -177,7 +180,7 @@ module dnr_aggregate_bank (
     end else begin
       write_enable <= stage3_valid;
       last_valid   <= write_enable;
-      halved       <= stage3_valid & halve;
+      halved       <= stage3_valid & halve[0];
     end
   end
 

@@ -18,36 +18,21 @@ module dnr_divider (
 
   // Each channel is floor((32 n + s) / (2 s)), saturated at 1023. Stage 0
   // forms N = 32 n + s. Stage 1 flags N >= 2048 s, which saturates, and
-  // stages 1 to 10 each settle one quotient bit by restoring division.
-  // Below saturation the partial remainder before quotient bit j is less
-  // than 2 s << (j + 1), so each step subtracts s from 17 bits only.
+  // stages 1 to 10 each settle one quotient bit by non-restoring division:
+  // the sign held in the register chooses between adding and subtracting
+  // s, so no mux follows the adder, and the sign of each new remainder is
+  // the restoring quotient bit. Below saturation the remainder before
+  // quotient bit j lies within 2 s << (j + 1) either side of zero, so it is
+  // held as an 18-bit signed high part over the untouched low bits of N.
 
   localparam int STEPS = 10;
 
-  function automatic logic [22:0] divide_step(
-    input logic [21:0] remainder,
-    input logic [15:0] divisor,
-    input int          shift
-  );
-    logic [16:0] high;
-    logic [17:0] difference;
-    logic [21:0] low_mask;
-
-    high       = 17'(remainder >> shift);
-    difference = {1'b0, high} - {2'b00, divisor};
-    low_mask   = (22'd1 << shift) - 22'd1;
-
-    if (difference[17])
-      divide_step = {1'b0, remainder};
-    else
-      divide_step = {1'b1, (22'(difference[16:0]) << shift) | (remainder & low_mask)};
-  endfunction
-
   logic [STEPS:0] valid;
-  logic [21:0]    remainder [STEPS][3];
+  logic [17:0]    high      [STEPS][3];
+  logic [9:0]     low       [STEPS][3];
+  logic [15:0]    divisor   [STEPS];
   logic [9:0]     quotient  [1:STEPS][3];
   logic [2:0]     saturated [1:STEPS];
-  logic [15:0]    divisor   [STEPS];
   logic [2:0]     flags     [STEPS+1];
 
   // =========================================================================
@@ -65,29 +50,41 @@ module dnr_divider (
   // Scale
   // =========================================================================
 
-  always_ff @(posedge gated_clk) begin
+  logic [21:0] scaled [3];
+
+  always_comb begin
     for (int c = 0; c < 3; c++)
-      remainder[0][c] <= {1'b0, in_word[16*c +: 16], 5'd0} + {6'd0, in_word[63:48]};
-    divisor[0]   <= in_word[63:48];
-    flags[0]     <= in_flags;
+      scaled[c] = {1'b0, in_word[16*c +: 16], 5'd0} + {6'd0, in_word[63:48]};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int c = 0; c < 3; c++) begin
+      high[0][c] <= {6'd0, scaled[c][21:10]};
+      low[0][c]  <= scaled[c][9:0];
+    end
+    divisor[0] <= in_word[63:48];
+    flags[0]   <= in_flags;
   end
 
   // =========================================================================
   // Quotient bits, most significant first
   // =========================================================================
 
-  logic [22:0] step_result [1:STEPS][3];
+  logic [17:0] high_next [1:STEPS][3];
 
   always_comb begin
     for (int step = 1; step <= STEPS; step++)
       for (int c = 0; c < 3; c++)
-        step_result[step][c] = divide_step(remainder[step-1][c], divisor[step-1], STEPS + 1 - step);
+        high_next[step][c] = high[step-1][c][17] ? high[step-1][c] + {2'b00, divisor[step-1]}
+                                                 : high[step-1][c] - {2'b00, divisor[step-1]};
   end
 
   always_ff @(posedge gated_clk) begin
     for (int step = 1; step < STEPS; step++) begin
-      for (int c = 0; c < 3; c++)
-        remainder[step][c] <= step_result[step][c][21:0];
+      for (int c = 0; c < 3; c++) begin
+        high[step][c] <= {high_next[step][c][16:0], low[step-1][c][STEPS-step]};
+        low[step][c]  <= low[step-1][c];
+      end
       divisor[step] <= divisor[step-1];
     end
 
@@ -95,13 +92,13 @@ module dnr_divider (
       flags[step] <= flags[step-1];
 
     for (int c = 0; c < 3; c++) begin
-      quotient[1][c]  <= {step_result[1][c][22], 9'd0};
-      saturated[1][c] <= {5'd0, remainder[0][c][21:11]} >= divisor[0];
+      quotient[1][c]  <= {~high_next[1][c][17], 9'd0};
+      saturated[1][c] <= {5'd0, high[0][c][11:1]} >= divisor[0];
     end
 
     for (int step = 2; step <= STEPS; step++) begin
       for (int c = 0; c < 3; c++)
-        quotient[step][c] <= quotient[step-1][c] | (10'(step_result[step][c][22]) << (STEPS - step));
+        quotient[step][c] <= quotient[step-1][c] | ({9'd0, ~high_next[step][c][17]} << (STEPS - step));
       saturated[step] <= saturated[step-1];
     end
   end

@@ -19,13 +19,16 @@ module dnr_ling_adder (
   logic [15:0] bit_propagate;
   logic [15:0] half_sum;
 
-  logic [15:0] pair_generate;
+  // The prefix nodes are kept, because synthesis otherwise rebuilds the
+  // tree as a chain of full adders that misses the loop's period.
+  (* keep *) logic [15:0] pair_generate;
+  (* keep *) logic [15:0] span4_generate;
+  (* keep *) logic [15:0] span8_generate;
+  (* keep *) logic [15:0] pseudo_carry;
+
   logic [15:2] pair_propagate;
-  logic [15:0] span4_generate;
   logic [15:4] span4_propagate;
-  logic [15:0] span8_generate;
   logic [15:8] span8_propagate;
-  logic [15:0] pseudo_carry;
   logic [16:1] real_carry;
 
   // bit generate, propagate and half sum

@@ -157,39 +157,42 @@ module dnr_normalize (
   // =========================================================================
 
   logic [32:0] queue [QUEUE_DEPTH];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [3:0]  queue_count;
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic        queue_filled;
+  logic        advance;
   logic        queue_pop;
   logic        queue_pop_registered;
   logic        out_tag;
 
   always_ff @(posedge gated_clk) begin
     if (divided_valid)
-      queue[queue_write] <= {divided_flags, divided_pixel};
+      queue[queue_write[2:0]] <= {divided_flags, divided_pixel};
   end
 
-  assign queue_pop = (queue_count != 4'd0) & (~out_valid | out_ready);
+  // The pointers carry a wrap bit, so fill is known from registers alone
+  // and out_ready, which arrives late, reaches only the read pointer and
+  // the output register.
+  assign queue_filled = queue_write != queue_read;
+  assign advance      = ~out_valid | out_ready;
+  assign queue_pop    = advance & queue_filled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_write          <= 3'd0;
-      queue_read           <= 3'd0;
-      queue_count          <= 4'd0;
+      queue_write          <= 4'd0;
+      queue_read           <= 4'd0;
       queue_pop_registered <= 1'b0;
     end else begin
       if (divided_valid)
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 4'd1;
       if (queue_pop)
-        queue_read <= queue_read + 3'd1;
-      queue_count          <= queue_count + 4'(divided_valid) - 4'(queue_pop);
+        queue_read <= queue_read + 4'd1;
       queue_pop_registered <= queue_pop;
     end
   end
 
   // Requests are counted until their pixel leaves the queue. The count
-  // uses the registered pop, so it runs one pixel high for a cycle and
-  // out_ready reaches only the queue pointers and the output register.
+  // uses the registered pop, so it runs one pixel high for a cycle.
   always_ff @(posedge clk) begin
     if (reset)
       outstanding <= 4'd0;
@@ -204,15 +207,14 @@ module dnr_normalize (
   always_ff @(posedge clk) begin
     if (reset)
       out_valid <= 1'b0;
-    else if (queue_pop)
-      out_valid <= 1'b1;
-    else if (out_ready)
-      out_valid <= 1'b0;
+    else if (advance)
+      out_valid <= queue_filled;
   end
 
+  // An empty queue loads a word that out_valid marks as unused.
   always_ff @(posedge gated_clk) begin
-    if (queue_pop)
-      {out_tag, out_data} <= queue[queue_read];
+    if (advance)
+      {out_tag, out_data} <= queue[queue_read[2:0]];
   end
 
   always_ff @(posedge clk) begin
