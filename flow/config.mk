@@ -26,6 +26,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Typical, for the clock-pin slew of the routed reports only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # DFFHQx4 has no scan twin. The platform assigns this list after the design
 # settings are read, so it is held with override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* DFFL*
@@ -84,3 +87,46 @@ export SKIP_REPORT_METRICS    = 1
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The SDC is read again once the tree stands, so port delays follow the
+# tree's mean arrival. The flow's own SDC variable is unset by then.
+export CONSTRAINTS_SDC = $(abspath $(FLOW_DIR)/../constraints/kamacite_dnr_func.sdc)
+
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Each macro clock pin gets a buffer of its own, tapped from its registers'
+# tree so that the macro is clocked this much (ps) ahead of them.
+export MACRO_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_LEAD    = 20
+
+# Buffer for an input port that placement's repair left bare
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
+
+# Repair runs in the post-tree hook, after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_prepare.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_finish.tcl
+
+# ---------------------------------------------------------------------------
+# Final report and GDS
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_prepare.tcl
+
+# The macros are abstracts without layout, so their GDS cells stay empty.
+export GDS_ALLOW_EMPTY = fake.*

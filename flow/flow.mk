@@ -114,3 +114,133 @@ $(PLACED_IMAGE): $(PLACED_DEF) scripts/layout_image.tcl
 check-floorplan: $(PLACED_DEF) scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ---------------------------------------------------------------------------
+
+# Every step after placement runs on eight threads, so that runs repeat.
+ROUTE_CORES := 8
+ROUTE_MAKE   = $(FLOW_MAKE) NUM_CORES=$(ROUTE_CORES)
+
+CTS_ODB   := $(FLOW_RESULTS)/4_cts.odb
+ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+FINAL_DIR     := $(FLOW_WORK)/final
+FINAL_DEF     := $(FINAL_DIR)/kamacite_dnr.def
+FINAL_GDS     := $(FINAL_DIR)/kamacite_dnr.gds
+FINAL_NETLIST := $(FINAL_DIR)/kamacite_dnr.v
+
+CTS_SCRIPTS   := flow/clock_tree_prepare.tcl flow/clock_tree_macros.tcl flow/clock_tree_finish.tcl
+ROUTE_SCRIPTS := flow/global_route_prepare.tcl flow/detail_route_prepare.tcl flow/detail_route_finish.tcl
+FINAL_SCRIPTS := flow/final_report_prepare.tcl flow/gds_pin_metal.py
+
+.PHONY: cts route final
+
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACED_DEF) $(CTS_SCRIPTS)
+	$(ROUTE_MAKE) do-cts
+
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(CTS_ODB) $(ROUTE_SCRIPTS)
+	$(ROUTE_MAKE) do-route
+
+# The DEF and the netlist are written from the routed database before
+# extraction. The GDS is the merge with the kit's cells, with the pins
+# copied onto drawn metal.
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ROUTE_ODB) $(FINAL_SCRIPTS)
+	$(ROUTE_MAKE) do-finish
+	$(ROUTE_MAKE) do-gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST)
+	python3 flow/gds_pin_metal.py $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) --top kamacite_dnr
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, from the functional SDC
+# without port drivers.
+VIEWS_DIR   := build/views
+VIEW_LEF    := $(VIEWS_DIR)/kamacite_dnr.lef
+VIEW_NET    := $(VIEWS_DIR)/kamacite_dnr.v
+VIEW_SDC    := $(VIEWS_DIR)/kamacite_dnr.sdc
+VIEW_GDS    := $(VIEWS_DIR)/kamacite_dnr.gds
+VIEW_SS_LIB := $(VIEWS_DIR)/kamacite_dnr_ss.lib
+VIEW_FF_LIB := $(VIEWS_DIR)/kamacite_dnr_ff.lib
+VIEW_SS_RC  := $(VIEWS_DIR)/kamacite_dnr_ss.spef
+VIEW_FF_RC  := $(VIEWS_DIR)/kamacite_dnr_ff.spef
+VIEW_INPUTS := $(FINAL_DEF) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+
+.PHONY: views
+
+views: $(VIEW_LEF) $(VIEW_NET) $(VIEW_SDC) $(VIEW_GDS) $(VIEW_SS_LIB) $(VIEW_FF_LIB) $(VIEW_SS_RC) $(VIEW_FF_RC)
+
+$(VIEW_LEF) $(VIEW_NET) &: $(VIEW_INPUTS) flow/handoff_block.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_block.tcl) RUN_LOG_NAME_STEM=7_handoff_block \
+	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_LEF=$(abspath $(VIEW_LEF)) HANDOFF_NETLIST=$(abspath $(VIEW_NET))
+
+$(VIEW_SS_LIB) $(VIEW_SS_RC) $(VIEW_SDC) &: $(VIEW_INPUTS) flow/handoff_corner.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=7_handoff_slow \
+	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_CORNER=slow HANDOFF_LIB=$(abspath $(VIEW_SS_LIB)) \
+	  HANDOFF_SPEF=$(abspath $(VIEW_SS_RC)) HANDOFF_SDC=$(abspath $(VIEW_SDC))
+
+$(VIEW_FF_LIB) $(VIEW_FF_RC) &: $(VIEW_INPUTS) flow/handoff_corner.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=7_handoff_fast \
+	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_CORNER=fast HANDOFF_LIB=$(abspath $(VIEW_FF_LIB)) \
+	  HANDOFF_SPEF=$(abspath $(VIEW_FF_RC)) HANDOFF_SDC=
+
+$(VIEW_GDS): $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Routed reports and picture
+# ---------------------------------------------------------------------------
+
+# One session for each corner and mode, on the views' parasitics. The
+# typical corner serves the clock-pin slew.
+ROUTE_CORNERS := slow fast typical
+ROUTE_MODES   := func shift
+ROUTE_REPORTS := $(foreach corner,$(ROUTE_CORNERS),$(foreach mode,$(ROUTE_MODES),$(FLOW_REPORTS)/7_route_$(corner)_$(mode).rpt))
+ROUTE_CELLS   := $(FLOW_REPORTS)/7_route_cells.rpt
+ROUTED_IMAGE  := $(FLOW_WORK)/kamacite_dnr.route.png
+
+spef_of_slow    := $(VIEW_SS_RC)
+spef_of_typical := $(VIEW_SS_RC)
+spef_of_fast    := $(VIEW_FF_RC)
+
+.PHONY: route-report route-image
+
+route-report: $(ROUTE_REPORTS) $(ROUTE_CELLS)
+	@grep -h -A3 '^Slack at' $(ROUTE_REPORTS)
+	@grep -h 'worst slew' $(ROUTE_REPORTS)
+	@cat $(ROUTE_CELLS)
+
+$(ROUTE_REPORTS): $(FLOW_REPORTS)/7_route_%.rpt: $(VIEW_SS_RC) $(VIEW_FF_RC) flow/route_report.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_report.tcl) RUN_LOG_NAME_STEM=7_route_$* \
+	  REPORT_ODB=$(abspath $(FINAL_ODB)) REPORT_CORNER=$(word 1,$(subst _, ,$*)) \
+	  REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_SDC=$(abspath constraints/kamacite_dnr_$(word 2,$(subst _, ,$*)).sdc) \
+	  REPORT_SPEF=$(abspath $(spef_of_$(word 1,$(subst _, ,$*)))) REPORT_FILE=$(abspath $@)
+
+$(ROUTE_CELLS): $(FINAL_DEF) flow/route_cells.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_cells.tcl) RUN_LOG_NAME_STEM=7_route_cells \
+	  REPORT_ODB=$(abspath $(FINAL_ODB)) REPORT_FILE=$(abspath $@) \
+	  SYNTH_NETLIST_COPY=$(abspath $(FLOW_RESULTS))/1_2_yosys.v
+
+route-image: $(ROUTED_IMAGE)
+
+$(ROUTED_IMAGE): $(FINAL_DEF) flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(VIEWER_EXE) \
+	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=7_route_image \
+	  IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=480
+	test -s $@
