@@ -9,7 +9,7 @@ SHELL := /bin/bash
 DESIGN      := kamacite_dnr
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(DESIGN).toml
-SIGNOFF_J   ?= 8
+SIGNOFF_J   ?= 4
 
 # tool commands first, then each area's rules
 include tools/tools.mk
@@ -54,7 +54,17 @@ lock:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-signoff-checks: checks
+# the project's own checks on the routed layout
+signoff-checks: final
+	$(MAKE) --no-print-directory checks CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
+	  CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF_slow=$(VIEW_SS_RC) CHECK_SPEF_fast=$(VIEW_FF_RC)
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
+	$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) --liberty $(SYNTH_LIBERTY)
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J)
+# every level from a clean checkout to GDS and the hand-off views, the
+# sign-off command, then the own checks; both run even if one fails
+signoff: final views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status

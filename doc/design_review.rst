@@ -33,24 +33,24 @@ R3   A stripe's last rows are never drained, and the   serious   Last reference 
 R4   "Final once reference row y+4 has left" never     serious   r_f(y) = min(2 floor((y+4)/2), H-4)               every bench run (all stripes complete,
      fires for odd or last rows                                                                                    H = 8 included)
 R5   Clock gates closed in reset block the             serious   Gates open while the domain's synchronized        bench reset runs from a random start;
-     synchronous resets and the clear sweep                      reset is active and during the sweep              four-state power-up simulation
+     synchronous resets and the clear sweep                      reset is active and during the sweep              four-state reset check (make xcheck)
 R6   A core reset alone loses the configuration        serious   Core raises configuration-needed, the ring        bench reset_core (ring registers kept,
                                                                  answers with its registers, in_ready waits        traffic checked against configured H)
-R7   An update 3 cycles after another reads on the    serious   Bypass also from the word written in the          forwarding proof; bench dense
+R7   An update 3 cycles after another reads on the     serious   Bypass also from the word written in the         forwarding proof; bench dense
      edge of the earlier write                                   previous cycle, a 4:1 mux
 R8   A new row pair costs the matcher about 25         serious   Shadow window filled in idle guide-port cycles,   bench sustained (cycles per block at
      cycles per 16 blocks                                        budget 384 cycles per row pair                    the ports)
-R9   The lane rule picks 6 lanes on a small overrun    serious   LANES fixed at 8 (see S5)                         first synthesis count (runs)
-R10  A macro clock pin on a register leaf breaks the   serious   Each macro clock pin on its own buffer, macro     first routed run: clock-pin slew at every
+R9   The lane rule picks 6 lanes on a small overrun    serious   LANES fixed at 8 (see S5)                         run synth_first_lanes8
+R10  A macro clock pin on a register leaf breaks the   serious   Each macro clock pin on its own buffer, macro     run route_full_4: clock-pin slew at every
      60 ps slew limit and needs hold buffers                     clocked about 20 ps ahead                         corner, hold into macros at FF
 R11  Power and IR drop were not budgeted               serious   Power budget, macro power views, bumps 50 um      static IR at the floorplan and at sign-off
                                                                  apart, register files on open M7 bands
-R12  The outline leaves too little area for full      minor     Outline sized from the scan netlist and the       floorplan from the synthesized netlist
+R12  The outline leaves too little area for full       minor     Outline sized from the scan netlist and the      run route_full_4 (outline from the netlist)
      scan                                                        first placement's buffers
 R13  Inverse and gather need a whole stack of pixels   minor     One stack of staging in each                      every bench run
 R14  An odd or small H divides by zero                 minor     H held as H/2 and clamped to 4..1023              bench illegal
 R15  A misplaced FIRST flag restarts a stripe          minor     Framing by count, sticky FRAME_ERROR              bench frame
-R16  A ring operation right after a ring reset is     minor     Ring master waits 4 cfg_clk cycles                bench reset_ring
+R16  A ring operation right after a ring reset is      minor     Ring master waits 4 cfg_clk cycles               bench reset_ring
      dropped
 ===  ================================================  ========  ===============================================  ==========================================
 
@@ -73,5 +73,5 @@ S4   One sigma2 for Haar outputs whose noise differs   serious   sigma2 / 4 for 
      by a factor of eight                                        second-level and 2 sigma2 for the first-level
                                                                  differences
 S5   "Nearest 52,000 cells" picks fewer than 8 lanes,  serious   LANES fixed at 8; the outline is sized from the   bench sustained; first synthesis count
-     which cannot meet 24 cycles per block                       8-lane netlist                                    (runs)
+     which cannot meet 24 cycles per block                       8-lane netlist                                    (run synth_first_lanes8)
 ===  ================================================  ========  ===============================================  ==========================================

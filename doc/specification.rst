@@ -423,15 +423,15 @@ Ten macros hold the buffers. The kit ships no behavioural model for
 fakeram7_128x64 and fakeram7_64x256 and a model with the wrong ports for
 fakeregfile_128x64, so the project has its own models of all three.
 
-================  =====  ===================  ===============================
-Macro             Count  Use                  Organization
-================  =====  ===================  ===============================
-fakeram7_128x64   1      guide rows           16 rows x 8 words, 5 pixels
-fakeram7_128x64   4      color rows           6 rows x 20 words a bank,
-                                              2 pixels a word
-fakeram7_64x256   1      stack buffer         2 slots x 12 words
-fakeregfile_128x64 4     aggregation sums     16 rows x 32 columns over 4 banks
-================  =====  ===================  ===============================
+==================  =====  ===================  ===============================
+Macro               Count  Use                  Organization
+==================  =====  ===================  ===============================
+fakeram7_128x64     1      guide rows           16 rows x 8 words, 5 pixels
+fakeram7_128x64     4      color rows           6 rows x 20 words a bank,
+                                                2 pixels a word
+fakeram7_64x256     1      stack buffer         2 slots x 12 words
+fakeregfile_128x64  4      aggregation sums     16 rows x 32 columns over 4 banks
+==================  =====  ===================  ===============================
 
 A read of the address written in the same cycle returns undefined data in
 the models, and the design never depends on it. Every macro input comes
@@ -512,8 +512,8 @@ Core                                        257.74 x 171.72 um
 Die (core plus 1.08 um margin)              259.90 x 173.88 um
 ==========================================  ===============
 
-These figures come from the first placement (run place-01 in the run
-records). The plan's 181 x 121 um assumed about 6,400 flip-flops and 52,000
+These figures come from the floorplan of the routed run route_full_4 in
+the run records, the same as the first placement's. The plan's 181 x 121 um assumed about 6,400 flip-flops and 52,000
 cells. The design has 28,908 flip-flops and about 112,000 synthesized cells,
 because every stage buffer and every stack of staging holds whole stacks
 (section 7). The outline is frozen at RTL freeze from the frozen netlist.
@@ -556,7 +556,7 @@ integration notes.
 =======
 
 The size was first counted at the first synthesis at LANES = 8 (run
-synth-01). The plan estimated 57,200 cells with about 6,400 registers. The
+synth_first_lanes8). The plan estimated 57,200 cells with about 6,400 registers. The
 measured design is about twice that, because ASAP7's only scan flip-flop
 has an inverted output and no enable, so each register costs a flip-flop,
 an inverter and a hold multiplexer, and because the beat pipeline holds

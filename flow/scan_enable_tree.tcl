@@ -93,7 +93,7 @@ proc build_level {loads tile fanout master prefix} {
       set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
       $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm Y] connect $net
       foreach member $group {
         [lindex $member 0] connect $net
