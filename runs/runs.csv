@@ -3,6 +3,8 @@ synth_first_lanes8,2026-12-23,656cd03,synthesis,-125.0,-18117.7,-,-,-,111697,212
 route_first,2026-12-23,391b780,detailed route,0.0,0.0,-,3,47,129723,25058.0,first tree and route in a scratch area; worst setup +17.9 ps at global route; 47 end-of-line faults at the west aggregation banks' pins
 route_pin_columns,2026-12-23,391b780,GDS,0.0,0.0,7.4,5,0,129723,25058.0,M5 kept off the macro pin columns during routing; func mode only; setup +23.3 ps slow; TT clock-pin slew 54.2 ps on a BUFx3
 route_adjust20,2026-12-23,391b780,detailed route,-,-,-,0,0,-,-,global route derated 20% in place of 25%; judged on overflow and router faults only
-route_full_1,2026-12-23,656cd03,GDS,0.0,0.0,-102.2,2,0,132194,25205.3,first run of the make rules; func met (setup +40.3 ps slow, hold +7.6 ps fast); shift hold fails at the 8 core scan_in ports; input unit's gate an ICGx3 at 153 ps slew
+route_full_1,2026-12-23,656cd03,GDS,0.0,0.0,-102.2,2,0,132194,25205.3,first run of the make rules; func met (setup +40.3 ps slow and hold +7.6 ps fast); shift hold fails at the 8 core scan_in ports; input unit's gate an ICGx3 at 153 ps slew
 route_full_2,2026-12-24,d1a181d,GDS,0.0,0.0,7.6,1,0,131941,25211.1,scan input hold repaired and clock gates sized; sign-off timing and layout groups pass but port_buffers (cfg_rst_n left bare by placement's repair)
 route_full_3,2026-12-24,52170d8,GDS,0.0,0.0,4.9,2,0,131050,25332.1,netlist of the back end timing changes; bare input ports buffered after the tree; 2 gcell edges over derated capacity in the stack buffer's pin column blockage
+route_full_4,2026-12-24,52170d8,GDS,0.0,0.0,4.1,0,0,130990,25326.9,pin column blockage added before detailed routing only; the sign-off groups that were run all pass (setup +45.3 ps SS and hold +4.1 ps FF shift)
+route_full_5,2026-12-24,9db741d,GDS,0.0,0.0,4.9,1,0,130990,25332.1,buffer nets renamed apart from their cells so the sign-off reads the netlist; flow report: setup +35.5 ps slow; one gcell edge one track over the derated capacity; input of the first whole sign-off run

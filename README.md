@@ -9,29 +9,38 @@ Wiener weights that shrink the color stack, and the filtered blocks are
 averaged back into each pixel with their stack weights. It is hardened as
 one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
-![Routed layout](runs/route-01.png)
+![Routed layout, power grid left out (run route_full_5)](runs/route_full_5.png)
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the layout flow to GDS are complete at full size; the first
-routed layout and its sign-off run are recorded in runs/. What is open is
-listed in signoff/pending and below.
+The block is **not signed off**. The RTL, the testbench, the reference
+model, the constraints and the layout flow to GDS and the hand-off views are
+complete at full size, and RTL freeze has not been declared. The timing,
+clock, electrical, placement, grid, routing, LVS and equivalence checks of
+the sign-off command pass on the routed layout; the first whole sign-off run
+(signoff_full_1) found unlisted clock-domain crossings and unlisted reserved
+input bits, both now listed in the configuration but not yet rerun, and its
+remaining checks are recorded in runs/signoff_full_1.rst. Open items stand
+in signoff/pending.
 
-Targets against measured results. Figures come from the run named in each
-row (runs/runs.csv) at commit RESULT_COMMIT.
+Targets against measured results. The figures come from the run named in
+each row (runs/runs.csv), on the RTL of commit 52170d8.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at SS and FF | SIGNOFF PASS | TBD | signoff-01 |
-| Core clock at SS | 1.0 GHz | setup WNS +40.3 ps (flow report) | route-01 |
-| Hold at FF | no violation | +7.6 ps (flow report) | route-01 |
-| Aggregation loop slack | >= 0, no exception | TBD | route-01 |
-| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles, 256 blocks) | bench sustained |
-| SLVT share | <= 32% of cells | 3.9% | route-01 |
-| Static IR drop | <= 2% per rail | TBD | signoff-01 |
-| Size | about 52,000 cells | 110,575 synthesized, 132,194 placed | route-01 |
-| Router DRC | none | 0 | route-01 |
+| Sign-off at SS and FF | SIGNOFF PASS | not yet (see signoff/pending) | signoff_full_1 |
+| Setup at SS, 1.0 GHz | slack >= 0 | +45.3 ps func, +583.7 ps shift | route_full_4, sign-off slack |
+| Hold at FF | slack >= 0 | +8.2 ps func, +4.1 ps shift | route_full_4, sign-off slack |
+| Aggregation loop | slack >= 0, no exception | SS +262.7 / +29.6 ps, FF +588.1 / +10.0 ps (setup / hold) | route_full_4, make loop-slack |
+| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | bench sustained |
+| SLVT share | <= 32% of cells | 3.3% | route_full_5 |
+| Clock-pin slew at TT | <= 60 ps | 27.2 ps | route_full_4, sign-off clocks |
+| Static IR drop | <= 2% per rail | not yet measured at the bumps | signoff_full_1 |
+| Size | about 52,000 cells | 112,260 synthesized cells in 130,990 placed | route_full_5 |
+| Router DRC | none | 0 | route_full_5 |
+
+The block is about twice the requirements' size estimate. The block
+specification (section 7) gives the reasons.
 
 ## Layout of the repository
 
