@@ -52,7 +52,17 @@ two reset synchronizers, each domain's synchronized reset into the other,
 the two status bits, the configuration-needed level, CORE_READY, the
 handshake's request and acknowledge, and the transfer data held stable
 between them. They are now listed with their schemes (synchroniser, reset,
-qualified). Neither change has been run again yet.
+qualified). A run of the structure and crossings checks alone on the same
+layout then found nothing to fail but the two pending rows that had listed
+these misses, which were removed:
+
+.. code-block:: text
+
+   FAIL  structure    7 of 8 items passed, 73 s
+           fail pending/unread_input: nothing fails under the pending row ...: remove the row
+           note: unread inputs that are listed: 23
+   FAIL  crossings    7 of 8 items passed, 167 s
+           fail pending/unlisted/func: nothing fails under the pending row ...: remove the row
 
 An earlier attempt at the structure and crossings checks stopped before
 either could judge, because the netlist gave a net and a cell one name (the

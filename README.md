@@ -19,8 +19,9 @@ complete at full size, and RTL freeze has not been declared. The timing,
 clock, electrical, placement, grid, routing, LVS and equivalence checks of
 the sign-off command pass on the routed layout; the first whole sign-off run
 (signoff_full_1) found unlisted clock-domain crossings and unlisted reserved
-input bits, both now listed in the configuration but not yet rerun, and its
-remaining checks are recorded in runs/signoff_full_1.rst. Open items stand
+input bits; both are now listed in the configuration, and a rerun of those
+two checks passes. Its remaining checks are recorded in
+runs/signoff_full_1.rst. Open items stand
 in signoff/pending.
 
 Targets against measured results. The figures come from the run named in
