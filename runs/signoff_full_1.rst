@@ -20,10 +20,11 @@ cores:
 2. Results
 ==========
 
-The checks that had finished when this record was written are listed
-below. The run was still going on the timing, power, IR, DRC, gate-level
-simulation, RTL comparison and function groups, so their outcome is not
-recorded here.
+The checks that had finished after 47 minutes, when this record was
+written, are listed below. Routing, clocks, sdc, constrained, exceptions,
+power, IR drop, DRC, gate-level simulation, the RTL comparison, mutants,
+goals, faults and record had not finished, so their outcome is not recorded
+here.
 
 .. code-block:: text
 
@@ -41,6 +42,13 @@ recorded here.
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
    FAIL  crossings    1 of 2 items passed, 1246 s
            fail unlisted/func: 37 crossings with no [[crossing]] entry
+   PASS  coverage     3 of 3 items passed, 1733 s
+   PASS  bench        16 of 16 items passed, 1842 s
+   PASS  electrical   13 of 13 items passed, 2312 s
+   PASS  parasitics   3 of 3 items passed, 2318 s
+   PASS  slack        36 of 36 items passed, 2330 s
+   PASS  corners      11 of 11 items passed, 2330 s
+   PASS  macros       15 of 15 items passed, 2821 s
 
 3. Cause and fix
 ================
@@ -73,6 +81,7 @@ nets apart, which run route_full_5 carries.
 ==============
 
 Static IR drop at the bump feed points, power, DRC, gate-level simulation,
-and the sign-off timing of this exact layout were not complete when this
-record was written. The timing, clock and electrical groups passed on the
-layout of run route_full_4, from the same netlist.
+the RTL comparison, the clock and routing checks of this exact layout, and
+the figures file (--record) were not complete when this record was written.
+The clock and routing groups passed on the layout of run route_full_4, from
+the same netlist.

@@ -15,9 +15,10 @@ one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
 The block is **not signed off**. The RTL, the testbench, the reference
 model, the constraints and the layout flow to GDS and the hand-off views are
-complete at full size, and RTL freeze has not been declared. The timing,
-clock, electrical, placement, grid, routing, LVS and equivalence checks of
-the sign-off command pass on the routed layout; the first whole sign-off run
+complete at full size, and RTL freeze has not been declared. The slack,
+electrical, corners, parasitics, placement, grid, macros, LVS, equivalence,
+coverage and bench checks of the sign-off command pass on the routed layout
+(clocks and routing on the previous layout of the same netlist); the first whole sign-off run
 (signoff_full_1) found unlisted clock-domain crossings and unlisted reserved
 input bits; both are now listed in the configuration, and a rerun of those
 two checks passes. Its remaining checks are recorded in
