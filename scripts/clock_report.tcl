@@ -68,6 +68,16 @@ read_sdc $::env(CHECK_SDC)
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 
+# In shift mode scan_en is held at 1, and with the test enable of a clock
+# gate held at 1 the timer passes no rising edge through the gate, so every
+# register behind one would read as unclocked. A clock gate's delay from
+# CLK to GCLK does not depend on its enables, so the tree is measured with
+# scan_en left free; the mode's clocks, periods and clock-path limits stay.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "clock_report: $corner $mode, case analysis on scan_en lifted for the tree walk"
+}
+
 if {$stage eq "route"} {
   if {$::env(CHECK_SPEF) eq ""} {
     fail "a routed design needs its SPEF"
