@@ -11,6 +11,9 @@
 PNR_EXE    ?= $(shell command -v laypnr)
 VIEWER_EXE ?= $(shell command -v openroad)
 
+# printed into the layout stages' content stamps
+PNR_VERSION = $(PNR_EXE) -version
+
 # ---------------------------------------------------------------------------
 # Four-state simulation
 # ---------------------------------------------------------------------------
