@@ -53,6 +53,30 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/write_views.tcl $(wildcard flow/floorpl
                      flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/floorplan_pins.tcl
 
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage depends on the stamp of its committed inputs, not on their dates.
+# The stamp is rewritten only when the content of an input, or the layout
+# tool's version, has changed, so a fresh checkout of the same files over a
+# kept build folder rebuilds nothing. STAMP_INPUTS_name lists each stamp's
+# files; $(call stamp,name) is its path.
+STAMP_DIR := $(FLOW_WORK)/stamps
+stamp      = $(STAMP_DIR)/$(1).sha256
+
+STAMP_INPUTS_constraints := $(sort $(wildcard $(dir $(FLOW_SDC))*.sdc))
+STAMP_INPUTS_floorplan   := $(FLOORPLAN_SCRIPTS)
+STAMP_INPUTS_place       := $(PLACE_SCRIPTS)
+
+.PHONY: stamp-inputs
+
+$(STAMP_DIR)/%.sha256: stamp-inputs
+	@mkdir -p $(@D)
+	@test -n "$(strip $(STAMP_INPUTS_$*))" || { echo "no inputs listed for the stamp $*"; exit 1; }
+	@{ $(PNR_VERSION); sha256sum $(STAMP_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: floorplan place place-report layout-image check-floorplan
 
 # ---------------------------------------------------------------------------
@@ -65,7 +89,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 
 # A one-line SDC that sources the project's own, so that its relative
 # sources resolve from the constraints folder.
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(call stamp,constraints)
 	@mkdir -p $(@D)
 	echo "source $(abspath $(FLOW_SDC))" > $@
 
@@ -75,7 +99,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
 floorplan: $(FLOORPLAN_DEF)
 
-$(FLOORPLAN_DEF): $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_SCRIPTS)
+$(FLOORPLAN_DEF): $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(call stamp,floorplan)
 	$(FLOW_MAKE) do-1_synth
 	$(FLOW_MAKE) do-floorplan
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=2_write_views \
@@ -87,7 +111,7 @@ $(FLOORPLAN_DEF): $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FL
 
 place: $(PLACED_DEF) $(PLACED_REPORT) $(PLACED_IMAGE)
 
-$(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DEF) $(PLACE_SCRIPTS)
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DEF) $(call stamp,place)
 	$(FLOW_MAKE) do-place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=3_write_views \
 	  VIEW_ODB=$(abspath $(FLOW_RESULTS))/3_place.odb VIEW_DEF=$(abspath $(PLACED_DEF)) \
@@ -95,7 +119,9 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DEF) $(PLACE_SCRIPTS)
 
 place-report: $(PLACED_REPORT)
 
-$(PLACED_REPORT): $(PLACED_DEF) flow/place_report.tcl
+STAMP_INPUTS_place_report := flow/place_report.tcl
+
+$(PLACED_REPORT): $(PLACED_DEF) $(call stamp,place_report)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report \
 	  REPORT_FILE=$(abspath $@) SYNTH_NETLIST_COPY=$(abspath $(FLOW_RESULTS))/1_2_yosys.v
 
@@ -105,7 +131,9 @@ $(PLACED_REPORT): $(PLACED_DEF) flow/place_report.tcl
 
 layout-image: $(PLACED_IMAGE)
 
-$(PLACED_IMAGE): $(PLACED_DEF) scripts/layout_image.tcl
+STAMP_INPUTS_layout_image := scripts/layout_image.tcl
+
+$(PLACED_IMAGE): $(PLACED_DEF) $(call stamp,layout_image)
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(VIEWER_EXE) \
 	  RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=3_layout_image \
 	  IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@)
@@ -138,14 +166,18 @@ FINAL_SCRIPTS := flow/final_report_prepare.tcl flow/gds_pin_metal.py
 
 .PHONY: cts route final
 
+STAMP_INPUTS_cts   := $(CTS_SCRIPTS)
+STAMP_INPUTS_route := $(ROUTE_SCRIPTS)
+STAMP_INPUTS_final := $(FINAL_SCRIPTS)
+
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACED_DEF) $(CTS_SCRIPTS)
+$(CTS_ODB): $(PLACED_DEF) $(call stamp,cts)
 	$(ROUTE_MAKE) do-cts
 
 route: $(ROUTE_ODB)
 
-$(ROUTE_ODB): $(CTS_ODB) $(ROUTE_SCRIPTS)
+$(ROUTE_ODB): $(CTS_ODB) $(call stamp,route)
 	$(ROUTE_MAKE) do-route
 
 # The DEF and the netlist are written from the routed database before
@@ -153,7 +185,7 @@ $(ROUTE_ODB): $(CTS_ODB) $(ROUTE_SCRIPTS)
 # copied onto drawn metal.
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ROUTE_ODB) $(FINAL_SCRIPTS)
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ROUTE_ODB) $(call stamp,final)
 	$(ROUTE_MAKE) do-finish
 	$(ROUTE_MAKE) do-gds
 	@mkdir -p $(FINAL_DIR)
@@ -176,24 +208,27 @@ VIEW_SS_LIB := $(VIEWS_DIR)/kamacite_dnr_ss.lib
 VIEW_FF_LIB := $(VIEWS_DIR)/kamacite_dnr_ff.lib
 VIEW_SS_RC  := $(VIEWS_DIR)/kamacite_dnr_ss.spef
 VIEW_FF_RC  := $(VIEWS_DIR)/kamacite_dnr_ff.spef
-VIEW_INPUTS := $(FINAL_DEF) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+VIEW_INPUTS := $(FINAL_DEF) $(call stamp,constraints)
+
+STAMP_INPUTS_handoff_block  := flow/handoff_block.tcl
+STAMP_INPUTS_handoff_corner := flow/handoff_corner.tcl
 
 .PHONY: views
 
 views: $(VIEW_LEF) $(VIEW_NET) $(VIEW_SDC) $(VIEW_GDS) $(VIEW_SS_LIB) $(VIEW_FF_LIB) $(VIEW_SS_RC) $(VIEW_FF_RC)
 
-$(VIEW_LEF) $(VIEW_NET) &: $(VIEW_INPUTS) flow/handoff_block.tcl
+$(VIEW_LEF) $(VIEW_NET) &: $(VIEW_INPUTS) $(call stamp,handoff_block)
 	@mkdir -p $(VIEWS_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_block.tcl) RUN_LOG_NAME_STEM=7_handoff_block \
 	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_LEF=$(abspath $(VIEW_LEF)) HANDOFF_NETLIST=$(abspath $(VIEW_NET))
 
-$(VIEW_SS_LIB) $(VIEW_SS_RC) $(VIEW_SDC) &: $(VIEW_INPUTS) flow/handoff_corner.tcl
+$(VIEW_SS_LIB) $(VIEW_SS_RC) $(VIEW_SDC) &: $(VIEW_INPUTS) $(call stamp,handoff_corner)
 	@mkdir -p $(VIEWS_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=7_handoff_slow \
 	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_CORNER=slow HANDOFF_LIB=$(abspath $(VIEW_SS_LIB)) \
 	  HANDOFF_SPEF=$(abspath $(VIEW_SS_RC)) HANDOFF_SDC=$(abspath $(VIEW_SDC))
 
-$(VIEW_FF_LIB) $(VIEW_FF_RC) &: $(VIEW_INPUTS) flow/handoff_corner.tcl
+$(VIEW_FF_LIB) $(VIEW_FF_RC) &: $(VIEW_INPUTS) $(call stamp,handoff_corner)
 	@mkdir -p $(VIEWS_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=7_handoff_fast \
 	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_CORNER=fast HANDOFF_LIB=$(abspath $(VIEW_FF_LIB)) \
@@ -226,20 +261,24 @@ route-report: $(ROUTE_REPORTS) $(ROUTE_CELLS)
 	@grep -h 'worst slew' $(ROUTE_REPORTS)
 	@cat $(ROUTE_CELLS)
 
-$(ROUTE_REPORTS): $(FLOW_REPORTS)/7_route_%.rpt: $(VIEW_SS_RC) $(VIEW_FF_RC) flow/route_report.tcl
+STAMP_INPUTS_route_report := flow/route_report.tcl constraints/kamacite_dnr_func.sdc constraints/kamacite_dnr_shift.sdc
+STAMP_INPUTS_route_cells  := flow/route_cells.tcl
+STAMP_INPUTS_route_image  := flow/route_image.tcl
+
+$(ROUTE_REPORTS): $(FLOW_REPORTS)/7_route_%.rpt: $(VIEW_SS_RC) $(VIEW_FF_RC) $(call stamp,route_report)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_report.tcl) RUN_LOG_NAME_STEM=7_route_$* \
 	  REPORT_ODB=$(abspath $(FINAL_ODB)) REPORT_CORNER=$(word 1,$(subst _, ,$*)) \
 	  REPORT_MODE=$(word 2,$(subst _, ,$*)) REPORT_SDC=$(abspath constraints/kamacite_dnr_$(word 2,$(subst _, ,$*)).sdc) \
 	  REPORT_SPEF=$(abspath $(spef_of_$(word 1,$(subst _, ,$*)))) REPORT_FILE=$(abspath $@)
 
-$(ROUTE_CELLS): $(FINAL_DEF) flow/route_cells.tcl
+$(ROUTE_CELLS): $(FINAL_DEF) $(call stamp,route_cells)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_cells.tcl) RUN_LOG_NAME_STEM=7_route_cells \
 	  REPORT_ODB=$(abspath $(FINAL_ODB)) REPORT_FILE=$(abspath $@) \
 	  SYNTH_NETLIST_COPY=$(abspath $(FLOW_RESULTS))/1_2_yosys.v
 
 route-image: $(ROUTED_IMAGE)
 
-$(ROUTED_IMAGE): $(FINAL_DEF) flow/route_image.tcl
+$(ROUTED_IMAGE): $(FINAL_DEF) $(call stamp,route_image)
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(VIEWER_EXE) \
 	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=7_route_image \
 	  IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=480
