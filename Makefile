@@ -19,7 +19,7 @@ include formal/forwarding.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: help ci ci-function ci-early lock signoff signoff-checks
+.PHONY: help ci ci-function ci-early lock signoff signoff-checks signoff-check-faults
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -29,6 +29,7 @@ help:
 	@echo "make synth       synthesis and the size table"
 	@echo "make place       floorplan, scan and placement"
 	@echo "make signoff     the whole layout and the full sign-off"
+	@echo "make signoff-check-faults  the own checks, each on a bad input"
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -54,12 +55,23 @@ lock:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# the project's own checks on the routed layout
-signoff-checks: final
-	$(MAKE) --no-print-directory checks CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
+# the project's own checks on the routed layout: scan shift, four-state
+# reset, loop slack, clock tree, floorplan and utilization, size and SLVT
+# share. Every check runs even if an earlier one fails.
+signoff-checks: final views
+	status=0; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
+	  CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF_slow=$(VIEW_SS_RC) CHECK_SPEF_fast=$(VIEW_FF_RC) || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) --liberty $(SYNTH_LIBERTY) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-checks: FAIL, see the lines above"; exit 1; fi; \
+	echo "signoff-checks: PASS"
+
+# the project's own checks, each on a bad input that it must refuse
+signoff-check-faults: final views
+	$(MAKE) --no-print-directory checks-faults CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF_slow=$(VIEW_SS_RC) CHECK_SPEF_fast=$(VIEW_FF_RC)
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST)
-	$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) --liberty $(SYNTH_LIBERTY)
 
 # every level from a clean checkout to GDS and the hand-off views, the
 # sign-off command, then the own checks; both run even if one fails

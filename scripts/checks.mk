@@ -14,7 +14,7 @@ CHECK_DEF     ?= build/flow/kamacite_dnr.place.def
 CHECK_NETLIST ?= build/flow/kamacite_dnr.place.v
 CHECK_SPEF    ?=
 
-.PHONY: checks xcheck scan-shift loop-slack clock-report
+.PHONY: checks checks-faults xcheck scan-shift loop-slack clock-report
 
 checks: xcheck scan-shift loop-slack clock-report
 
@@ -61,11 +61,11 @@ XCHECK_MACROS  := $(sort $(wildcard macros/*.v))
 XCHECK_TIMEOUT ?= 3600
 
 ifeq ($(strip $(XCHECK_NETLIST)),)
-XCHECK_WORK    := $(CHECK_BUILD)/xcheck/rtl
+XCHECK_WORK    ?= $(CHECK_BUILD)/xcheck/rtl
 XCHECK_DESIGN  := $(sort $(wildcard $(XCHECK_RTL)/*.sv)) $(XCHECK_MACROS) tb/cells/ICGx1_ASAP7_75t_L.v
 XCHECK_OPTIONS :=
 else
-XCHECK_WORK    := $(CHECK_BUILD)/xcheck/netlist
+XCHECK_WORK    ?= $(CHECK_BUILD)/xcheck/netlist
 XCHECK_DESIGN  := $(XCHECK_NETLIST) $(XCHECK_MACROS) $(CHECK_CELLS)
 XCHECK_OPTIONS := $(CHECK_SIM_GATES)
 endif
@@ -77,11 +77,11 @@ xcheck: $(if $(XCHECK_NETLIST),$(CHECK_CELLS))
 	done
 	@python3 tests/xcheck/closed_gates.py $(XCHECK_WORK)/closed_gates.sv $(filter-out $(CHECK_CELLS),$(XCHECK_DESIGN)) \
 	  || { echo "xcheck: FAIL, no clock gate to start closed"; exit 1; }
-	@timeout $(XCHECK_TIMEOUT) \
+	@code=0; \
+	timeout $(XCHECK_TIMEOUT) \
 	  $(call CHECK_SIM,xcheck_tb,$(XCHECK_OPTIONS) $(XCHECK_DESIGN) $(XCHECK_WORK)/closed_gates.sv tests/xcheck/xcheck_tb.sv) \
-	  > $(XCHECK_WORK)/xcheck.log 2>&1; \
-	code=$$?; \
-	grep '^XCHECK' $(XCHECK_WORK)/xcheck.log; \
+	  > $(XCHECK_WORK)/xcheck.log 2>&1 || code=$$?; \
+	grep '^XCHECK' $(XCHECK_WORK)/xcheck.log || true; \
 	if [ $$code -ne 0 ]; then echo "xcheck: FAIL, exit code $$code, see $(XCHECK_WORK)/xcheck.log"; exit 1; fi; \
 	if grep -q '^XCHECK FAIL' $(XCHECK_WORK)/xcheck.log || ! grep -qx 'XCHECK PASS' $(XCHECK_WORK)/xcheck.log; then \
 	  echo "xcheck: FAIL, no pass line, see $(XCHECK_WORK)/xcheck.log"; exit 1; \
@@ -92,23 +92,25 @@ xcheck: $(if $(XCHECK_NETLIST),$(CHECK_CELLS))
 # Scan shift through every chain
 # ---------------------------------------------------------------------------
 
-SCAN_WORK    := $(CHECK_BUILD)/scan_shift
+SCAN_WORK    ?= $(CHECK_BUILD)/scan_shift
 SCAN_TIMEOUT ?= 3600
 
 # The testbench is written even when a chain cannot be traced, so that the
-# other chains are still simulated. Either failure fails the target.
+# other chains are still simulated. Either failure fails the target. The
+# recipes run under bash -e, so each failing step is caught with || and
+# reported before the target fails.
 scan-shift: $(CHECK_CELLS)
 	@test -f $(CHECK_NETLIST) || { echo "scan-shift: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
 	@rm -rf $(SCAN_WORK)
 	@mkdir -p $(SCAN_WORK)
-	@python3 scripts/scan_shift.py $(CHECK_NETLIST) --out $(SCAN_WORK); \
-	traced=$$?; \
+	@traced=0; \
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --out $(SCAN_WORK) || traced=$$?; \
 	test -f $(SCAN_WORK)/scan_shift_tb.sv || { echo "scan-shift: FAIL, no chain could be traced"; exit 1; }; \
+	code=0; \
 	timeout $(SCAN_TIMEOUT) \
 	  $(call CHECK_SIM,scan_shift_tb,$(CHECK_SIM_GATES) $(CHECK_NETLIST) $(XCHECK_MACROS) $(CHECK_CELLS) $(SCAN_WORK)/scan_shift_tb.sv) \
-	  > $(SCAN_WORK)/scan_shift.log 2>&1; \
-	code=$$?; \
-	grep '^SCAN' $(SCAN_WORK)/scan_shift.log; \
+	  > $(SCAN_WORK)/scan_shift.log 2>&1 || code=$$?; \
+	grep '^SCAN' $(SCAN_WORK)/scan_shift.log || true; \
 	if [ $$traced -ne 0 ]; then echo "scan-shift: FAIL, a chain could not be traced, see $(SCAN_WORK)/chains.txt"; exit 1; fi; \
 	if [ $$code -ne 0 ]; then echo "scan-shift: FAIL, exit code $$code, see $(SCAN_WORK)/scan_shift.log"; exit 1; fi; \
 	if grep -q '^SCAN FAIL' $(SCAN_WORK)/scan_shift.log || ! grep -qx 'SCAN PASS' $(SCAN_WORK)/scan_shift.log; then \
@@ -123,8 +125,8 @@ scan-shift: $(CHECK_CELLS)
 # CHECK_STAGE is place for a placed DEF with estimated wires and ideal
 # clocks, or route for a routed DEF with its SPEF and propagated clocks.
 CHECK_STAGE     ?= place
-CHECK_CORNERS   := slow fast
-CHECK_MODES     := func shift
+CHECK_CORNERS   ?= slow fast
+CHECK_MODES     ?= func shift
 CHECK_TIMEOUT   ?= 1800
 CHECK_SPEF_slow ?= $(CHECK_SPEF)
 CHECK_SPEF_fast ?= $(CHECK_SPEF)
@@ -165,7 +167,7 @@ CHECK_INPUTS = $(CHECK_DEF) $(CHECK_LEF) $(CHECK_LIBERTY_slow) $(CHECK_LIBERTY_f
 # Aggregation loop slack
 # ---------------------------------------------------------------------------
 
-LOOP_WORK := $(CHECK_BUILD)/loop_slack
+LOOP_WORK ?= $(CHECK_BUILD)/loop_slack
 
 # Each corner runs in a session of its own, with the functional SDC.
 loop-slack:
@@ -178,7 +180,7 @@ loop-slack:
 	$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,$(corner),func,$(LOOP_WORK)) timeout $(CHECK_TIMEOUT) \
 	    $(call CHECK_TIMER,scripts/loop_slack.tcl) > $(LOOP_WORK)/$(corner).log 2>&1 || failed=1; \
-	  grep -e '^loop ' -e '^loop_slack:' $(LOOP_WORK)/$(corner).log; \
+	  grep -e '^loop ' -e '^loop_slack:' $(LOOP_WORK)/$(corner).log || true; \
 	  test $$(grep -c '^loop $(corner) ' $(LOOP_WORK)/$(corner).log) -eq 1 || failed=1;) \
 	if [ $$failed -ne 0 ]; then echo "loop-slack: FAIL, see $(LOOP_WORK)"; exit 1; fi; \
 	echo "loop-slack: PASS on $(CHECK_DEF)"
@@ -187,7 +189,7 @@ loop-slack:
 # Clock skew, insertion delay and tree slew
 # ---------------------------------------------------------------------------
 
-CLOCK_WORK := $(CHECK_BUILD)/clock_report
+CLOCK_WORK ?= $(CHECK_BUILD)/clock_report
 
 clock-report:
 	@for file in $(CHECK_INPUTS); do \
@@ -203,3 +205,52 @@ clock-report:
 	  grep -q '^clock_report: PASS $(corner) $(mode)$$' $(CLOCK_WORK)/$(corner)_$(mode).log || failed=1;)) \
 	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL, see $(CLOCK_WORK)"; exit 1; fi; \
 	echo "clock-report: PASS on $(CHECK_DEF)"
+
+# ---------------------------------------------------------------------------
+# Each own check on a bad input
+# ---------------------------------------------------------------------------
+
+# Every check above, and the size and floorplan scripts, is run once on an
+# input that it must refuse. The target passes only when each of them fails
+# and prints its own failure line; a check that passes a bad input fails it.
+#   scan-cut       a scan flip-flop's scan input tied low (no chain trace)
+#   scan-held      a scan flip-flop's scan enable tied low (no flush)
+#   xcheck-reset   the RTL without the reset of out_valid
+#   loop-period    clk at 600 ps, below the aggregation loop's delay
+#   clock-slew     a 40 ps clock-path slew limit on clk, slow corner
+#   slvt-share     every LVT cell swapped for its SLVT twin
+#   utilization    a flow configuration that asks for 60% utilization
+FAULT_WORK    := $(CHECK_BUILD)/faults
+FAULT_EXPECT   = tests/checks/expect_failure.sh
+
+checks-faults: $(CHECK_CELLS)
+	@test -f $(CHECK_NETLIST) || { echo "checks-faults: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
+	@rm -rf $(FAULT_WORK)
+	@mkdir -p $(FAULT_WORK)/rtl
+	python3 tests/checks/break_netlist.py cut-link $(CHECK_NETLIST) $(FAULT_WORK)/cut_link.v
+	python3 tests/checks/break_netlist.py held-enable $(CHECK_NETLIST) $(FAULT_WORK)/held_enable.v
+	python3 tests/checks/break_netlist.py all-slvt $(CHECK_NETLIST) $(FAULT_WORK)/all_slvt.v
+	cp -r rtl $(FAULT_WORK)/rtl/
+	patch -p1 -d $(FAULT_WORK)/rtl < tests/checks/output_valid_reset.patch
+	sed -e 's/^export CORE_UTILIZATION *= *.*/export CORE_UTILIZATION  = 60/' flow/config.mk > $(FAULT_WORK)/config.mk
+	grep -q '^export CORE_UTILIZATION  = 60$$' $(FAULT_WORK)/config.mk
+	@failed=0; \
+	$(FAULT_EXPECT) scan-cut 'scan-shift: FAIL, a chain could not be traced' $(FAULT_WORK)/scan_cut.log \
+	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FAULT_WORK)/cut_link.v SCAN_WORK=$(FAULT_WORK)/scan_cut || failed=1; \
+	$(FAULT_EXPECT) scan-held 'bits wrong' $(FAULT_WORK)/scan_held.log \
+	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FAULT_WORK)/held_enable.v SCAN_WORK=$(FAULT_WORK)/scan_held || failed=1; \
+	$(FAULT_EXPECT) xcheck-reset 'XCHECK FAIL' $(FAULT_WORK)/xcheck_reset.log \
+	  $(MAKE) --no-print-directory xcheck XCHECK_NETLIST= XCHECK_RTL=$(FAULT_WORK)/rtl/rtl XCHECK_WORK=$(FAULT_WORK)/xcheck_reset || failed=1; \
+	$(FAULT_EXPECT) loop-period 'loop_slack: FAIL, negative loop slack at the slow corner' $(FAULT_WORK)/loop_period.log \
+	  $(MAKE) --no-print-directory loop-slack CHECK_CORNERS=slow CHECK_SDC_func=tests/checks/loop_short_period.sdc \
+	  LOOP_WORK=$(FAULT_WORK)/loop_period || failed=1; \
+	$(FAULT_EXPECT) clock-slew 'over the clock-path slew limit of 40 ps' $(FAULT_WORK)/clock_slew.log \
+	  $(MAKE) --no-print-directory clock-report CHECK_CORNERS=slow CHECK_MODES=func CHECK_SDC_func=tests/checks/clock_slew_limit.sdc \
+	  CLOCK_WORK=$(FAULT_WORK)/clock_slew || failed=1; \
+	$(FAULT_EXPECT) slvt-share 'limit 32%: FAIL' $(FAULT_WORK)/slvt_share.log \
+	  python3 scripts/cell_count.py $(FAULT_WORK)/all_slvt.v --liberty $(SYNTH_LIBERTY) || failed=1; \
+	$(FAULT_EXPECT) utilization 'FAIL  utilization' $(FAULT_WORK)/utilization.log \
+	  python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FAULT_WORK)/config.mk \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "checks-faults: FAIL, a check passed a bad input, see $(FAULT_WORK)"; exit 1; fi; \
+	echo "checks-faults: PASS, every check failed on its bad input"
