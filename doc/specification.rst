@@ -500,23 +500,36 @@ by the project's own script.
 The outline is a 1.5:1 rectangle, wide in the west-to-east direction of the
 data flow, sized for 53% starting utilization. The cell area is taken from
 the synthesized netlist with every flip-flop counted as a scan flip-flop,
-and the macros' area is added:
+and the macros' area is added. The floorplan step derives the outline so,
+and snaps the core to whole sites and rows:
 
-==========================================  ===============
+==========================================  ===========================
 Item                                        Value
-==========================================  ===============
-Cell area, flip-flops as SDFH               18,992.8 um2
+==========================================  ===========================
+Flip-flops, counted as SDFH                 29,137
+Cell area, flip-flops as SDFH               19,228.4 um2
 Macro area (ten macros)                     4,485.4 um2
-Core area at 53%                            44,298 um2
-Core                                        257.74 x 171.72 um
-Die (core plus 1.08 um margin)              259.90 x 173.88 um
-==========================================  ===============
+Core area at 53%                            44,743 um2
+Core, snapped                               259.038 x 172.800 um,
+                                            1.499:1, 52.98% utilized
+Die (core plus 1.08 um margin)              261.198 x 174.960 um
+die_area_um2                                45,699.2
+==========================================  ===========================
 
-These figures come from the floorplan of the routed run route_full_4 in
-the run records, the same as the first placement's. The plan's 181 x 121 um assumed about 6,400 flip-flops and 52,000
-cells. The design has 28,908 flip-flops and about 112,000 synthesized cells,
-because every stage buffer and every stack of staging holds whole stacks
-(section 7). The outline is frozen at RTL freeze from the frozen netlist.
+These figures are those of the floorplan log of run route_full_5 in the run
+records, on the RTL of commit 52170d8. The plan's 181 x 121 um assumed about
+6,400 flip-flops and 52,000 cells. The design has 29,137 flip-flops and
+112,260 synthesized cells, because every stage buffer and every stack of
+staging holds whole stacks (section 7).
+
+RTL freeze
+    RTL freeze is declared on the RTL of commit 52170d8, which the first
+    whole sign-off runs judged (run records signoff_full_1 and
+    signoff_full_2). The outline above is frozen with it: the flow
+    configuration gives it as DIE_AREA and CORE_AREA, the floorplan step
+    only reports its own derivation beside it, and the floorplan check
+    fails on any other die. From freeze on, an RTL change needs a reason
+    from a report, a review or a failing test, stated with the change.
 
 6.2 Macros and pins
 -------------------

@@ -50,6 +50,12 @@ export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN       = 1.08
 
+# Outline frozen at RTL freeze: the derivation above from the frozen netlist
+# (29,137 flip-flops as scan flip-flops, 19,228.4 um2 of cells, 4,485.4 um2
+# of macros) gives this core at 52.98% utilization.
+export DIE_AREA  = 0 0 261.198 174.960
+export CORE_AREA = 1.080 1.080 260.118 173.880
+
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_m7.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan_macros.tcl
