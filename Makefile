@@ -35,13 +35,28 @@ help:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
+# The sign-off reads the macros' Liberty views without the kit's internal
+# power, because the specification's power figure of each macro is added
+# to what Liberty states.
+MACRO_VIEW_DIR   := build/views/macros
+MACRO_VIEW_NAMES := fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64
+MACRO_VIEWS      := $(addprefix $(MACRO_VIEW_DIR)/,$(addsuffix .lib,$(MACRO_VIEW_NAMES)))
+
+.PHONY: macro-views
+
+macro-views: $(MACRO_VIEWS)
+
+$(MACRO_VIEW_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib scripts/macro_power_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_power_views.py $< $@
+
 # function checks of the sign-off command on the sources
-ci-function:
+ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_J) --out build/signoff/ci-function
 
 # constraints and taps on the placed layout
-ci-early: $(PLACED_DEF)
+ci-early: $(PLACED_DEF) macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) \
 	  -j $(SIGNOFF_J) --out build/signoff/ci-early
 
@@ -56,14 +71,16 @@ lock:
 # ---------------------------------------------------------------------------
 
 # the project's own checks on the routed layout: scan shift, four-state
-# reset, loop slack, clock tree, floorplan and utilization, size and SLVT
-# share. Every check runs even if an earlier one fails.
+# reset, loop slack, clock tree, floorplan and utilization, equivalence of
+# the synthesized netlist with the RTL, size and SLVT share. Every check
+# runs even if an earlier one fails.
 signoff-checks: final views
 	status=0; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF_slow=$(VIEW_SS_RC) CHECK_SPEF_fast=$(VIEW_FF_RC) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory equiv-synth || status=1; \
 	$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) --liberty $(SYNTH_LIBERTY) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-checks: FAIL, see the lines above"; exit 1; fi; \
 	echo "signoff-checks: PASS"
@@ -75,7 +92,7 @@ signoff-check-faults: final views
 
 # every level from a clean checkout to GDS and the hand-off views, the
 # sign-off command, then the own checks; both run even if one fails
-signoff: final views
+signoff: final views macro-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
