@@ -561,9 +561,27 @@ Signals and clocks route on M1 to M7, and power uses M8 and M9 above the
 stock rails and M5 and M6 straps. A third of the M7 tracks is reserved for
 the chip's sensor buses, as vertical M7 routing blockages of 64 tracks on a
 192-track pitch, left open in the LEF abstract. One VDD and one VSS M9 strap
-and their via stacks lie in each open band between the reserved ones. The
-static IR drop is at most 2% per rail, fed at the bump points of the
-integration notes.
+lie in each open band between the reserved ones. The static IR drop is at
+most 2% per rail, fed at the bump points of the integration notes.
+
+The grid has these straps. The bumps feed only every fourth M9 strap of a
+rail, so the M8 straps carry the current sideways to the others, and they
+are as wide as the 1 um spacing of wide M8 allows.
+
+=====  ==========  =============  ===========================================
+Layer  Direction   Width (um)     Pitch and place
+=====  ==========  =============  ===========================================
+M1/M2  horizontal  0.018          cell rails
+M5     vertical    0.12           5.4 um, VDD and VSS 0.192 um apart
+M6     horizontal  0.288          5.4 um, VSS 2.688 um above VDD
+M7     vertical    0.544          two under each M9 strap, one at each edge
+M8     horizontal  1.68           5.4 um, over the M6 strap of the same net
+M9     vertical    1.6            12.288 um (one M7 band), VSS 3.6 um east
+=====  ==========  =============  ===========================================
+
+M7 is at most 0.64 um wide, so the connection from M6 to M9 runs through
+the pairs of M7 straps, with vias at each crossing of M6, M7, M8 and M9 of
+one net. All M7 straps and vias lie in the open bands.
 
 7. Size
 =======
