@@ -43,7 +43,10 @@ package comes on top, so the chip's budget must leave room for it.
 
 The power budget at the typical corner counts each single-port SRAM macro at
 2 mW and each two-port macro at 3 mW (24 mW in all), and the cells at an
-estimated 20 to 30 mW.
+estimated 20 to 30 mW. The sign-off power on the sustained workload at the
+typical corner was 76.4 mW (run signoff_full_3): 25.5 mW for the macros,
+their leakage included, and about 51 mW for the cells, twice the estimate.
+The static drop at the bump points was 0.85% on VDD and 0.86% on VSS.
 
 4. Clocks and resets
 ====================
@@ -57,7 +60,7 @@ wait after ``cfg_rst_n`` are given in the interface specification (section 4).
 5. Timing at the boundary
 =========================
 
-The block was signed off with these budgets at its ports, counted from the
+The block's timing is closed with these budgets at its ports, counted from the
 mean clock arrival at its port registers:
 
 ==============  ===========  ============  ==========================================

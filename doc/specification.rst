@@ -491,6 +491,12 @@ scan_*     4.5 ns       4.5 ns (shift only)
 LVT is the base flavour. SLVT may be used for at most 32% of cells, counted
 by the project's own script.
 
+The block is one flat level with no hardened partition, so the sign-off
+timing of the block is its flat timing, and no separate flat analysis
+across levels is needed. The aggregation loop carries no exception, and
+its worst setup and hold slack at each corner are reported by the
+project's own loop report.
+
 6. Floorplan
 ============
 

@@ -9,37 +9,54 @@ Wiener weights that shrink the color stack, and the filtered blocks are
 averaged back into each pixel with their stack weights. It is hardened as
 one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
-![Routed layout, power grid left out (run route_full_5)](runs/route_full_5.png)
+![Routed layout, power grid left out (run route_full_6)](runs/route_full_6.png)
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the reference
-model, the constraints and the layout flow to GDS and the hand-off views are
-complete at full size, and RTL freeze has not been declared. The slack,
-electrical, corners, parasitics, placement, grid, macros, LVS, equivalence,
-coverage and bench checks of the sign-off command pass on the routed layout
-(clocks and routing on the previous layout of the same netlist); the first whole sign-off run
-(signoff_full_1) found unlisted clock-domain crossings and unlisted reserved
-input bits; both are now listed in the configuration, and a rerun of those
-two checks passes. Its remaining checks are recorded in
-runs/signoff_full_1.rst. Open items stand
-in signoff/pending.
+The block is **not signed off yet**. RTL freeze is declared on the RTL of
+commit 52170d8 (specification, section 6.1), with the outline frozen at
+261.198 x 174.960 um (die_area 45,699.2 um2, core 259.038 x 172.800 um at
+52.98% utilization). The RTL, the testbench, the reference model, the
+constraints, the layout flow to GDS and the hand-off views are complete at
+full size.
 
-Targets against measured results. The figures come from the run named in
-each row (runs/runs.csv), on the RTL of commit 52170d8.
+The last whole sign-off run (signoff_full_3, on the layout of run
+route_full_6) passed 27 checks: timing in both modes at SS, TT and FF,
+clocks, electrical, power, static IR drop at the bump points, DRC, LVS,
+routing, equivalence, crossings, gate-level simulation, coverage, mutants
+and the throughput goal. Its one failure is the rtl check, which pairs
+none of the 192 bits of the matcher's partial array between the RTL and
+the netlist. That item stands in signoff/pending with a reason that
+starts with 'tool:'. The project's equivalence job stands in for it: it
+proves the synthesized netlist equal to the RTL, and the sign-off equiv
+check proves the final netlist equal to the synthesized one. The run's
+verdict was FAIL because the pending row was written after it started.
+
+The project's own checks (make signoff-checks) pass on the routed layout
+of run route_full_6, and make signoff-check-faults shows each of them
+failing on a bad input. Open items stand in signoff/pending, one row each.
+
+Targets against measured results. Each figure names the run that made it
+(runs/runs.csv and the run records); runs route_full_6 and signoff_full_3
+are of commit 2374862.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at SS and FF | SIGNOFF PASS | not yet (see signoff/pending) | signoff_full_1 |
-| Setup at SS, 1.0 GHz | slack >= 0 | +45.3 ps func, +583.7 ps shift | route_full_4, sign-off slack |
-| Hold at FF | slack >= 0 | +8.2 ps func, +4.1 ps shift | route_full_4, sign-off slack |
-| Aggregation loop | slack >= 0, no exception | SS +262.7 / +29.6 ps, FF +588.1 / +10.0 ps (setup / hold) | route_full_4, make loop-slack |
-| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | bench sustained |
-| SLVT share | <= 32% of cells | 3.3% | route_full_5 |
-| Clock-pin slew at TT | <= 60 ps | 27.2 ps | route_full_4, sign-off clocks |
-| Static IR drop | <= 2% per rail | not yet measured at the bumps | signoff_full_1 |
-| Size | about 52,000 cells | 112,260 synthesized cells in 130,990 placed | route_full_5 |
-| Router DRC | none | 0 | route_full_5 |
+| Sign-off at SS and FF | SIGNOFF PASS | FAIL: 27 checks pass, rtl fails (pending, tool) | signoff_full_3 |
+| Setup at SS, 1.0 GHz | slack >= 0 | +55.3 ps func, +564.6 ps shift | signoff_full_3 |
+| Hold at FF | slack >= 0 | +5.4 ps (func and shift) | signoff_full_3 |
+| Aggregation loop | slack >= 0, no exception | SS +250.3 / +33.8 ps, FF +584.7 / +11.5 ps (setup / hold) | route_full_6, make signoff-checks |
+| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | signoff_full_3, goals |
+| SLVT share | <= 32% of cells | 3.8% | route_full_6, make signoff-checks |
+| Clock-pin slew at TT | <= 60 ps | 24.2 ps | signoff_full_3, clocks |
+| Clock skew, clk | measured | 41.0 ps SS, 25.9 ps FF (insertion 299 to 340 ps SS) | route_full_6, make signoff-checks |
+| Static IR drop | <= 2% per rail | 0.85% VDD, 0.86% VSS | signoff_full_3, ir |
+| Power at TT | measured | 76.4 mW, of which macros 25.5 mW | signoff_full_3, power |
+| Line and branch coverage | >= 90% | 100% and 100% | signoff_full_3, coverage |
+| Mutants caught | >= 85% and 70% | 30 of 30, control 20 of 20 | signoff_full_3, mutants |
+| DRC | no class beyond a stock block's | 0 (98 of 486 windows) | signoff_full_3, drc |
+| Outline | 1.5:1 at 53% | 261.198 x 174.960 um, 52.98% | route_full_6 |
+| Size | about 52,000 cells | 112,906 synthesized cells in 129,908 placed | route_full_6 |
 
 The block is about twice the requirements' size estimate. The block
 specification (section 7) gives the reasons.
@@ -52,12 +69,12 @@ specification (section 7) gives the reasons.
 | rtl/ | SystemVerilog RTL, one module per file; wrappers for SRAMs, clock gates and synchronizers |
 | macros/ | behavioural models of the three SRAM macros |
 | model/ | bit-exact Python reference model, its self-check, accuracy report and case generator |
-| tests/cases/ | testbench cases generated by model/generate_cases.py |
+| tests/ | testbench cases generated by model/generate_cases.py, planted faults for the proofs, the four-state reset bench, and the bad inputs of the own checks |
 | tb/ | self-checking top-level testbench |
 | formal/ | forwarding and loop-adder proofs |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts |
-| scripts/ | the project's own checks (size and Vt share, floorplan, scan shift, four-state reset, loop slack, clock tree) |
+| scripts/ | the project's own checks (size and Vt share, floorplan, scan shift, four-state reset, loop slack, clock tree), bump feed points and the macro power views of the sign-off |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | run table and run records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -75,6 +92,10 @@ tools/README.rst.
     make ci          # the checks run on every landing (CI calls this)
     make bench       # every testbench run
     make signoff     # the whole layout and the full sign-off
+
+`make signoff` builds every level from a clean checkout, runs the sign-off
+command and then the project's own checks; `make signoff-check-faults` runs
+each own check on a bad input that it must refuse.
 
 The test command is `make ci`. It runs the sign-off command's function
 checks (lock, design, bench, coverage, mutants), the model's self-check, the
