@@ -85,8 +85,17 @@ The IR drop fell from 2.26% (VDD) and 2.61% (VSS) in signoff_full_2 to
 0.85% and 0.86%, from the macro power views and the wider M8 straps, and
 the M7 width markers are gone with the M7 straps (run record
 signoff_full_2). The rtl item stands in signoff/pending, with its reason
-and its stand-in. A run of the rtl check alone with the pending row in
-place was started after this record was written.
+and its stand-in. A run of the rtl check alone on the same layout, with
+the pending row in place (build/signoff/rtl_pending), took the row:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 1669 s
+           fail registers: 120 of 29228 registers' next states differ from the RTL: ... [open: tool: ...]
+   SIGNOFF PARTIAL kamacite_dnr (not signed off): 0 passed; open: rtl
+
+With every other check passed in signoff_full_3, a whole run with the row
+in place is expected to end SIGNOFF OPEN; that whole run was not made.
 
 4. Not checked
 ==============

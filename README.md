@@ -30,7 +30,9 @@ the netlist. That item stands in signoff/pending with a reason that
 starts with 'tool:'. The project's equivalence job stands in for it: it
 proves the synthesized netlist equal to the RTL, and the sign-off equiv
 check proves the final netlist equal to the synthesized one. The run's
-verdict was FAIL because the pending row was written after it started.
+verdict was FAIL because the pending row was written after it started; a
+run of the rtl check alone then read it as OPEN. A whole run with the row
+in place has not been made.
 
 The project's own checks (make signoff-checks) pass on the routed layout
 of run route_full_6, and make signoff-check-faults shows each of them
