@@ -73,3 +73,7 @@ load_ff = 4.0
 figure = "cycles_per_block"
 value = "bench_sustained_cycles / bench_sustained_blocks"
 max = 24.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 45700.0
