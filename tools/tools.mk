@@ -22,6 +22,10 @@ PNR_VERSION = $(PNR_EXE) -version
 # exits 1 on $$error or a failed assertion.
 SIM_RUN = poppy sim --top $(1) --threads 4 $(2) $(3)
 
+# The simulator appends lines of its own after the run's output, such as a
+# count of repeated warnings, which a log's verdict must pass over.
+SIM_LOG_NOTES = ^poppy:
+
 # ---------------------------------------------------------------------------
 # Libraries of the slow corner
 # ---------------------------------------------------------------------------
