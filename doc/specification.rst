@@ -537,6 +537,18 @@ RTL freeze
     fails on any other die. From freeze on, an RTL change needs a reason
     from a report, a review or a failing test, stated with the change.
 
+RTL change after freeze
+    The matcher's sign registers and row sums are declared as one packed
+    word per candidate (``difference_sign``) and one word per candidate
+    and row (``partial``, word 4 x candidate + row), in place of arrays
+    with two unpacked dimensions. The reason is the sign-off rtl check's
+    report on the frozen RTL (run record signoff_full_3): the RTL as that
+    check reads it and the synthesized netlist named the bits of the two
+    arrays apart, so it paired none of the 192 row-sum bits and paired the
+    64 sign bits with the wrong ones. The change is naming only. The
+    equivalence job proves the new synthesized netlist equal to the new
+    RTL, and the testbench runs unchanged.
+
 6.2 Macros and pins
 -------------------
 

@@ -578,7 +578,11 @@ module dnr_match (
   logic [3:0] difference_group;
   logic [3:0] difference_candidate_valid;
   logic [9:0] difference [4][16];
-  logic       difference_sign [4][16];
+  // Signs and row sums are one word per candidate, and per candidate and
+  // row. With two unpacked dimensions the sign-off's reading of the RTL and
+  // the synthesized netlist named these bits apart, so its rtl check could
+  // not pair them.
+  logic [15:0] difference_sign [4];
   logic [10:0] issue_difference [4][16];
 
   always_comb begin
@@ -622,7 +626,7 @@ module dnr_match (
   logic        partial_last;
   logic [3:0]  partial_group;
   logic [3:0]  partial_candidate_valid;
-  logic [11:0] partial [4][4];
+  logic [11:0] partial [16];    // word 4 * candidate + row
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -640,14 +644,14 @@ module dnr_match (
       partial_candidate_valid <= difference_candidate_valid;
       for (int candidate = 0; candidate < 4; candidate++)
         for (int row = 0; row < 4; row++)
-          partial[candidate][row] <= 12'(difference[candidate][4 * row])
-                                   + 12'(difference[candidate][4 * row + 1])
-                                   + 12'(difference[candidate][4 * row + 2])
-                                   + 12'(difference[candidate][4 * row + 3])
-                                   + 12'(difference_sign[candidate][4 * row])
-                                   + 12'(difference_sign[candidate][4 * row + 1])
-                                   + 12'(difference_sign[candidate][4 * row + 2])
-                                   + 12'(difference_sign[candidate][4 * row + 3]);
+          partial[4 * candidate + row] <= 12'(difference[candidate][4 * row])
+                                       + 12'(difference[candidate][4 * row + 1])
+                                       + 12'(difference[candidate][4 * row + 2])
+                                       + 12'(difference[candidate][4 * row + 3])
+                                       + 12'(difference_sign[candidate][4 * row])
+                                       + 12'(difference_sign[candidate][4 * row + 1])
+                                       + 12'(difference_sign[candidate][4 * row + 2])
+                                       + 12'(difference_sign[candidate][4 * row + 3]);
     end
   end
 
@@ -674,8 +678,8 @@ module dnr_match (
       sum_group           <= partial_group;
       sum_candidate_valid <= partial_candidate_valid;
       for (int candidate = 0; candidate < 4; candidate++)
-        sum[candidate] <= 14'(partial[candidate][0]) + 14'(partial[candidate][1])
-                        + 14'(partial[candidate][2]) + 14'(partial[candidate][3]);
+        sum[candidate] <= 14'(partial[4 * candidate])     + 14'(partial[4 * candidate + 1])
+                        + 14'(partial[4 * candidate + 2]) + 14'(partial[4 * candidate + 3]);
     end
   end
 
