@@ -4,6 +4,27 @@
 
 `timescale 1ns/1ps
 
+// ===========================================================================
+// Forwarding counts
+// ===========================================================================
+
+// Filled by the bank monitor that the project's bench rules bind into the
+// aggregation unit. The sign-off runs leave it out, because they also run
+// this bench on netlists, where the banks have no hierarchy to bind to.
+package kamacite_dnr_forwarding_counts;
+
+  localparam int ADDER_SUM    = 0;
+  localparam int WRITE_STAGE  = 1;
+  localparam int LAST_WRITTEN = 2;
+  localparam int STACK_BLOCKS = 3;
+  localparam int CASES        = 4;
+
+  bit     monitor_bound = 1'b0;
+  longint count             [CASES][4];
+  longint four_block_pixels [4];
+
+endpackage
+
 module kamacite_dnr_tb;
 
   // =========================================================================
@@ -242,11 +263,13 @@ module kamacite_dnr_tb;
 
   task automatic finish_run();
     int failures;
+    int zero_counts;
 
     if (finished)
       return;
     finished      = 1'b1;
     bench_running = 1'b0;
+    zero_counts   = report_forwarding();
     failures      = errors + protocol_failures;
     $display("CHECKED input pixels %0d, output words %0d", pixels_sent, words_checked);
     $display("CHECKED stripes started %0d, complete %0d, cut by a core reset %0d",
@@ -263,8 +286,72 @@ module kamacite_dnr_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors, %0d protocol failures", errors, protocol_failures);
+
+    // Raised after the verdict line, because one simulator stops at $error.
+    if (zero_counts > 0)
+      $error("dense run: %0d forwarding counts are zero", zero_counts);
     $finish;
   endtask
+
+  // =========================================================================
+  // Forwarding report
+  // =========================================================================
+
+  // Prints what the bank monitor counted and returns the number of zero
+  // counts, which fail the dense run only. A run given +forwarding fails
+  // when no monitor is bound.
+  function automatic int report_forwarding();
+    string  names [kamacite_dnr_forwarding_counts::CASES + 1];
+    longint values [4];
+    longint total;
+    string  line;
+    int     zero_counts;
+
+    names[kamacite_dnr_forwarding_counts::ADDER_SUM]    = "adder sum, 1 cycle";
+    names[kamacite_dnr_forwarding_counts::WRITE_STAGE]  = "write stage, 2 cycles";
+    names[kamacite_dnr_forwarding_counts::LAST_WRITTEN] = "last written, 3 cycles";
+    names[kamacite_dnr_forwarding_counts::STACK_BLOCKS] = "blocks of one stack";
+    names[kamacite_dnr_forwarding_counts::CASES]        = "pixels of all 4 blocks";
+
+    if (!kamacite_dnr_forwarding_counts::monitor_bound) begin
+      if ($test$plusargs("forwarding")) begin
+        errors++;
+        $display("ERROR: +forwarding given, but no bank monitor is bound in this build");
+      end else
+        $display("CHECKED forwarding not counted: no bank monitor in this build");
+      return 0;
+    end
+
+    // one row a case, then the pixels that all four blocks of a stack hit
+    $display("CHECKED forwarding, bank                 0         1         2         3     total");
+    for (int row = 0; row <= kamacite_dnr_forwarding_counts::CASES; row++) begin
+      line = {"CHECKED   ", names[row]};
+      while (line.len() < 34)
+        line = {line, " "};
+      total = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (row < kamacite_dnr_forwarding_counts::CASES)
+          values[bank] = kamacite_dnr_forwarding_counts::count[row][bank];
+        else
+          values[bank] = kamacite_dnr_forwarding_counts::four_block_pixels[bank];
+        total += values[bank];
+        line   = {line, $sformatf("%10d", values[bank])};
+      end
+      $display("%s%10d", line, total);
+    end
+
+    zero_counts = 0;
+    if (test_name != "dense")
+      return 0;
+    for (int index = 0; index < kamacite_dnr_forwarding_counts::CASES; index++)
+      for (int bank = 0; bank < 4; bank++)
+        if (kamacite_dnr_forwarding_counts::count[index][bank] == 0) begin
+          zero_counts++;
+          errors++;
+          $display("ERROR: dense run: forwarding case '%s' never taken in bank %0d", names[index], bank);
+        end
+    return zero_counts;
+  endfunction
 
   // =========================================================================
   // Random numbers
