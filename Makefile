@@ -11,6 +11,9 @@ SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 SIGNOFF_J   ?= 4
 
+# For example --record, to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 # tool commands first, then each area's rules
 include tools/tools.mk
 include model/model.mk
@@ -94,6 +97,6 @@ signoff-check-faults: final views
 # sign-off command, then the own checks; both run even if one fails
 signoff: final views macro-views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status

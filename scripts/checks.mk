@@ -14,7 +14,7 @@ CHECK_DEF     ?= build/flow/kamacite_dnr.place.def
 CHECK_NETLIST ?= build/flow/kamacite_dnr.place.v
 CHECK_SPEF    ?=
 
-.PHONY: checks checks-faults xcheck scan-shift loop-slack clock-report
+.PHONY: checks checks-faults xcheck scan-shift loop-slack clock-report check-size
 
 checks: xcheck scan-shift loop-slack clock-report
 
@@ -205,6 +205,14 @@ clock-report:
 	  grep -q '^clock_report: PASS $(corner) $(mode)$$' $(CLOCK_WORK)/$(corner)_$(mode).log || failed=1;)) \
 	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL, see $(CLOCK_WORK)"; exit 1; fi; \
 	echo "clock-report: PASS on $(CHECK_DEF)"
+
+# ---------------------------------------------------------------------------
+# Size and SLVT share
+# ---------------------------------------------------------------------------
+
+check-size:
+	@test -f $(CHECK_NETLIST) || { echo "check-size: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
+	python3 scripts/cell_count.py $(CHECK_NETLIST) --liberty $(SYNTH_LIBERTY)
 
 # ---------------------------------------------------------------------------
 # Each own check on a bad input

@@ -100,6 +100,73 @@ names  = ["in_data[41]", "in_data[42]", "in_data[43]", "in_data[44]", "in_data[4
 reason = "in_data[63:41] are reserved and ignored, as the interface specification states"
 
 # ---------------------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------------------
+
+# Proofs of the bank's forwarding and of the Ling loop adder
+[[fault]]
+patch   = "tests/faults/bank_bypass.patch"
+command = "make formal"
+says    = "returned FAIL"
+
+[[fault]]
+patch   = "tests/faults/ling_carry.patch"
+command = "make formal"
+says    = "returned FAIL"
+
+# Forwarding counts of the testbench's dense run
+[[fault]]
+patch   = "tests/faults/bank_adder_compare.patch"
+command = "make bench-dense"
+says    = "never taken"
+
+# Four-state reset of the RTL
+[[fault]]
+patch   = "tests/checks/output_valid_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+# Own checks on the routed layout
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/checks/break_netlist.py cut-link build/flow/final/kamacite_dnr.v build/flow/final/kamacite_dnr.v"
+command = "make scan-shift CHECK_NETLIST=build/flow/final/kamacite_dnr.v"
+says    = "scan-shift: FAIL, a chain could not be traced"
+needs   = ["build/flow/final/kamacite_dnr.v"]
+
+[[fault]]
+name    = "scan_enable_held"
+build   = "python3 tests/checks/break_netlist.py held-enable build/flow/final/kamacite_dnr.v build/flow/final/kamacite_dnr.v"
+command = "make scan-shift CHECK_NETLIST=build/flow/final/kamacite_dnr.v"
+says    = "bits wrong"
+needs   = ["build/flow/final/kamacite_dnr.v"]
+
+[[fault]]
+name    = "all_slvt"
+build   = "python3 tests/checks/break_netlist.py all-slvt build/flow/final/kamacite_dnr.v build/flow/final/kamacite_dnr.v"
+command = "make check-size CHECK_NETLIST=build/flow/final/kamacite_dnr.v"
+says    = "limit 32%: FAIL"
+needs   = ["build/flow/final/kamacite_dnr.v"]
+
+[[fault]]
+patch   = "tests/faults/loop_short_period.patch"
+command = "make loop-slack CHECK_STAGE=route CHECK_CORNERS=slow CHECK_DEF=build/flow/final/kamacite_dnr.def CHECK_SPEF_slow=build/views/kamacite_dnr_ss.spef"
+says    = "loop_slack: FAIL, negative loop slack at the slow corner"
+needs   = ["build/flow/final/kamacite_dnr.def", "build/views/kamacite_dnr_ss.spef"]
+
+[[fault]]
+patch   = "tests/faults/clock_slew_limit.patch"
+command = "make clock-report CHECK_STAGE=route CHECK_CORNERS=slow CHECK_MODES=func CHECK_DEF=build/flow/final/kamacite_dnr.def CHECK_SPEF_slow=build/views/kamacite_dnr_ss.spef"
+says    = "over the clock-path slew limit of 40 ps"
+needs   = ["build/flow/final/kamacite_dnr.def", "build/views/kamacite_dnr_ss.spef"]
+
+[[fault]]
+patch   = "tests/faults/core_utilization.patch"
+command = "python3 scripts/check_floorplan.py --def build/flow/kamacite_dnr.place.def --config flow/config.mk --netlist build/flow/results/asap7/kamacite_dnr/base/1_2_yosys.v"
+says    = "FAIL  utilization"
+needs   = ["build/flow/kamacite_dnr.place.def", "build/flow/results/asap7/kamacite_dnr/base/1_2_yosys.v"]
+
+# ---------------------------------------------------------------------------
 # Supply feed at the chip's bumps
 # ---------------------------------------------------------------------------
 
