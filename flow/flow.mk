@@ -283,3 +283,23 @@ $(ROUTED_IMAGE): $(FINAL_DEF) $(call stamp,route_image)
 	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=7_route_image \
 	  IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=480
 	test -s $@
+
+# ---------------------------------------------------------------------------
+# Floorplan picture
+# ---------------------------------------------------------------------------
+
+FLOORPLAN_IMAGE := $(FINAL_DIR)/kamacite_dnr.floorplan.png
+
+STAMP_INPUTS_floorplan_image := scripts/floorplan_image.py
+
+.PHONY: floorplan-image
+
+floorplan-image: $(FLOORPLAN_IMAGE)
+
+# The final DEF holds no routing blockages, so the reserved M7 bands are
+# read from the placed DEF of the same floorplan.
+$(FLOORPLAN_IMAGE): $(FINAL_DEF) $(PLACED_DEF) $(call stamp,floorplan_image)
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $(FINAL_DEF) --reservation-def $(PLACED_DEF) \
+	  --lef $(CHECK_LEF) --output $@
+	test -s $@
