@@ -53,18 +53,61 @@ $(MACRO_VIEW_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib scripts/macro_power_views.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/macro_power_views.py $< $@
 
+# ---------------------------------------------------------------------------
+# CI lanes
+# ---------------------------------------------------------------------------
+
+# make ci runs three lanes side by side, each a make of its own that takes
+# its goals in order. Only the layout lane builds synthesis and placement,
+# so nothing is built twice and no two makes write the same stamp.
+CI_WORK  := build/ci
+CI_LANES := layout function formal
+
+CI_GOALS_layout   := xcheck place check-floorplan equiv-place ci-early
+CI_GOALS_function := ci-function
+CI_GOALS_formal   := model-check formal formal-fault
+
+# Threads are pinned so that the lanes hold eight cores together: layout 4,
+# function 3 and formal 1. The early run needs 4 to run its two slow-corner
+# audits side by side, and at 3 it runs them one after the other.
+CI_FLOW_CORES     ?= 4
+CI_FUNCTION_CORES ?= 3
+CI_EARLY_CORES    ?= 4
+
 # function checks of the sign-off command on the sources
 ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_J) --out build/signoff/ci-function
+	  -j $(CI_FUNCTION_CORES) --out build/signoff/ci-function
 
 # constraints and taps on the placed layout
 ci-early: $(PLACED_DEF) macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) \
-	  -j $(SIGNOFF_J) --out build/signoff/ci-early
+	  -j $(CI_EARLY_CORES) --out build/signoff/ci-early
 
-ci: ci-function model-check formal formal-fault place check-floorplan equiv-place ci-early xcheck
-	@echo "ci: every step passed"
+# $(call ci_lane,LANE) starts one lane in the background. Its output goes
+# to LANE.log, and its exit status and seconds to LANE.status.
+ci_lane = ( start=$$(date +%s); code=0; \
+  $(MAKE) --no-print-directory -j1 -k NUM_CORES=$(CI_FLOW_CORES) $(CI_GOALS_$(1)) \
+    > $(CI_WORK)/$(1).log 2>&1 || code=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  echo "$$code $$seconds" > $(CI_WORK)/$(1).status; \
+  echo "ci: $(1) lane ended after $$seconds s with exit status $$code" ) &
+
+# The logs are printed whole, one lane after another, and the summary comes
+# last. A lane without a status file counts as failed.
+ci: macro-views
+	@rm -rf $(CI_WORK)
+	@mkdir -p $(CI_WORK)
+	@$(foreach lane,$(CI_LANES),$(call ci_lane,$(lane))) wait
+	@$(foreach lane,$(CI_LANES),echo "=== $(lane) lane: $(CI_GOALS_$(lane))"; cat $(CI_WORK)/$(lane).log || true;)
+	@failed=0; \
+	for lane in $(CI_LANES); do \
+	  read -r code seconds < $(CI_WORK)/$$lane.status || { code=missing; seconds=-; }; \
+	  if [ "$$code" = 0 ]; then result=PASS; else result="FAIL (exit $$code)"; failed=1; fi; \
+	  printf 'ci: %-9s %5s s  %s\n' $$lane "$$seconds" "$$result"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: FAIL, see the lanes above"; exit 1; fi; \
+	echo "ci: every step passed"
 
 lock:
 	$(SIGNOFF) lock

@@ -105,3 +105,51 @@ proofs and their planted faults, synthesis and the flow through placement
 with the floorplan check, equivalence of the placed netlist with the RTL,
 the sign-off command's early check on the placed layout, and the four-state
 reset check.
+
+`make ci` runs these checks in three lanes side by side. Each lane is a
+make of its own that takes its goals in order, and only the layout lane
+builds synthesis and placement, so every stage is built once. Threads are
+pinned so that the lanes together hold 8 of the machine's 15 cores:
+
+| Lane | Goals in order | Threads |
+|---|---|---|
+| layout | four-state reset check, synthesis, floorplan and placement, floorplan check, equivalence, early sign-off | 4 |
+| function | sign-off function checks | 3 |
+| formal | model self-check, proofs, planted faults | 1 |
+
+Each lane writes its output to build/ci/LANE.log. When every lane has
+ended, the logs are printed whole in the order above, followed by one
+summary line per lane. A lane goes on with every goal that does not depend
+on a failed one, and `make ci` fails when any lane fails or leaves no exit
+status. The early sign-off needs 4 cores to run its two slow-corner audits
+side by side. With 3 it ran them one after the other, and the whole CI took
+1,304 s (commit f7548ad, load average 13.6).
+
+The wall time of each step before and after the change is given below.
+Both runs are of commit f7548ad, each in a fresh clone with an empty build
+folder and an empty HOME, on the shared machine while other jobs were
+running. The 1-minute load average was 7.9 on average (15.4 at most) during
+the run before and 18.1 (20.8 at most) during the run after. The peak of
+the run's resident memory was 8.7 GB before and 11.3 GB after. In both runs
+the lock check had no locked copy to compare with and read N/A.
+
+| Step | Lane | Before (s) | After (s) |
+|---|---|---:|---:|
+| Macro power views | first | 1 | 1 |
+| Sign-off function checks | function | 646 | 640 |
+| Model self-check | formal | 5 | 4 |
+| Forwarding and loop adder proofs | formal | 72 | 42 |
+| Planted faults of the proofs | formal | 439 | 290 |
+| Four-state reset check | layout | 1 | 2 |
+| Synthesis | layout | 46 | 39 |
+| Floorplan | layout | 20 | 16 |
+| Placement | layout | 78 | 74 |
+| Placement report and picture | layout | 20 | 17 |
+| Floorplan check | layout | 12 | 11 |
+| Equivalence of the placed netlist | layout | 108 | 81 |
+| Early sign-off on the placed layout | layout | 635 | 470 |
+| Total wall time | | 2,085 (34.8 min) | 711 (11.9 min) |
+
+Before, the steps ran one after the other. After, the lanes took 708 s
+(layout), 640 s (function) and 335 s (formal), so the layout lane sets
+the total.
