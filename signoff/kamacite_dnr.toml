@@ -117,7 +117,7 @@ says    = "returned FAIL"
 # Forwarding counts of the testbench's dense run
 [[fault]]
 patch   = "tests/faults/bank_adder_compare.patch"
-command = "make bench-dense"
+command = "make bench-dense || { grep 'never taken' build/tb/dense.log; exit 1; }"
 says    = "never taken"
 
 # Four-state reset of the RTL
