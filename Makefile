@@ -125,6 +125,7 @@ signoff-checks: final views
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF_slow=$(VIEW_SS_RC) CHECK_SPEF_fast=$(VIEW_FF_RC) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equiv-synth || status=1; \
 	$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) --liberty $(SYNTH_LIBERTY) || status=1; \

@@ -44,9 +44,19 @@ package comes on top, so the chip's budget must leave room for it.
 The power budget at the typical corner counts each single-port SRAM macro at
 2 mW and each two-port macro at 3 mW (24 mW in all), and the cells at an
 estimated 20 to 30 mW. The sign-off power on the sustained workload at the
-typical corner was 76.4 mW (run signoff_full_3): 25.5 mW for the macros,
-their leakage included, and about 51 mW for the cells, twice the estimate.
-The static drop at the bump points was 0.85% on VDD and 0.86% on VSS.
+typical corner was 75.3 mW (run signoff_full_4, layout route_full_7):
+25.5 mW for the macros, their leakage included, and about 50 mW for the
+cells, twice the estimate. The static drop at the bump points was 0.81% on
+VDD and 0.86% on VSS in the same run.
+
+The IR analysis takes its sources at the bump points of the sign-off
+configuration (the power sources table, written by
+``scripts/bump_sources.py`` from the routed DEF). The points lie on the M9
+straps in four rows of three, 8 um apart, at heights 3.9 to 19.9, 53.9 to
+69.9, 103.9 to 119.9 and 153.9 to 169.9 um. VDD has 84 points in seven
+columns (x = 10.5, 47.3, 59.6, 108.8, 157.9, 207.1 and 256.2 um) and VSS
+108 points in nine columns (x = 26.4, 75.5, 87.8, 124.7, 137.0, 173.8,
+186.1, 223.0 and 235.3 um).
 
 4. Clocks and resets
 ====================
@@ -76,3 +86,92 @@ Every port is registered inside the block, next to its pin. The timing models
 are written with one corner per session and without a driving cell on the
 clock ports, so the chip's own clock network delay is added by the chip's
 timing run.
+
+6. Pins
+=======
+
+Every signal pin is on the west or east edge, on M4 or M6, as the LEF
+abstract of the closure layout places them. The table below gives them
+from south to north, one row for each run of neighbouring bits of one
+bus. It is generated from the LEF abstract by ``scripts/pin_table.py``.
+
+.. include:: pin_table.rst
+
+7. Reserved M7 bands
+====================
+
+The M7 tracks kept for the chip's buses form 21 vertical bands of 64
+tracks, 4.064 um wide on a 12.288 um pitch, across the whole height of the
+block. The LEF abstract leaves them open on M7 and obstructs the rest of M1
+to M7. Their x spans, from the block's west edge, are given below (views
+check of run route_full_7).
+
+====  ===================  ====  ===================  ====  ===================
+Band  x (um)               Band  x (um)               Band  x (um)
+====  ===================  ====  ===================  ====  ===================
+0     4.096 to 8.160       7     90.112 to 94.176     14    176.128 to 180.192
+1     16.384 to 20.448     8     102.400 to 106.464   15    188.416 to 192.480
+2     28.672 to 32.736     9     114.688 to 118.752   16    200.704 to 204.768
+3     40.960 to 45.024     10    126.976 to 131.040   17    212.992 to 217.056
+4     53.248 to 57.312     11    139.264 to 143.328   18    225.280 to 229.344
+5     65.536 to 69.600     12    151.552 to 155.616   19    237.568 to 241.632
+6     77.824 to 81.888     13    163.840 to 167.904   20    249.856 to 253.920
+====  ===================  ====  ===================  ====  ===================
+
+8. Clock insertion at the port registers
+========================================
+
+The chip balances its clocks against the insertion delay of the block's
+port registers. The table gives the clock arrival at the registers behind
+each port group, measured from the clock pin on the routed layout of run
+route_full_7 with its own parasitics, one corner a session (views check).
+The 23 reserved inputs ``in_data[63:41]`` have no register.
+
+=========  ========  =========  ===========================  ===========================
+Ports      Clock     Registers  SS min / mean / max (ps)     FF min / mean / max (ps)
+=========  ========  =========  ===========================  ===========================
+in_*       clk       43         235.7 / 269.5 / 272.0        142.5 / 164.0 / 166.0
+out_*      clk       41         233.9 / 240.1 / 242.0        141.1 / 149.4 / 151.9
+ring_*     cfg_clk   60         170.9 / 172.6 / 173.3        106.3 / 107.7 / 108.3
+=========  ========  =========  ===========================  ===========================
+
+The Liberty models carry the same insertion in their arcs: their setup,
+hold and clock-to-output figures agree with the block's own timing of the
+same arcs within 0.5 ps at both corners (run record views_check).
+
+9. Scan chains
+==============
+
+The block has nine scan chains of SDFH flip-flops, stitched by location
+after placement. ``scan_en`` is high for shift and held low in functional
+mode. Shift runs at 100 MHz on both clocks.
+
+=====  =======  ==========  ==============  ===============
+Chain  Clock    Length      Scan input      Scan output
+=====  =======  ==========  ==============  ===============
+0..7   clk      3,629 to    scan_in[0..7]   scan_out[0..7]
+                3,630
+8      cfg_clk  102         scan_in[8]      scan_out[8]
+=====  =======  ==========  ==============  ===============
+
+The lengths are those of the flow's scan report for route_full_7. The
+project's scan shift simulation flushed every chain on the routed netlist
+of that run.
+
+10. Reset sequence
+==================
+
+Both resets are active low, asynchronous at the pin and synchronized
+inside the block. The interface specification (section 4) gives what each
+does. Their minimum low times are:
+
+===========  =============================================================
+Reset        Minimum low time
+===========  =============================================================
+rst_n        4 cfg_clk periods and 8 clk periods, whichever is longer
+cfg_rst_n    4 cfg_clk periods and 8 clk periods, whichever is longer
+===========  =============================================================
+
+After ``cfg_rst_n`` rises, the ring master must wait 4 ``cfg_clk`` cycles
+before its first ring operation. After ``rst_n`` rises, in_ready stays low
+until the aggregation sums are swept and a configuration transfer has run.

@@ -203,6 +203,7 @@ VIEWS_DIR   := build/views
 VIEW_LEF    := $(VIEWS_DIR)/kamacite_dnr.lef
 VIEW_NET    := $(VIEWS_DIR)/kamacite_dnr.v
 VIEW_SDC    := $(VIEWS_DIR)/kamacite_dnr.sdc
+VIEW_SHIFT_SDC := $(VIEWS_DIR)/kamacite_dnr_shift.sdc
 VIEW_GDS    := $(VIEWS_DIR)/kamacite_dnr.gds
 VIEW_SS_LIB := $(VIEWS_DIR)/kamacite_dnr_ss.lib
 VIEW_FF_LIB := $(VIEWS_DIR)/kamacite_dnr_ff.lib
@@ -211,11 +212,12 @@ VIEW_FF_RC  := $(VIEWS_DIR)/kamacite_dnr_ff.spef
 VIEW_INPUTS := $(FINAL_DEF) $(call stamp,constraints)
 
 STAMP_INPUTS_handoff_block  := flow/handoff_block.tcl
+STAMP_INPUTS_handoff_sdc    := flow/handoff_sdc.tcl
 STAMP_INPUTS_handoff_corner := flow/handoff_corner.tcl
 
 .PHONY: views
 
-views: $(VIEW_LEF) $(VIEW_NET) $(VIEW_SDC) $(VIEW_GDS) $(VIEW_SS_LIB) $(VIEW_FF_LIB) $(VIEW_SS_RC) $(VIEW_FF_RC)
+views: $(VIEW_LEF) $(VIEW_NET) $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(VIEW_GDS) $(VIEW_SS_LIB) $(VIEW_FF_LIB) $(VIEW_SS_RC) $(VIEW_FF_RC)
 
 $(VIEW_LEF) $(VIEW_NET) &: $(VIEW_INPUTS) $(call stamp,handoff_block)
 	@mkdir -p $(VIEWS_DIR)
@@ -227,6 +229,12 @@ $(VIEW_SS_LIB) $(VIEW_SS_RC) $(VIEW_SDC) &: $(VIEW_INPUTS) $(call stamp,handoff_
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=7_handoff_slow \
 	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_CORNER=slow HANDOFF_LIB=$(abspath $(VIEW_SS_LIB)) \
 	  HANDOFF_SPEF=$(abspath $(VIEW_SS_RC)) HANDOFF_SDC=$(abspath $(VIEW_SDC))
+
+$(VIEW_SHIFT_SDC): $(VIEW_INPUTS) $(call stamp,handoff_sdc)
+	@mkdir -p $(VIEWS_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=7_handoff_shift_sdc \
+	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_MODE_SDC=$(abspath constraints/kamacite_dnr_shift.sdc) \
+	  HANDOFF_SDC=$(abspath $@)
 
 $(VIEW_FF_LIB) $(VIEW_FF_RC) &: $(VIEW_INPUTS) $(call stamp,handoff_corner)
 	@mkdir -p $(VIEWS_DIR)

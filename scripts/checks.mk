@@ -14,7 +14,7 @@ CHECK_DEF     ?= build/flow/kamacite_dnr.place.def
 CHECK_NETLIST ?= build/flow/kamacite_dnr.place.v
 CHECK_SPEF    ?=
 
-.PHONY: checks checks-faults xcheck scan-shift loop-slack clock-report check-size
+.PHONY: checks checks-faults xcheck scan-shift loop-slack clock-report check-size check-views
 
 checks: xcheck scan-shift loop-slack clock-report
 
@@ -169,6 +169,9 @@ CHECK_INPUTS = $(CHECK_DEF) $(CHECK_LEF) $(CHECK_LIBERTY_slow) $(CHECK_LIBERTY_f
 
 LOOP_WORK ?= $(CHECK_BUILD)/loop_slack
 
+# one table row per bank and path class (read, forward, compare)
+LOOP_CLASS_ROWS := 12
+
 # Each corner runs in a session of its own, with the functional SDC.
 loop-slack:
 	@for file in $(CHECK_INPUTS); do \
@@ -180,8 +183,9 @@ loop-slack:
 	$(foreach corner,$(CHECK_CORNERS), \
 	  $(call check_session,$(corner),func,$(LOOP_WORK)) timeout $(CHECK_TIMEOUT) \
 	    $(call CHECK_TIMER,scripts/loop_slack.tcl) > $(LOOP_WORK)/$(corner).log 2>&1 || failed=1; \
-	  grep -e '^loop ' -e '^loop_slack:' $(LOOP_WORK)/$(corner).log || true; \
-	  test $$(grep -c '^loop $(corner) ' $(LOOP_WORK)/$(corner).log) -eq 1 || failed=1;) \
+	  grep -e '^loop ' -e '^loop_class ' -e '^loop_slack:' $(LOOP_WORK)/$(corner).log || true; \
+	  test $$(grep -c '^loop $(corner) ' $(LOOP_WORK)/$(corner).log) -eq 1 || failed=1; \
+	  test $$(grep -c '^loop_class $(corner) ' $(LOOP_WORK)/$(corner).log) -eq $(LOOP_CLASS_ROWS) || failed=1;) \
 	if [ $$failed -ne 0 ]; then echo "loop-slack: FAIL, see $(LOOP_WORK)"; exit 1; fi; \
 	echo "loop-slack: PASS on $(CHECK_DEF)"
 
@@ -207,6 +211,13 @@ clock-report:
 	echo "clock-report: PASS on $(CHECK_DEF)"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(CHECK_DEF) --work $(CHECK_BUILD)/views
+
+# ---------------------------------------------------------------------------
 # Size and SLVT share
 # ---------------------------------------------------------------------------
 
@@ -228,6 +239,8 @@ check-size:
 #   clock-slew     a 40 ps clock-path slew limit on clk, slow corner
 #   slvt-share     every LVT cell swapped for its SLVT twin
 #   utilization    a flow configuration that asks for 60% utilization
+#   views-pin      the LEF abstract with out_valid moved to the west edge
+#   views-sdc      the hand-off SDC with a first line that sources an outside file
 FAULT_WORK    := $(CHECK_BUILD)/faults
 FAULT_EXPECT   = tests/checks/expect_failure.sh
 
@@ -260,5 +273,13 @@ checks-faults: $(CHECK_CELLS)
 	$(FAULT_EXPECT) utilization 'FAIL  utilization' $(FAULT_WORK)/utilization.log \
 	  python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FAULT_WORK)/config.mk \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v || failed=1; \
+	python3 tests/checks/break_views.py moved-pin $(VIEW_LEF) $(FAULT_WORK)/moved_pin.lef || failed=1; \
+	$(FAULT_EXPECT) views-pin 'FAIL  lef pins' $(FAULT_WORK)/views_pin.log \
+	  python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(CHECK_DEF) --lef $(FAULT_WORK)/moved_pin.lef \
+	  --only lef --work $(FAULT_WORK)/views_pin || failed=1; \
+	python3 tests/checks/break_views.py outside-source $(VIEW_SDC) $(FAULT_WORK)/outside_source.sdc || failed=1; \
+	$(FAULT_EXPECT) views-sdc 'FAIL  sdc self-contained' $(FAULT_WORK)/views_sdc.log \
+	  python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(CHECK_DEF) \
+	  --sdc $(FAULT_WORK)/outside_source.sdc $(VIEW_SHIFT_SDC) --only sdc --work $(FAULT_WORK)/views_sdc || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "checks-faults: FAIL, a check passed a bad input, see $(FAULT_WORK)"; exit 1; fi; \
 	echo "checks-faults: PASS, every check failed on its bad input"
