@@ -70,8 +70,12 @@ wait after ``cfg_rst_n`` are given in the interface specification (section 4).
 5. Timing at the boundary
 =========================
 
-The block's timing is closed with these budgets at its ports, counted from the
-mean clock arrival at its port registers:
+The block's timing is closed with these budgets at its ports. Each budget
+counts from the clock arrival at one reference register of its clock, the
+register whose arrival lies nearest the mean over every register of that
+clock. In the hand-off SDC of run route_full_7 these are
+``u_gather.bank_word[0][33]`` for ``clk`` and ``u_ring.transfer_data[1]``
+for ``cfg_clk``.
 
 ==============  ===========  ============  ==========================================
 Ports           Input delay  Output delay  Reason
@@ -83,9 +87,16 @@ scan_*          4.5 ns       4.5 ns        shift at 100 MHz, shift mode only
 ==============  ===========  ============  ==========================================
 
 Every port is registered inside the block, next to its pin. The timing models
-are written with one corner per session and without a driving cell on the
-clock ports, so the chip's own clock network delay is added by the chip's
-timing run.
+are written one corner per session, from the functional constraints without
+a driving cell on any port, so the chip's own drivers and clock network are
+added by the chip's timing run.
+
+The setup and hold arcs of the models include the block's 5% OCV derate,
+but the clock-to-output arcs are written without it. The chip must
+therefore time the instance with the same cell derate (0.95 early, 1.05
+late), as the block's own constraints do. Without it, the latest
+clock-to-output times of run route_full_7 come out 19 to 21 ps short at SS
+and 11 to 12 ps short at FF, and the earliest as much too long.
 
 6. Pins
 =======
@@ -135,16 +146,18 @@ out_*      clk       41         233.9 / 240.1 / 242.0        141.1 / 149.4 / 151
 ring_*     cfg_clk   60         170.9 / 172.6 / 173.3        106.3 / 107.7 / 108.3
 =========  ========  =========  ===========================  ===========================
 
-The Liberty models carry the same insertion in their arcs: their setup,
-hold and clock-to-output figures agree with the block's own timing of the
-same arcs within 0.5 ps at both corners (run record views_check).
+The Liberty models carry the same insertion in their arcs. With the cell
+derate of section 5 on the instance, their setup, hold and clock-to-output
+figures agree with the block's own timing of the same arcs within 0.5 ps at
+both corners (run record views_check).
 
 9. Scan chains
 ==============
 
 The block has nine scan chains of SDFH flip-flops, stitched by location
 after placement. ``scan_en`` is high for shift and held low in functional
-mode. Shift runs at 100 MHz on both clocks.
+mode, and it is also the test enable of every clock gate. Shift runs at
+100 MHz on both clocks.
 
 =====  =======  ==========  ==============  ===============
 Chain  Clock    Length      Scan input      Scan output
@@ -156,7 +169,9 @@ Chain  Clock    Length      Scan input      Scan output
 
 The lengths are those of the flow's scan report for route_full_7. The
 project's scan shift simulation flushed every chain on the routed netlist
-of that run.
+of that run. Chains 0, 1, 3, 4 and 6 deliver their data inverted at
+``scan_out``, and chains 2, 5, 7 and 8 deliver it true (chain trace of the
+same netlist by ``scripts/scan_shift.py``).
 
 10. Reset sequence
 ==================
@@ -172,6 +187,7 @@ rst_n        4 cfg_clk periods and 8 clk periods, whichever is longer
 cfg_rst_n    4 cfg_clk periods and 8 clk periods, whichever is longer
 ===========  =============================================================
 
+At the nominal clocks either reset must stay low for at least 40 ns.
 After ``cfg_rst_n`` rises, the ring master must wait 4 ``cfg_clk`` cycles
 before its first ring operation. After ``rst_n`` rises, in_ready stays low
 until the aggregation sums are swept and a configuration transfer has run.

@@ -69,6 +69,26 @@ FF      output max   ring_out    258.1  257.8  +0.3
 The worst of the 32 arcs compared differs by 0.5 ps (ring_out, SS, fall),
 within the stated 5 ps.
 
+The model's setup and hold arcs include the 5% derate, but its
+clock-to-output arcs are written without it. The check therefore times
+the model twice, as written and with the SDC's cell derate (0.95 early,
+1.05 late) on the instance, as a chip run does, and judges the second.
+As written, the clock-to-output arcs differ from the block's own timing
+by far more than the tolerance:
+
+======  ===========  ==========  ====  ================  =====  ==========
+Corner  Arc          Port        Edge  Model, no derate  Block  Difference
+======  ===========  ==========  ====  ================  =====  ==========
+SS      output max   out_valid   rise  397.4             416.9  -19.5
+SS      output max   ring_out    fall  431.0             452.0  -21.0
+SS      output min   out_valid   rise  373.4             355.0  +18.4
+FF      output max   out_valid   rise  225.0             236.1  -11.1
+FF      output max   ring_out    fall  249.8             261.9  -12.1
+FF      output min   out_valid   rise  213.2             202.5  +10.7
+======  ===========  ==========  ====  ================  =====  ==========
+
+The integration notes (section 5) ask the chip to apply the derate.
+
 3. Bad inputs
 =============
 
