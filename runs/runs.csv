@@ -9,4 +9,4 @@ route_full_3,2026-12-24,52170d8,GDS,0.0,0.0,4.9,2,0,131050,25332.1,netlist of th
 route_full_4,2026-12-24,52170d8,GDS,0.0,0.0,4.1,0,0,130990,25326.9,pin column blockage added before detailed routing only; the sign-off groups that were run all pass (setup +45.3 ps SS and hold +4.1 ps FF shift)
 route_full_5,2026-12-24,9db741d,GDS,0.0,0.0,4.9,1,0,130990,25332.1,buffer nets renamed apart from their cells so the sign-off reads the netlist; flow report: setup +35.5 ps slow; one gcell edge one track over the derated capacity; input of the first whole sign-off run
 route_full_6,2026-12-24,2374862,GDS,0.0,0.0,5.4,2,0,129908,25294.6,frozen outline; M7 straps under M9 and M8 over every M6 strap; sign-off run signoff_full_3: setup +55.3 ps SS and hold +5.4 ps FF; IR 0.85% VDD and 0.86% VSS; all checks pass but rtl (pending; tool)
-route_full_7,2026-12-24,8b0b3a2,GDS,0.0,0.0,7.2,0,0,132053,25464.6,matcher's sign and row-sum registers declared one-dimensional; clean-checkout make signoff (signoff_full_4): 27 checks pass with rtl now passing; faults failed on one fault's command; setup +33.3 ps SS and hold +7.2 ps FF
+route_full_7,2026-12-24,8b0b3a2,GDS,0.0,0.0,7.2,0,0,132053,25464.6,matcher's sign and row-sum registers declared one-dimensional; clean-checkout make signoff (signoff_full_4) failed only on one fault's command; recorded whole run signoff_full_5: SIGNOFF PASS; setup +33.3 ps SS and hold +7.2 ps FF

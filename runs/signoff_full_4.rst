@@ -52,8 +52,8 @@ not reach the check. The fault's command now prints the log's 'never
 taken' lines when the run fails (commit 2f2d18d), and the faults check
 alone on the same clone then caught all 10 faults in 334 s. The lock check
 read N/A because the clone's folder has no locked copy beside it. Both
-items are run again in the release run (run record release_1_0), on the
-same layout.
+items passed in the whole run that followed on the same layout (run
+record signoff_full_5).
 
 3. The rtl check
 ================

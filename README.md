@@ -9,74 +9,84 @@ Wiener weights that shrink the color stack, and the filtered blocks are
 averaged back into each pixel with their stack weights. It is hardened as
 one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
-![Routed layout, power grid left out (run route_full_6)](runs/route_full_6.png)
+<img src="runs/route_full_7_floorplan.png" alt="Floorplan of run route_full_7: macros, cells by unit, reserved M7 bands and pin sides" width="480">
 
 ## Status
 
-The block is **not signed off yet**. RTL freeze is declared on the RTL of
-commit 52170d8 (specification, section 6.1), with the outline frozen at
-261.198 x 174.960 um (die_area 45,699.2 um2, core 259.038 x 172.800 um at
-52.98% utilization). The RTL, the testbench, the reference model, the
-constraints, the layout flow to GDS and the hand-off views are complete at
-full size.
+The block is **signed off**: the whole sign-off run signoff_full_5, with
+`--record`, gave SIGNOFF PASS on the layout of run route_full_7 (29 checks
+passed, the rest had nothing to judge), with the locked limits and an
+empty pending list, and the project's own checks (make signoff-checks)
+passed on the same layout. The clean-checkout make signoff before it
+(signoff_full_4) built every level from an empty build folder in 14
+minutes and passed every check but one planted fault, whose command did
+not print the testbench's message; that command was mended and the
+whole run repeated. No run with the release bars (`signoff run
+--release`) has been recorded yet.
 
-The last whole sign-off run (signoff_full_3, on the layout of run
-route_full_6) passed 27 checks: timing in both modes at SS, TT and FF,
-clocks, electrical, power, static IR drop at the bump points, DRC, LVS,
-routing, equivalence, crossings, gate-level simulation, coverage, mutants
-and the throughput goal. Its one failure is the rtl check, which pairs
-none of the 192 bits of the matcher's partial array between the RTL and
-the netlist. That item stands in signoff/pending with a reason that
-starts with 'tool:'. The project's equivalence job stands in for it: it
-proves the synthesized netlist equal to the RTL, and the sign-off equiv
-check proves the final netlist equal to the synthesized one. The run's
-verdict was FAIL because the pending row was written after it started; a
-run of the rtl check alone then read it as OPEN. A whole run with the row
-in place has not been made.
+RTL freeze is declared on the RTL of commit 52170d8 (specification,
+section 6.1), with the outline frozen at 261.198 x 174.960 um (die_area
+45,699.2 um2, core 259.038 x 172.800 um at 52.98% utilization). One change
+followed, naming only: the matcher's sign and row-sum registers are
+declared with one unpacked dimension, so that the sign-off rtl check pairs
+them with the netlist (commit a503d2c, run record signoff_full_4).
 
-The project's own checks (make signoff-checks) pass on the routed layout
-of run route_full_6, and make signoff-check-faults shows each of them
-failing on a bad input. Open items stand in signoff/pending, one row each.
+Open items: none in signoff/pending. Every macro slack rests on typical-only
+macro timing views and is an estimate; the DRC deck samples windows (226 of
+486 in three draws, all clean); the rtl check leaves 1,278 of 88,896
+compare points to random runs.
 
 Targets against measured results. Each figure names the run that made it
-(runs/runs.csv and the run records); runs route_full_6 and signoff_full_3
-are of commit 2374862.
+(runs/runs.csv and the run records). Layout route_full_7 is of commit
+8b0b3a2, built from a clean checkout. The sign-off runs signoff_full_4
+(clean checkout) and signoff_full_5 (recorded whole run) are of its
+layout, and so are the own checks, run at commit bd0a87c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at SS and FF | SIGNOFF PASS | FAIL: 27 checks pass, rtl fails (pending, tool) | signoff_full_3 |
-| Setup at SS, 1.0 GHz | slack >= 0 | +55.3 ps func, +564.6 ps shift | signoff_full_3 |
-| Hold at FF | slack >= 0 | +5.4 ps (func and shift) | signoff_full_3 |
-| Aggregation loop | slack >= 0, no exception | SS +250.3 / +33.8 ps, FF +584.7 / +11.5 ps (setup / hold) | route_full_6, make signoff-checks |
-| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | signoff_full_3, goals |
-| SLVT share | <= 32% of cells | 3.8% | route_full_6, make signoff-checks |
-| Clock-pin slew at TT | <= 60 ps | 24.2 ps | signoff_full_3, clocks |
-| Clock skew, clk | measured | 41.0 ps SS, 25.9 ps FF (insertion 299 to 340 ps SS) | route_full_6, make signoff-checks |
-| Static IR drop | <= 2% per rail | 0.85% VDD, 0.86% VSS | signoff_full_3, ir |
-| Power at TT | measured | 76.4 mW, of which macros 25.5 mW | signoff_full_3, power |
-| Line and branch coverage | >= 90% | 100% and 100% | signoff_full_3, coverage |
-| Mutants caught | >= 85% and 70% | 30 of 30, control 20 of 20 | signoff_full_3, mutants |
-| DRC | no class beyond a stock block's | 0 (98 of 486 windows) | signoff_full_3, drc |
-| Outline | 1.5:1 at 53% | 261.198 x 174.960 um, 52.98% | route_full_6 |
-| Size | about 52,000 cells | 112,906 synthesized cells in 129,908 placed | route_full_6 |
+| Sign-off at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 0 pending | signoff_full_5 |
+| Setup at SS, 1.0 GHz | slack >= 0 | +33.3 ps func, +593.4 ps shift | signoff_full_5 |
+| Hold at FF | slack >= 0 | +7.2 ps (func and shift) | signoff_full_5 |
+| Aggregation loop, no exception | slack >= 0 | SS +251.7 / +60.8 ps, FF +580.9 / +12.6 ps (setup / hold, worst of 4 banks and 3 path classes) | route_full_7, make signoff-checks |
+| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | signoff_full_5, goals |
+| Die area (goal) | <= 45,700 um2 | 45,699.2 um2 (261.198 x 174.960 um) | signoff_full_5, goals |
+| SLVT share | <= 32% of cells | 3.0% | route_full_7, make signoff-checks |
+| Clock-pin slew at TT | <= 60 ps | 27.6 ps | signoff_full_5, clocks |
+| Port skew, clk | <= 50 ps | 23.5 ps SS | signoff_full_5, clocks |
+| Clock skew, clk | measured | 43.1 ps SS, 27.5 ps FF (insertion 274.6 to 317.6 ps SS) | route_full_7, make signoff-checks |
+| Static IR drop | <= 2% per rail | 0.81% VDD, 0.86% VSS | signoff_full_5, ir |
+| Power at TT | measured | 75.3 mW, of which macros 25.5 mW | signoff_full_5, power |
+| Line and branch coverage | >= 90% | 100% and 100% | signoff_full_5, coverage |
+| Mutants caught | >= 85% and 70% | 30 of 30, control 20 of 20 | signoff_full_5, mutants |
+| DRC | no class beyond a stock block's | 0 on 98 windows; 0 on two more draws (226 of 486 windows in all) | signoff_full_5, drc_seeds |
+| RTL against the final netlist | proved | 7 of 7 items; 1,278 of 88,896 points on random runs | signoff_full_5, rtl |
+| Planted faults | each caught | 10 of 10 | signoff_full_5, faults |
+| Outline | 1.5:1 at 53% | 261.198 x 174.960 um, 52.98% | route_full_7 |
+| Size | about 52,000 cells | 112,458 synthesized cells in 132,053 placed | route_full_7 |
 
 The block is about twice the requirements' size estimate. The block
-specification (section 7) gives the reasons.
+specification (section 7) gives the reasons. The macros have typical
+timing views only, so every slack of a macro path is an estimate.
+
+The hand-off views (`make views`: GDS, LEF abstract, Liberty at SS and FF,
+routed netlist, SPEF of each corner, SDC of each mode) are checked by
+`make check-views` (run record views_check), and the integration notes and
+the loop-margin note are in doc/.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface specification, design review, integration notes |
+| doc/ | specification, interface specification, design review, integration notes with the generated pin table, loop-margin note |
 | rtl/ | SystemVerilog RTL, one module per file; wrappers for SRAMs, clock gates and synchronizers |
 | macros/ | behavioural models of the three SRAM macros |
 | model/ | bit-exact Python reference model, its self-check, accuracy report and case generator |
-| tests/ | testbench cases generated by model/generate_cases.py, planted faults for the proofs, the four-state reset bench, and the bad inputs of the own checks |
+| tests/ | testbench cases generated by model/generate_cases.py, planted faults (the sign-off faults check plants each), the four-state reset bench, and the bad inputs of the own checks |
 | tb/ | self-checking top-level testbench |
 | formal/ | forwarding and loop-adder proofs |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts |
-| scripts/ | the project's own checks (size and Vt share, floorplan, scan shift, four-state reset, loop slack, clock tree), bump feed points and the macro power views of the sign-off |
+| scripts/ | the project's own checks (size and Vt share, floorplan, scan shift, four-state reset, loop slack, clock tree, hand-off views), bump feed points, the macro power views of the sign-off, the pin table and the floorplan picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | run table and run records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -91,9 +101,12 @@ tools/README.rst.
 
 ## Use
 
-    make ci          # the checks run on every landing (CI calls this)
-    make bench       # every testbench run
-    make signoff     # the whole layout and the full sign-off
+    make ci              # the checks run on every landing (CI calls this)
+    make bench           # every testbench run
+    make signoff         # the whole layout and the full sign-off
+    make views           # hand-off views in build/views
+    make check-views     # the views against the routed block
+    make floorplan-image # the floorplan picture of the final layout
 
 `make signoff` builds every level from a clean checkout, runs the sign-off
 command and then the project's own checks; `make signoff-check-faults` runs
