@@ -166,3 +166,7 @@ the lock check had no locked copy to compare with and read N/A.
 Before, the steps ran one after the other. After, the lanes took 708 s
 (layout), 640 s (function) and 335 s (formal), so the layout lane sets
 the total.
+
+A fresh clone of commit 9a62075 with an empty HOME passed `.ci/run` in
+16 min 32 s (layout lane 990 s, function 725 s, formal 662 s) while a
+whole sign-off run held four other cores and 20 GB.
