@@ -11,18 +11,22 @@ DRC of the closure layout on further windows
 
 The sign-off DRC deck runs on 98 of the 486 windows of the die, drawn by a
 seed. Besides the draw of the whole run signoff_full_4 (default seed), the
-drc check alone was run twice more on the GDS of layout route_full_7, with
-seeds 2 and 3 and an output folder each:
+drc check alone was run four more times on the GDS of layout route_full_7,
+with seeds 2 to 5 and an output folder each:
 
 ::
 
     signoff run signoff/kamacite_dnr.toml --only drc --seed 2 -j 4 --out build/signoff/drc_seed2
     signoff run signoff/kamacite_dnr.toml --only drc --seed 3 -j 4 --out build/signoff/drc_seed3
+    signoff run signoff/kamacite_dnr.toml --only drc --seed 4 -j 4 --out build/signoff/drc_seed4
+    signoff run signoff/kamacite_dnr.toml --only drc --seed 5 -j 4 --out build/signoff/drc_seed5
 
 Both ran on the GDS of the working checkout at commit 8b0b3a2, whose DEF
 and netlist are byte for byte those of the clean build of route_full_7;
 the two GDS files differ only in the structures' time stamps. Each run
-took about 32 to 35 minutes beside the whole run.
+took about 32 to 35 minutes beside the whole run. Seeds 4 and 5 ran side
+by side at commit 9656184, on the same GDS, beside the release run
+release_1_0; each took about 37 minutes and 4.4 GB.
 
 2. Results
 ==========
@@ -30,15 +34,15 @@ took about 32 to 35 minutes beside the whole run.
 Each run passed its three items, with no marker outside the rule classes
 that stock blocks break too. The table gives each draw's markers.
 
-=====================  ================  ===========  ===========
-Figure                 default (whole)   seed 2       seed 3
-=====================  ================  ===========  ===========
-Windows checked        98                98           98
-Violations             0                 0            0
-Stock-class markers    62,290            62,921       64,729
-Stock classes seen     14                13           14
-Wall time              in the whole run  34 min 55 s  31 min 38 s
-=====================  ================  ===========  ===========
+=====================  ================  ===========  ===========  ===========  ===========
+Figure                 default (whole)   seed 2       seed 3       seed 4       seed 5
+=====================  ================  ===========  ===========  ===========  ===========
+Windows checked        98                98           98           98           98
+Violations             0                 0            0            0            0
+Stock-class markers    62,290            62,921       64,729       64,935       64,055
+Stock classes seen     14                13           14           13           13
+Wall time              in the whole run  34 min 55 s  31 min 38 s  36 min 49 s  36 min 53 s
+=====================  ================  ===========  ===========  ===========  ===========
 
 The report lines of seed 3:
 
@@ -51,8 +55,16 @@ The report lines of seed 3:
 The stock classes are the spacing rules of the cells' local interconnect
 and first metal (LIG.S.4-5, LIG.LISD.S.7, M1.S.2, V0.S.1, GATE.S.1), of
 M4 and M5 (M4.S.3, M4.S.4, M4.S.5, M5.S.5), and the deck's auxiliary via
-rules V2.M3, V4.M5, V5.M6, V6.M7 and V7.M8 .AUX.2. Seed 2 drew no window
-with a GATE.S.1 marker.
+rules V2.M3, V4.M5, V5.M6, V6.M7 and V7.M8 .AUX.2. Seeds 2, 4 and 5 drew
+no window with a GATE.S.1 marker.
+
+The report lines of seed 4:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2204 s
+            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+            note: 64935 markers lie in 13 rules that stock blocks break too, and are not judged
 
 3. Windows drawn
 ================
@@ -61,9 +73,12 @@ The windows form a grid of 27 columns by 18 rows over the die (about
 9.67 x 9.72 um each). Each window is named below as column/row, counted
 from the south-west corner. The positions were read from each window's
 GDS in the check's folder (the middle of its clipped M3 extent across and
-of its clipped M2 extent up). The three draws share 28 (default and 2),
-22 (default and 3) and 25 (2 and 3) windows, and together cover 226 of
-the 486 windows.
+of its clipped M2 extent up). The first three draws share 28 (default
+and 2), 22 (default and 3) and 25 (2 and 3) windows, and together cover
+226 of the 486 windows. Seed 4 shares 21, 22, 21 and 32 windows with the
+default draw and seeds 2, 3 and 5; seed 5 shares 28, 31 and 27 with the
+default draw and seeds 2 and 3. All five draws together cover 301 of the
+486 windows.
 
 Default seed, whole run signoff_full_4:
 
@@ -104,8 +119,34 @@ Seed 3:
     20/5 20/9 20/12 20/14 21/2 21/9 22/4 22/13 22/16 23/2 23/4 23/8
     23/15 24/0 24/1 24/7 25/0 25/5 25/17 26/0
 
+Seed 4:
+
+::
+
+    0/8 0/11 0/12 1/2 1/8 1/9 1/10 1/11 2/9 2/11 2/14 3/5 3/7 4/2 4/6
+    4/12 5/2 5/5 5/12 5/14 6/3 6/9 6/11 6/13 6/15 7/3 7/4 7/11 7/14
+    8/4 8/5 8/6 8/7 8/12 8/13 8/14 9/5 9/7 9/8 9/14 10/10 10/13 10/16
+    10/17 11/6 11/13 11/14 11/15 12/6 12/7 12/10 12/11 12/14 13/8
+    13/12 14/12 14/14 14/15 14/17 15/8 15/12 15/13 15/14 15/15 15/16
+    15/17 16/0 16/3 16/4 16/6 16/12 16/14 16/17 17/1 17/15 17/16 18/5
+    18/10 19/1 19/13 19/14 20/5 20/8 20/11 21/1 21/2 22/7 22/9 22/10
+    22/11 25/5 25/13 25/15 25/16 26/1 26/2 26/6 26/8
+
+Seed 5:
+
+::
+
+    0/6 0/10 0/11 1/10 1/14 2/3 2/11 2/14 3/2 3/4 3/7 4/6 4/12 4/13
+    5/4 5/10 5/12 6/2 6/5 6/7 6/10 7/3 7/4 7/14 7/16 8/2 8/5 8/6 8/7
+    8/8 8/15 9/1 9/2 9/7 9/8 9/10 9/13 9/14 10/5 11/8 11/9 11/11 11/12
+    11/15 11/16 12/6 12/12 12/17 13/8 13/14 13/15 13/17 14/11 14/12
+    14/14 14/16 15/11 15/13 15/14 16/0 16/5 16/6 16/8 16/12 16/15
+    16/17 17/2 17/8 17/15 18/4 18/8 18/10 18/14 18/16 18/17 19/5 19/11
+    19/13 20/10 20/13 20/15 20/16 21/13 21/15 22/1 22/3 22/16 23/14
+    24/1 24/11 24/15 24/16 25/7 25/9 25/10 25/14 25/15 26/7
+
 4. Not checked
 ==============
 
-260 of the 486 windows were in none of the three draws. The macros are
+185 of the 486 windows were in none of the five draws. The macros are
 black boxes with only their LEF pins, so their inside is not checked.
