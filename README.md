@@ -13,16 +13,26 @@ one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run signoff_full_5, with
-`--record`, gave SIGNOFF PASS on the layout of run route_full_7 (29 checks
-passed, the rest had nothing to judge), with the locked limits and an
-empty pending list, and the project's own checks (make signoff-checks)
-passed on the same layout. The clean-checkout make signoff before it
-(signoff_full_4) built every level from an empty build folder in 14
-minutes and passed every check but one planted fault, whose command did
-not print the testbench's message; that command was mended and the
-whole run repeated. No run with the release bars (`signoff run
---release`) has been recorded yet.
+**Release 1.0: signed off.** The sign-off run with the release bars,
+release_1_0 (`signoff run signoff/kamacite_dnr.toml --release`), gave
+SIGNOFF PASS on the layout of run route_full_7: 30 checks passed, the rest
+had nothing to judge, nothing was open, and the record check found all 17
+figures of runs/signoff.csv equal to the measured ones. The layout is the
+one that a clean checkout built from an empty build folder (run record
+signoff_full_4, make signoff, layout in 14 minutes), and the project's own
+checks (make signoff-checks) passed on it.
+
+Release 1.0 is the commit that first carries this statement. Its figures
+come from these runs, all on one layout:
+
+| Run | What | Commit |
+|---|---|---|
+| route_full_7 | layout, built from a clean checkout | layout inputs of 8b0b3a2 |
+| signoff_full_4 | clean-checkout make signoff, every stage | 8b0b3a2 |
+| signoff_full_5 | whole sign-off run with --record (runs/signoff.csv) | b881d19 |
+| make signoff-checks | the project's own checks | bd0a87c |
+| release_1_0 | whole sign-off run with --release | 9656184 |
+| drc_seeds | four more DRC draws of the drc check alone | 8b0b3a2, 9656184 |
 
 RTL freeze is declared on the RTL of commit 52170d8 (specification,
 section 6.1), with the outline frozen at 261.198 x 174.960 um (die_area
@@ -31,47 +41,85 @@ followed, naming only: the matcher's sign and row-sum registers are
 declared with one unpacked dimension, so that the sign-off rtl check pairs
 them with the netlist (commit a503d2c, run record signoff_full_4).
 
-Open items: none in signoff/pending. Every macro slack rests on typical-only
-macro timing views and is an estimate; the DRC deck samples windows (226 of
-486 in three draws, all clean); the rtl check leaves 1,278 of 88,896
-compare points to random runs.
+### Open
+
+Nothing is open in signoff/pending. These items stand, and are stated by
+the sign-off command or by the run records:
+
+- Every macro slack, and the macros' share of power and IR drop, rests on
+  typical-only macro views and is an estimate (release_1_0, slack and
+  power notes).
+- The rtl check leaves 1,278 of 88,896 compare points to 20,000 random
+  cycles, and the rtl and equiv checks compare with scan_en = 0 only
+  (release_1_0). Scan shift is checked by the project's own flush of all
+  nine chains.
+- The DRC deck samples windows: five clean draws cover 301 of the 486
+  windows, and 185 were never checked; the macros are black boxes (run
+  record drc_seeds). The kit has no LVS deck, so LVS traces metal to the
+  cells' pins only.
+- The Liberty models' clock-to-output arcs are written without the 5%
+  derate; the integration notes (section 5) ask the chip to apply it (run
+  record views_check).
+- The locked cell plan (104,000 cells, of which the size check allows up
+  to 1.5 times) is twice the requirements' about 52,000; the block has
+  113,388 synthesized cells (113,110 with buffers and ties aside, the size
+  check's count) and 132,053 placed cells (release_1_0). The
+  specification (section 7) gives the reasons; the plan is left as
+  locked.
+
+### Targets
 
 Targets against measured results. Each figure names the run that made it
-(runs/runs.csv and the run records). Layout route_full_7 is of commit
-8b0b3a2, built from a clean checkout. The sign-off runs signoff_full_4
-(clean checkout) and signoff_full_5 (recorded whole run) are of its
-layout, and so are the own checks, run at commit bd0a87c.
+(runs/runs.csv and the run records). The figures of release_1_0 equal
+those of signoff_full_4 and signoff_full_5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 0 pending | signoff_full_5 |
-| Setup at SS, 1.0 GHz | slack >= 0 | +33.3 ps func, +593.4 ps shift | signoff_full_5 |
-| Hold at FF | slack >= 0 | +7.2 ps (func and shift) | signoff_full_5 |
+| Sign-off at SS and FF, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks pass, 0 pending, record 19 of 19 | release_1_0 |
+| Setup at SS, 1.0 GHz | slack >= 0 | +33.3 ps func, +593.4 ps shift | release_1_0, slack |
+| Hold at FF | slack >= 0 | +7.2 ps (func and shift) | release_1_0, slack |
 | Aggregation loop, no exception | slack >= 0 | SS +251.7 / +60.8 ps, FF +580.9 / +12.6 ps (setup / hold, worst of 4 banks and 3 path classes) | route_full_7, make signoff-checks |
-| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | signoff_full_5, goals |
-| Die area (goal) | <= 45,700 um2 | 45,699.2 um2 (261.198 x 174.960 um) | signoff_full_5, goals |
+| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | release_1_0, goals |
+| Die area (goal) | <= 45,700 um2 | 45,699.2 um2 (261.198 x 174.960 um) | release_1_0, goals |
 | SLVT share | <= 32% of cells | 3.0% | route_full_7, make signoff-checks |
-| Clock-pin slew at TT | <= 60 ps | 27.6 ps | signoff_full_5, clocks |
-| Port skew, clk | <= 50 ps | 23.5 ps SS | signoff_full_5, clocks |
-| Clock skew, clk | measured | 43.1 ps SS, 27.5 ps FF (insertion 274.6 to 317.6 ps SS) | route_full_7, make signoff-checks |
-| Static IR drop | <= 2% per rail | 0.81% VDD, 0.86% VSS | signoff_full_5, ir |
-| Power at TT | measured | 75.3 mW, of which macros 25.5 mW | signoff_full_5, power |
-| Line and branch coverage | >= 90% | 100% and 100% | signoff_full_5, coverage |
-| Mutants caught | >= 85% and 70% | 30 of 30, control 20 of 20 | signoff_full_5, mutants |
-| DRC | no class beyond a stock block's | 0 on 98 windows; 0 on two more draws (226 of 486 windows in all) | signoff_full_5, drc_seeds |
-| RTL against the final netlist | proved | 7 of 7 items; 1,278 of 88,896 points on random runs | signoff_full_5, rtl |
-| Planted faults | each caught | 10 of 10 | signoff_full_5, faults |
+| Clock-pin slew at TT | <= 60 ps | 27.6 ps | release_1_0, clocks |
+| Port skew, clk | <= 50 ps | 23.5 ps SS | release_1_0, clocks |
+| Clock skew, clk | measured | 43.1 ps SS, 27.5 ps FF (insertion 274.6 to 317.6 ps SS); the sign-off command's own figure 36.2 ps at 267.5 ps latency | route_full_7, make signoff-checks; release_1_0, clocks |
+| Static IR drop | <= 2% per rail | 0.81% VDD, 0.86% VSS | release_1_0, ir |
+| Power at TT | measured | 75.3 mW, of which macros 25.5 mW | release_1_0, power |
+| Line and branch coverage | >= 90% | 100% and 100% | release_1_0, coverage |
+| Mutants caught | >= 85% and 70% | 30 of 30, control 20 of 20 | release_1_0, mutants |
+| DRC | no class beyond a stock block's | 0 on 98 windows; 0 on four more draws (301 of 486 windows in all) | release_1_0, drc_seeds |
+| RTL against the final netlist | proved | 7 of 7 items; 1,278 of 88,896 points on random runs | release_1_0, rtl |
+| Planted faults | each caught | 10 of 10 | release_1_0, faults |
 | Outline | 1.5:1 at 53% | 261.198 x 174.960 um, 52.98% | route_full_7 |
-| Size | about 52,000 cells | 112,458 synthesized cells in 132,053 placed | route_full_7 |
+| Size | about 52,000 cells (locked plan 104,000, at most 156,000) | 113,110 by the size check (113,388 synthesized) and 132,053 placed cells; 112,458 by the project's size script | release_1_0, size and placement; route_full_7 |
 
 The block is about twice the requirements' size estimate. The block
 specification (section 7) gives the reasons. The macros have typical
 timing views only, so every slack of a macro path is an estimate.
 
-The hand-off views (`make views`: GDS, LEF abstract, Liberty at SS and FF,
-routed netlist, SPEF of each corner, SDC of each mode) are checked by
-`make check-views` (run record views_check), and the integration notes and
-the loop-margin note are in doc/.
+### Hand-off views
+
+`make views` builds every view from the final database into build/views;
+none is committed. Each file is also a make goal of its own:
+
+| View | File | Built by |
+|---|---|---|
+| Layout | build/views/kamacite_dnr.gds | copy of the final GDS (`make final`) |
+| LEF abstract | build/views/kamacite_dnr.lef | flow/handoff_block.tcl |
+| Routed netlist | build/views/kamacite_dnr.v | flow/handoff_block.tcl, with the LEF |
+| Liberty, SS | build/views/kamacite_dnr_ss.lib | flow/handoff_corner.tcl, slow corner alone in its session |
+| Liberty, FF | build/views/kamacite_dnr_ff.lib | flow/handoff_corner.tcl, fast corner alone in its session |
+| SPEF, SS and FF | build/views/kamacite_dnr_ss.spef, kamacite_dnr_ff.spef | flow/handoff_corner.tcl, with the Liberty of the corner |
+| SDC, functional mode | build/views/kamacite_dnr.sdc | flow/handoff_corner.tcl, with the slow Liberty |
+| SDC, shift mode | build/views/kamacite_dnr_shift.sdc | flow/handoff_sdc.tcl |
+
+For example, `make build/views/kamacite_dnr_ff.lib` builds the fast model
+and its SPEF alone. `make check-views` checks the views against the routed
+block (run record views_check); the integration notes (pin table, M7
+bands, bumps, clock insertion, scan chains, reset, power) and the
+loop-margin note are in doc/.
 
 ## Layout of the repository
 
@@ -110,7 +158,10 @@ tools/README.rst.
 
 `make signoff` builds every level from a clean checkout, runs the sign-off
 command and then the project's own checks; `make signoff-check-faults` runs
-each own check on a bad input that it must refuse.
+each own check on a bad input that it must refuse. `make signoff
+SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars,
+as release_1_0 did (that run called the command directly, with its own
+output folder).
 
 The test command is `make ci`. It runs the sign-off command's function
 checks (lock, design, bench, coverage, mutants), the model's self-check, the
