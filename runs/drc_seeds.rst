@@ -10,23 +10,22 @@ DRC of the closure layout on further windows
 ======
 
 The sign-off DRC deck runs on 98 of the 486 windows of the die, drawn by a
-seed. Besides the draw of the whole run signoff_full_4 (default seed), the
-drc check alone was run four more times on the GDS of layout route_full_7,
-with seeds 2 to 5 and an output folder each:
+seed. Besides the draw of the whole runs (default seed), the drc check
+alone was run ten more times on the GDS of layout route_full_7, with seeds
+2 to 11 and an output folder each, at four threads:
 
 ::
 
-    signoff run signoff/kamacite_dnr.toml --only drc --seed 2 -j 4 --out build/signoff/drc_seed2
-    signoff run signoff/kamacite_dnr.toml --only drc --seed 3 -j 4 --out build/signoff/drc_seed3
-    signoff run signoff/kamacite_dnr.toml --only drc --seed 4 -j 4 --out build/signoff/drc_seed4
-    signoff run signoff/kamacite_dnr.toml --only drc --seed 5 -j 4 --out build/signoff/drc_seed5
+    signoff run signoff/kamacite_dnr.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN
 
-Both ran on the GDS of the working checkout at commit 8b0b3a2, whose DEF
-and netlist are byte for byte those of the clean build of route_full_7;
-the two GDS files differ only in the structures' time stamps. Each run
-took about 32 to 35 minutes beside the whole run. Seeds 4 and 5 ran side
-by side at commit 9656184, on the same GDS, beside the release run
-release_1_0; each took about 37 minutes and 4.4 GB.
+All ran in the working checkout on one GDS file (SHA-256 778b7bbc...,
+the GDS that the release run release_1_0 read), whose DEF and netlist are
+byte for byte those of the clean builds of route_full_7; the GDS files
+differ only in the structures' time stamps. Seeds 2 and 3 ran at commit
+8b0b3a2 beside the whole run signoff_full_4, seeds 4 and 5 at commit
+9656184 beside release_1_0, and seeds 6 to 11, two at a time, at commit
+091e0bc beside CI and the clean-checkout release run. Each took 32 to 39
+minutes and at most 4.4 GB.
 
 2. Results
 ==========
@@ -34,64 +33,64 @@ release_1_0; each took about 37 minutes and 4.4 GB.
 Each run passed its three items, with no marker outside the rule classes
 that stock blocks break too. The table gives each draw's markers.
 
-=====================  ================  ===========  ===========  ===========  ===========
-Figure                 default (whole)   seed 2       seed 3       seed 4       seed 5
-=====================  ================  ===========  ===========  ===========  ===========
-Windows checked        98                98           98           98           98
-Violations             0                 0            0            0            0
-Stock-class markers    62,290            62,921       64,729       64,935       64,055
-Stock classes seen     14                13           14           13           13
-Wall time              in the whole run  34 min 55 s  31 min 38 s  36 min 49 s  36 min 53 s
-=====================  ================  ===========  ===========  ===========  ===========
+========  ========  ===========  ====================  ==============  =================
+Draw      Windows   Violations   Stock-class markers   Stock classes   Wall time
+========  ========  ===========  ====================  ==============  =================
+default   98        0            62,290                14              in the whole run
+2         98        0            62,921                13              34 min 55 s
+3         98        0            64,729                14              31 min 38 s
+4         98        0            64,935                13              36 min 49 s
+5         98        0            64,055                13              36 min 53 s
+6         98        0            63,656                14              39 min 14 s
+7         98        0            63,265                14              38 min 55 s
+8         98        0            65,427                13              38 min 39 s
+9         98        0            64,837                13              38 min 31 s
+10        98        0            61,614                13              36 min 28 s
+11        98        0            63,637                13              36 min 19 s
+========  ========  ===========  ====================  ==============  =================
 
-The report lines of seed 3:
+The report lines of seed 11:
 
 ::
 
-    PASS  drc          3 of 3 items passed, 1895 s
+    PASS  drc          3 of 3 items passed, 2173 s
             note: the deck ran on 98 of the die's 486 windows; --seed draws others
-            note: 64729 markers lie in 14 rules that stock blocks break too, and are not judged
+            note: 63637 markers lie in 13 rules that stock blocks break too, and are not judged
 
 The stock classes are the spacing rules of the cells' local interconnect
 and first metal (LIG.S.4-5, LIG.LISD.S.7, M1.S.2, V0.S.1, GATE.S.1), of
 M4 and M5 (M4.S.3, M4.S.4, M4.S.5, M5.S.5), and the deck's auxiliary via
-rules V2.M3, V4.M5, V5.M6, V6.M7 and V7.M8 .AUX.2. Seeds 2, 4 and 5 drew
-no window with a GATE.S.1 marker.
-
-The report lines of seed 4:
-
-::
-
-    PASS  drc          3 of 3 items passed, 2204 s
-            note: the deck ran on 98 of the die's 486 windows; --seed draws others
-            note: 64935 markers lie in 13 rules that stock blocks break too, and are not judged
+rules V2.M3, V4.M5, V5.M6, V6.M7 and V7.M8 .AUX.2. The draws with 13
+classes drew no window with a GATE.S.1 marker.
 
 3. Windows drawn
 ================
 
 The windows form a grid of 27 columns by 18 rows over the die (about
-9.67 x 9.72 um each). Each window is named below as column/row, counted
-from the south-west corner. The positions were read from each window's
-GDS in the check's folder (the middle of its clipped M3 extent across and
-of its clipped M2 extent up). The first three draws share 28 (default
-and 2), 22 (default and 3) and 25 (2 and 3) windows, and together cover
-226 of the 486 windows. Seed 4 shares 21, 22, 21 and 32 windows with the
-default draw and seeds 2, 3 and 5; seed 5 shares 28, 31 and 27 with the
-default draw and seeds 2 and 3. All five draws together cover 301 of the
-486 windows.
+9.67 x 9.72 um each), named column/row from the south-west corner.
+scripts/drc_windows.py placed each window from its GDS in the check's
+folder (the middle of its clipped M3 extent across and of its clipped M2
+extent up) and wrote the lists below:
 
-Default seed, whole run signoff_full_4:
+::
+
+    drc_windows.py --die 261.198 174.960 --grid 27 18 default=FOLDER seed2=FOLDER ... seed11=FOLDER
+
+The default draw was read from the folder of signoff_full_4; the folder of
+release_1_0 gives the same 98 windows.
+
+Default seed (signoff_full_4, signoff_full_5 and release_1_0 drew the same windows):
 
 ::
 
     0/9 1/8 1/10 1/13 2/6 2/11 2/16 3/4 3/10 3/12 4/5 4/7 5/6 5/7 5/10
     6/6 6/12 6/14 7/3 7/7 7/9 7/13 7/14 8/2 8/11 8/15 9/2 9/4 9/6 9/8
-    9/9 9/11 9/14 9/17 10/3 10/7 10/10 10/16 11/9 11/14 11/16 12/7 12/8
-    12/11 13/9 13/13 13/15 13/16 13/17 14/11 14/16 15/0 15/4 15/5 15/11
-    15/14 16/0 16/3 16/7 16/8 16/12 16/14 16/15 16/16 17/1 17/3 17/4
-    18/1 18/2 18/4 18/13 18/17 19/0 19/9 19/10 19/11 19/12 19/16 20/3
-    20/7 20/9 20/17 21/2 22/1 22/8 22/9 22/10 23/4 23/6 23/13 24/0 24/2
-    25/4 25/11 26/0 26/5 26/7 26/13
+    9/9 9/11 9/14 9/17 10/3 10/7 10/10 10/16 11/9 11/14 11/16 12/7
+    12/8 12/11 13/9 13/13 13/15 13/16 13/17 14/11 14/16 15/0 15/4 15/5
+    15/11 15/14 16/0 16/3 16/7 16/8 16/12 16/14 16/15 16/16 17/1 17/3
+    17/4 18/1 18/2 18/4 18/13 18/17 19/0 19/9 19/10 19/11 19/12 19/16
+    20/3 20/7 20/9 20/17 21/2 22/1 22/8 22/9 22/10 23/4 23/6 23/13
+    24/0 24/2 25/4 25/11 26/0 26/5 26/7 26/13
 
 Seed 2:
 
@@ -100,24 +99,24 @@ Seed 2:
     0/3 0/4 1/9 1/10 1/13 2/2 2/3 2/8 2/10 2/11 2/13 3/2 3/4 3/5 3/11
     3/12 3/13 3/14 4/10 4/11 5/4 5/6 5/14 6/2 6/5 6/7 6/8 6/13 7/2 7/6
     7/7 7/9 7/13 7/14 7/15 8/6 8/8 8/12 8/13 8/14 8/15 8/16 8/17 9/14
-    10/7 10/11 10/14 11/7 11/13 11/16 12/5 12/7 12/12 12/13 13/14 13/15
-    14/7 14/8 14/10 14/12 14/13 15/12 15/14 15/17 16/2 16/8 16/12 16/15
-    17/1 17/3 17/13 18/0 18/2 18/4 18/7 19/2 19/4 19/11 19/16 20/1 20/8
-    20/13 20/14 21/15 22/2 22/10 22/12 22/13 22/14 23/10 23/15 24/1
-    24/11 24/15 24/17 25/1 25/10 26/13
+    10/7 10/11 10/14 11/7 11/13 11/16 12/5 12/7 12/12 12/13 13/14
+    13/15 14/7 14/8 14/10 14/12 14/13 15/12 15/14 15/17 16/2 16/8
+    16/12 16/15 17/1 17/3 17/13 18/0 18/2 18/4 18/7 19/2 19/4 19/11
+    19/16 20/1 20/8 20/13 20/14 21/15 22/2 22/10 22/12 22/13 22/14
+    23/10 23/15 24/1 24/11 24/15 24/17 25/1 25/10 26/13
 
 Seed 3:
 
 ::
 
-    0/6 1/12 1/13 1/14 2/5 2/8 2/12 2/14 2/15 3/9 3/11 4/3 4/4 4/11 4/13
-    4/14 5/4 5/11 6/3 6/6 6/7 6/13 7/5 7/15 8/3 8/4 8/17 9/2 9/7 9/14
-    10/6 10/8 10/12 10/14 11/8 11/9 11/12 11/13 11/14 11/15 12/8 12/9
-    12/11 12/13 12/14 12/15 12/16 12/17 13/5 13/6 13/17 14/6 14/8 14/11
-    14/12 14/15 14/17 15/2 15/6 15/9 15/10 15/11 16/6 16/7 16/8 16/11
-    17/1 17/3 17/14 17/15 18/3 18/4 18/10 18/14 19/4 19/6 19/11 20/2
-    20/5 20/9 20/12 20/14 21/2 21/9 22/4 22/13 22/16 23/2 23/4 23/8
-    23/15 24/0 24/1 24/7 25/0 25/5 25/17 26/0
+    0/6 1/12 1/13 1/14 2/5 2/8 2/12 2/14 2/15 3/9 3/11 4/3 4/4 4/11
+    4/13 4/14 5/4 5/11 6/3 6/6 6/7 6/13 7/5 7/15 8/3 8/4 8/17 9/2 9/7
+    9/14 10/6 10/8 10/12 10/14 11/8 11/9 11/12 11/13 11/14 11/15 12/8
+    12/9 12/11 12/13 12/14 12/15 12/16 12/17 13/5 13/6 13/17 14/6 14/8
+    14/11 14/12 14/15 14/17 15/2 15/6 15/9 15/10 15/11 16/6 16/7 16/8
+    16/11 17/1 17/3 17/14 17/15 18/3 18/4 18/10 18/14 19/4 19/6 19/11
+    20/2 20/5 20/9 20/12 20/14 21/2 21/9 22/4 22/13 22/16 23/2 23/4
+    23/8 23/15 24/0 24/1 24/7 25/0 25/5 25/17 26/0
 
 Seed 4:
 
@@ -145,8 +144,163 @@ Seed 5:
     19/13 20/10 20/13 20/15 20/16 21/13 21/15 22/1 22/3 22/16 23/14
     24/1 24/11 24/15 24/16 25/7 25/9 25/10 25/14 25/15 26/7
 
+Seed 6:
+
+::
+
+    1/5 1/13 2/8 2/12 2/13 3/2 3/7 3/11 4/7 5/7 5/11 5/12 5/14 6/0
+    6/10 6/12 6/13 6/16 7/2 7/8 7/12 7/16 8/5 8/6 8/11 9/2 9/4 9/16
+    10/6 10/11 10/15 11/6 11/8 11/10 11/11 11/14 11/15 12/5 12/6 12/7
+    12/16 13/5 13/10 13/13 13/14 13/17 14/12 14/15 14/16 14/17 15/8
+    15/9 15/11 15/12 15/13 15/14 15/16 16/2 16/3 16/8 16/13 16/15 17/1
+    17/7 17/14 17/17 18/2 18/9 18/14 19/0 19/10 19/11 19/13 19/14
+    19/16 19/17 20/0 20/6 20/9 20/16 22/5 22/16 23/2 23/4 23/9 23/11
+    23/14 24/2 24/8 25/0 25/3 25/7 25/9 25/10 25/16 26/2 26/3 26/11
+
+Seed 7:
+
+::
+
+    0/7 1/0 1/3 1/15 2/2 2/10 2/14 3/7 3/13 4/12 4/13 5/4 5/10 5/13
+    6/1 6/5 6/10 6/13 6/14 7/2 7/16 8/8 9/9 9/10 9/14 9/15 9/16 10/0
+    10/8 10/11 11/10 11/12 11/13 11/14 11/17 12/14 13/10 13/11 13/14
+    13/16 14/5 14/7 14/11 14/15 15/8 15/12 15/14 15/15 15/16 16/0 16/1
+    16/3 16/12 16/17 17/1 17/3 17/4 17/11 17/15 18/1 18/5 18/6 18/7
+    18/9 18/10 18/13 18/15 19/0 19/3 19/14 19/16 20/8 20/10 20/13
+    20/16 21/1 21/2 21/4 21/14 22/1 22/5 22/9 22/14 23/4 23/6 23/12
+    23/15 24/2 24/3 24/10 25/2 25/7 25/8 25/9 26/4 26/5 26/6 26/16
+
+Seed 8:
+
+::
+
+    0/4 0/5 0/11 0/12 1/3 1/4 1/11 1/12 1/14 2/9 2/16 3/4 3/10 4/4 4/7
+    4/11 4/16 5/5 5/7 5/10 5/17 6/3 6/6 7/3 7/7 7/12 7/14 8/7 8/8 8/12
+    9/8 9/12 9/16 10/6 10/10 10/15 11/5 11/9 11/10 11/13 11/16 12/9
+    12/11 12/13 12/14 12/15 12/16 13/11 13/14 13/15 13/16 14/11 14/12
+    14/14 14/15 14/16 14/17 15/2 15/8 15/10 15/12 16/0 16/2 16/5 16/10
+    16/11 16/12 16/13 16/14 16/16 17/0 17/4 17/8 17/15 18/7 18/10
+    18/14 19/7 19/8 20/1 20/10 20/13 20/14 20/17 22/2 22/11 23/0 24/2
+    24/3 24/13 24/16 25/10 25/13 25/17 26/4 26/8 26/12 26/13
+
+Seed 9:
+
+::
+
+    0/8 0/11 1/9 1/14 2/2 2/5 2/7 2/9 2/10 2/12 3/2 3/4 3/10 3/13 3/14
+    4/12 5/14 6/5 6/6 6/12 7/3 7/7 8/1 8/8 8/13 8/14 9/4 10/1 10/10
+    10/12 10/17 11/1 11/3 11/4 11/5 11/14 11/16 11/17 12/5 12/6 12/11
+    12/14 12/15 12/16 13/5 13/13 13/14 13/16 14/5 14/8 14/13 14/14
+    14/15 15/1 15/5 15/12 15/14 15/16 16/3 16/4 16/6 16/8 16/12 16/13
+    16/15 17/0 17/5 17/13 17/14 18/3 18/5 18/6 18/9 18/11 18/15 19/8
+    19/11 19/12 19/13 20/5 20/15 20/16 21/1 21/5 21/14 22/1 22/7 22/13
+    22/15 23/2 23/14 24/13 24/14 24/15 25/4 25/9 25/12 26/15
+
+Seed 10:
+
+::
+
+    0/4 0/5 0/8 0/12 1/8 2/3 2/4 2/6 3/10 4/4 4/10 5/4 5/7 5/10 5/12
+    5/14 6/4 6/10 6/11 6/12 7/1 7/3 7/4 7/15 8/1 8/7 8/11 8/14 8/15
+    9/10 9/11 9/14 9/16 10/12 10/15 11/8 11/16 12/8 12/9 12/10 12/11
+    12/14 13/5 13/11 13/15 14/6 14/8 14/10 14/11 14/12 14/13 14/15
+    14/16 14/17 15/3 15/7 15/8 15/9 15/13 16/2 16/3 16/5 16/7 16/13
+    16/15 17/2 17/9 17/11 17/12 17/13 18/0 18/3 18/10 19/6 19/7 19/8
+    19/14 20/4 20/12 20/13 21/0 21/4 21/14 22/1 22/4 22/5 22/13 22/15
+    23/9 23/14 24/0 24/9 24/10 24/12 24/17 25/6 25/7 26/15
+
+Seed 11:
+
+::
+
+    1/3 1/7 1/8 1/12 2/2 3/7 3/8 3/12 3/13 4/3 4/5 5/2 5/4 5/5 6/9
+    6/10 6/14 7/4 7/6 7/11 7/12 7/13 8/0 8/3 8/10 9/0 9/4 9/5 9/15
+    10/4 10/9 10/10 10/12 10/13 10/15 11/9 11/11 11/14 11/17 12/6
+    12/10 12/15 13/5 13/10 13/12 13/14 13/16 13/17 14/10 14/13 14/15
+    15/4 15/6 15/9 15/10 15/11 15/12 15/14 15/16 16/7 16/9 16/10 16/11
+    16/13 16/16 16/17 17/5 17/6 17/16 18/5 19/1 19/2 19/3 19/5 19/9
+    19/13 19/15 20/0 20/1 20/6 20/7 21/3 21/16 22/6 22/11 22/14 23/0
+    23/7 23/9 23/11 23/12 23/13 25/4 25/12 25/17 26/5 26/7 26/10
+
+Windows that two draws share:
+
+::
+
+    default and seed2: 28
+    default and seed3: 22
+    default and seed4: 21
+    default and seed5: 28
+    default and seed6: 26
+    default and seed7: 25
+    default and seed8: 27
+    default and seed9: 23
+    default and seed10: 22
+    default and seed11: 22
+    seed2 and seed3: 25
+    seed2 and seed4: 22
+    seed2 and seed5: 31
+    seed2 and seed6: 24
+    seed2 and seed7: 24
+    seed2 and seed8: 23
+    seed2 and seed9: 27
+    seed2 and seed10: 22
+    seed2 and seed11: 14
+    seed3 and seed4: 21
+    seed3 and seed5: 27
+    seed3 and seed6: 29
+    seed3 and seed7: 19
+    seed3 and seed8: 27
+    seed3 and seed9: 21
+    seed3 and seed10: 26
+    seed3 and seed11: 18
+    seed4 and seed5: 32
+    seed4 and seed6: 25
+    seed4 and seed7: 28
+    seed4 and seed8: 29
+    seed4 and seed9: 29
+    seed4 and seed10: 22
+    seed4 and seed11: 24
+    seed5 and seed6: 30
+    seed5 and seed7: 27
+    seed5 and seed8: 28
+    seed5 and seed9: 25
+    seed5 and seed10: 26
+    seed5 and seed11: 15
+    seed6 and seed7: 28
+    seed6 and seed8: 20
+    seed6 and seed9: 28
+    seed6 and seed10: 26
+    seed6 and seed11: 24
+    seed7 and seed8: 25
+    seed7 and seed9: 27
+    seed7 and seed10: 22
+    seed7 and seed11: 23
+    seed8 and seed9: 26
+    seed8 and seed10: 30
+    seed8 and seed11: 21
+    seed9 and seed10: 27
+    seed9 and seed11: 23
+    seed10 and seed11: 15
+
 4. Not checked
 ==============
 
-185 of the 486 windows were in none of the five draws. The macros are
-black boxes with only their LEF pins, so their inside is not checked.
+The eleven draws together cover 403 of the 486 windows. These 83 were in
+no draw:
+
+::
+
+    0/0 0/1 0/2 0/13 0/14 0/15 0/16 0/17 1/1 1/6 1/16 1/17 2/0 2/1
+    2/17 3/0 3/1 3/3 3/6 3/15 3/16 3/17 4/0 4/1 4/8 4/9 4/15 4/17 5/0
+    5/1 5/3 5/8 5/9 5/15 5/16 6/17 7/0 7/10 7/17 8/9 9/3 10/2 11/0
+    11/2 12/0 12/1 12/2 12/3 12/4 13/0 13/1 13/2 13/3 13/4 13/7 14/0
+    14/1 14/2 14/3 14/4 14/9 17/10 18/12 21/6 21/7 21/8 21/10 21/11
+    21/12 21/17 22/0 22/17 23/1 23/3 23/5 23/16 23/17 24/4 24/5 24/6
+    26/9 26/14 26/17
+
+Eleven independent draws of 98 windows, each window equally likely,
+would leave about 41 windows out; 83 were left out, and they gather along
+the die's edges and in columns 12 to 14 of rows 0 to 4. The draw is the
+sign-off command's; why it favours some windows was not looked into. The
+macros are black boxes with only their LEF pins, so their inside is not
+checked.
