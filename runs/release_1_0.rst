@@ -110,9 +110,9 @@ stay open in the README:
 - The rtl check leaves 1,278 of 88,896 compare points to 20,000 random
   cycles; the equiv and rtl checks compare with scan_en = 0 only, and do
   not compare the nine scan outputs.
-- The DRC deck ran on 98 of 486 windows (default draw). Four more draws
-  of the drc check alone (seeds 2 to 5) were clean; the five draws cover
-  301 windows (run record drc_seeds). The macros are black boxes.
+- The DRC deck ran on 98 of 486 windows (default draw). Ten more draws
+  of the drc check alone (seeds 2 to 11) were clean; the eleven draws
+  cover 403 windows (run record drc_seeds). The macros are black boxes.
 - The kit has no LVS deck: the GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 - Power activity comes from a simulation without cell delays, so glitch

@@ -32,7 +32,7 @@ come from these runs, all on one layout:
 | signoff_full_5 | whole sign-off run with --record (runs/signoff.csv) | b881d19 |
 | make signoff-checks | the project's own checks | bd0a87c |
 | release_1_0 | whole sign-off run with --release | 9656184 |
-| drc_seeds | four more DRC draws of the drc check alone | 8b0b3a2, 9656184 |
+| drc_seeds | ten more DRC draws of the drc check alone | 8b0b3a2, 9656184, 091e0bc |
 
 RTL freeze is declared on the RTL of commit 52170d8 (specification,
 section 6.1), with the outline frozen at 261.198 x 174.960 um (die_area
@@ -53,9 +53,9 @@ the sign-off command or by the run records:
   cycles, and the rtl and equiv checks compare with scan_en = 0 only
   (release_1_0). Scan shift is checked by the project's own flush of all
   nine chains.
-- The DRC deck samples windows: five clean draws cover 301 of the 486
-  windows, and 185 were never checked; the macros are black boxes (run
-  record drc_seeds). The kit has no LVS deck, so LVS traces metal to the
+- The DRC deck samples windows: eleven clean draws cover 403 of the 486
+  windows, and 83 were never checked, most along the die's edges; the
+  macros are black boxes (run record drc_seeds). The kit has no LVS deck, so LVS traces metal to the
   cells' pins only.
 - The Liberty models' clock-to-output arcs are written without the 5%
   derate; the integration notes (section 5) ask the chip to apply it (run
@@ -89,7 +89,7 @@ those of signoff_full_4 and signoff_full_5.
 | Power at TT | measured | 75.3 mW, of which macros 25.5 mW | release_1_0, power |
 | Line and branch coverage | >= 90% | 100% and 100% | release_1_0, coverage |
 | Mutants caught | >= 85% and 70% | 30 of 30, control 20 of 20 | release_1_0, mutants |
-| DRC | no class beyond a stock block's | 0 on 98 windows; 0 on four more draws (301 of 486 windows in all) | release_1_0, drc_seeds |
+| DRC | no class beyond a stock block's | 0 on 98 windows; 0 on ten more draws (403 of 486 windows in all) | release_1_0, drc_seeds |
 | RTL against the final netlist | proved | 7 of 7 items; 1,278 of 88,896 points on random runs | release_1_0, rtl |
 | Planted faults | each caught | 10 of 10 | release_1_0, faults |
 | Outline | 1.5:1 at 53% | 261.198 x 174.960 um, 52.98% | route_full_7 |
