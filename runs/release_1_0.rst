@@ -117,3 +117,50 @@ stay open in the README:
   cells' pins, and no device was extracted.
 - Power activity comes from a simulation without cell delays, so glitch
   power is left out.
+
+6. Clean-checkout make signoff with the release bars
+====================================================
+
+The whole build and sign-off then ran once more from nothing, with the
+release bars: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 091e0bc (tag v1.0), with no build folder and an empty HOME, and the
+locked limits beside the clone. Threads were pinned at every step (flow 4
+up to placement and 8 after it, sign-off 4). It ran beside CI's end and
+two DRC draws at a time (run record drc_seeds), so its steps were slower
+than in release_1_0.
+
+================================  ======================
+Stage                             Wall time (clock)
+================================  ======================
+Synthesis                         46 s (19:21 to 19:22)
+Layout to GDS and hand-off views  12 min 30 s (to 19:34)
+Sign-off command, --release       2 h 22 min 39 s (to 21:57)
+Own checks (make signoff-checks)  38 min 40 s (to 22:36)
+================================  ======================
+
+The layout is route_full_7 again: the final DEF (c7da0ced...) and the
+synthesized netlist (4e74028b...) have the same SHA-256 as in
+release_1_0, and only the GDS differs, by its time stamps.
+
+The sign-off command's last lines:
+
+::
+
+    PASS  rtl          7 of 7 items passed, 3906 s
+    PASS  gatesim      24 of 24 items passed, 6634 s
+    PASS  drc          3 of 3 items passed, 7812 s
+    PASS  mutants      2 of 2 items passed, 7885 s
+    PASS  faults       10 of 10 items passed, 673 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kamacite_dnr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure of the report equals that of release_1_0 but for the bench's
+simulation time (11.6 s against 15.0 s), compared in the two runs'
+report.json.
+
+The project's own checks then passed (``signoff-checks: PASS``): the
+four-state reset check of the RTL and the final netlist, the scan shift
+of the final netlist, the loop report, the clock report at both corners
+and modes, the views check, the floorplan check, the equivalence job
+(EQUIVALENT) and the size script (SLVT 3.0% of 132,053 cells). The whole
+make took 3 h 14 min 36 s, and its largest process held 20.5 GB.

@@ -20,7 +20,11 @@ had nothing to judge, nothing was open, and the record check found all 17
 figures of runs/signoff.csv equal to the measured ones. The layout is the
 one that a clean checkout built from an empty build folder (run record
 signoff_full_4, make signoff, layout in 14 minutes), and the project's own
-checks (make signoff-checks) passed on it.
+checks (make signoff-checks) passed on it. A fresh clone of commit
+091e0bc (tag v1.0) with an empty build folder then ran `make signoff
+SIGNOFF_FLAGS=--release` end to end: the same layout, SIGNOFF PASS with
+the release bars and the own checks passed, in 3 h 15 min (run record
+release_1_0, section 6).
 
 Release 1.0 is the commit that first carries this statement. Its figures
 come from these runs, all on one layout:
@@ -31,7 +35,7 @@ come from these runs, all on one layout:
 | signoff_full_4 | clean-checkout make signoff, every stage | 8b0b3a2 |
 | signoff_full_5 | whole sign-off run with --record (runs/signoff.csv) | b881d19 |
 | make signoff-checks | the project's own checks | bd0a87c |
-| release_1_0 | whole sign-off run with --release | 9656184 |
+| release_1_0 | whole sign-off run with --release; clean-checkout make signoff with --release | 9656184; 091e0bc |
 | drc_seeds | ten more DRC draws of the drc check alone | 8b0b3a2, 9656184, 091e0bc |
 
 RTL freeze is declared on the RTL of commit 52170d8 (specification,
