@@ -37,16 +37,6 @@ module dnr_gather (
   output logic [1919:0] fg_color
 );
 
-  logic gated_clk;
-  logic gate_enable;
-
-  dnr_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
   // =========================================================================
   // Stack being gathered
   // =========================================================================
@@ -96,14 +86,29 @@ module dnr_gather (
       work_valid <= result_valid;
   end
 
-  always_ff @(posedge gated_clk) begin
+  // The matcher can raise result_valid in the cycle before the beat edge,
+  // so it cannot be registered a cycle early. The take itself qualifies
+  // this gate instead of beat_last.
+  logic work_clk;
+
+  dnr_group_gate u_work_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset),
+    .qualifier   (result_take),
+    .open        (1'b0),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (reset) begin
       work_tag     <= 1'b0;
       work_ref_x   <= '0;
       work_ref_y   <= '0;
       work_block_x <= '0;
       work_block_y <= '0;
-    end else if (result_take) begin
+    end else begin
       work_tag     <= result_tag;
       work_ref_x   <= result_ref_x;
       work_ref_y   <= result_ref_y;
@@ -112,13 +117,11 @@ module dnr_gather (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (result_take) begin
-      work_guide <= result_guide;
-      for (int block = 0; block < 4; block++) begin
-        work_slot_low[block]  <= result_slot_low[block];
-        work_slot_high[block] <= result_slot_high[block];
-      end
+  always_ff @(posedge work_clk) begin
+    work_guide <= result_guide;
+    for (int block = 0; block < 4; block++) begin
+      work_slot_low[block]  <= result_slot_low[block];
+      work_slot_high[block] <= result_slot_high[block];
     end
   end
 
@@ -182,11 +185,10 @@ module dnr_gather (
   logic        read0_valid;
   logic        read1_valid;
   logic        read2_valid;
-  logic        read3_valid;
   logic [3:0]  read0_info;
   logic [3:0]  read1_info;
   logic [3:0]  read2_info;
-  logic [3:0]  read3_info;
+  logic [1:0]  read3_block;
   logic [59:0] bank_word [4];
 
   always_ff @(posedge clk) begin
@@ -194,21 +196,19 @@ module dnr_gather (
       read0_valid        <= 1'b0;
       read1_valid        <= 1'b0;
       read2_valid        <= 1'b0;
-      read3_valid        <= 1'b0;
       read0_info         <= '0;
       read1_info         <= '0;
       read2_info         <= '0;
-      read3_info         <= '0;
+      read3_block        <= '0;
       color_read_address <= '0;
     end else begin
       read0_valid <= request_enable;
       read1_valid <= read0_valid;
       read2_valid <= read1_valid;
-      read3_valid <= read2_valid;
       read0_info  <= {request_block, request_word};
       read1_info  <= read0_info;
       read2_info  <= read1_info;
-      read3_info  <= read2_info;
+      read3_block <= read2_info[3:2];
       for (int bank = 0; bank < 4; bank++)
         color_read_address[7 * bank +: 7] <= request_address[bank];
     end
@@ -216,10 +216,22 @@ module dnr_gather (
 
   assign color_read_enable = {4{read0_valid}};
 
-  always_ff @(posedge gated_clk) begin
-    if (read2_valid)
-      for (int bank = 0; bank < 4; bank++)
-        bank_word[bank] <= color_read_data[64 * bank +: 60];
+  // data register
+  logic bank_clk;
+
+  dnr_group_gate u_bank_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & read1_valid),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    for (int bank = 0; bank < 4; bank++)
+      bank_word[bank] <= color_read_data[64 * bank +: 60];
   end
 
   // =========================================================================
@@ -229,13 +241,12 @@ module dnr_gather (
   // Bank (phase + r) mod 4 holds row r of the block. Pixel t of a row
   // comes from word (t + odd) / 2, in its upper half when t + odd is odd.
   logic [1:0]  return_block;
-  logic [1:0]  return_word;
   logic        return_odd;
   logic [1:0]  return_phase;
   logic [59:0] row_word [4];
   logic [29:0] aligned [4][4];
 
-  assign {return_block, return_word} = read3_info;
+  assign return_block = read3_block;
   assign return_odd   = work_odd[return_block];
   assign return_phase = work_phase[return_block];
 
@@ -247,16 +258,49 @@ module dnr_gather (
     end
   end
 
-  logic [1919:0] staging;
+  // One gate per block and pixel column. Its strobe comes from the read a
+  // stage earlier, with the column parity that the block will hold when
+  // that read returns.
+  logic [1:0] read2_block;
+  logic [1:0] read2_word;
+  logic       work_odd_next [4];
 
-  always_ff @(posedge gated_clk) begin
-    if (read3_valid) begin
-      for (int block = 0; block < 4; block++)
-        for (int row = 0; row < 4; row++)
-          for (int pixel = 0; pixel < 4; pixel++)
-            if (return_block == 2'(block)
-                && return_word == 2'((pixel + int'(return_odd)) / 2))
-              staging[30 * (16 * block + 4 * row + pixel) +: 30] <= aligned[row][pixel];
+  assign {read2_block, read2_word} = read2_info;
+
+  always_comb begin
+    for (int block = 0; block < 4; block++)
+      work_odd_next[block] = result_take ? result_block_x[6 * block] : work_block_x[6 * block];
+  end
+
+  // Every column group writes its own slices on its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1919:0] staging;
+  /* verilator lint_on MULTIDRIVEN */
+
+  for (genvar block = 0; block < 4; block++) begin : g_stage_block
+    for (genvar pixel = 0; pixel < 4; pixel++) begin : g_stage_pixel
+      logic [1:0] pixel_word;
+      logic       load_next;
+      logic       stage_clk;
+
+      assign pixel_word = 2'((pixel + int'(work_odd_next[block])) / 2);
+      assign load_next  = ~reset & read2_valid & (read2_block == 2'(block)) & (read2_word == pixel_word);
+
+      dnr_group_gate u_stage_gate (
+        .clk         (clk),
+        .reset       (reset),
+        .scan_en     (scan_en),
+        .strobe_next (load_next),
+        .qualifier   (1'b1),
+        .open        (1'b0),
+        .gated_clk   (stage_clk)
+      );
+
+      for (genvar row = 0; row < 4; row++) begin : g_stage_row
+        always_ff @(posedge stage_clk) begin
+          staging[30 * (16 * block + 4 * row + pixel) +: 30] <= aligned[row][pixel];
+        end
+      end
     end
   end
 
@@ -271,14 +315,28 @@ module dnr_gather (
       fg_valid <= work_valid;
   end
 
-  always_ff @(posedge gated_clk) begin
+  // work_valid changes only at a beat edge, so its value a cycle ahead
+  // still holds at the next edge.
+  logic handoff_clk;
+
+  dnr_group_gate u_handoff_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & work_valid),
+    .qualifier   (beat_last),
+    .open        (1'b0),
+    .gated_clk   (handoff_clk)
+  );
+
+  always_ff @(posedge handoff_clk) begin
     if (reset) begin
       fg_tag     <= 1'b0;
       fg_ref_x   <= '0;
       fg_ref_y   <= '0;
       fg_block_x <= '0;
       fg_block_y <= '0;
-    end else if (beat_last && work_valid) begin
+    end else begin
       fg_tag     <= work_tag;
       fg_ref_x   <= work_ref_x;
       fg_ref_y   <= work_ref_y;
@@ -287,19 +345,9 @@ module dnr_gather (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (beat_last && work_valid) begin
-      fg_guide <= work_guide;
-      fg_color <= staging;
-    end
+  always_ff @(posedge handoff_clk) begin
+    fg_guide <= work_guide;
+    fg_color <= staging;
   end
-
-  // =========================================================================
-  // Clock gate
-  // =========================================================================
-
-  assign gate_enable = reset
-                     | (~beat_hold & ((beat_last & (result_valid | work_valid))
-                                     | read2_valid | read3_valid));
 
 endmodule
