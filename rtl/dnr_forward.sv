@@ -126,14 +126,25 @@ module dnr_forward #(
   // =========================================================================
 
   // Cb and Cr are transformed in the beat after the stack leaves the bus.
+  // fg_valid and second_beat change only at a beat edge, so their values a
+  // cycle ahead still hold at the next edge.
   logic [1279:0] color_hold;
+  logic          hold_clk;
+
+  dnr_group_gate u_hold_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & (fg_valid | second_beat)),
+    .qualifier   (beat_last),
+    .open        (1'b0),
+    .gated_clk   (hold_clk)
+  );
 
   for (genvar pixel = 0; pixel < 64; pixel++) begin : g_hold
-    always_ff @(posedge unit_clk) begin
-      if (beat_last) begin
-        color_hold[10 * pixel +: 10]       <= fg_color[30 * pixel + 10 +: 10];
-        color_hold[640 + 10 * pixel +: 10] <= fg_color[30 * pixel + 20 +: 10];
-      end
+    always_ff @(posedge hold_clk) begin
+      color_hold[10 * pixel +: 10]       <= fg_color[30 * pixel + 10 +: 10];
+      color_hold[640 + 10 * pixel +: 10] <= fg_color[30 * pixel + 20 +: 10];
     end
   end
 
