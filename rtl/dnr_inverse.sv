@@ -36,12 +36,15 @@ module dnr_inverse #(
   endfunction
 
   // =========================================================================
-  // Control and clock gate
+  // Control and clock gates
   // =========================================================================
 
   logic second_beat;
   logic third_beat;
+  logic unit_busy;
   logic unit_clk;
+  logic beat_strobe_next;
+  logic beat_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,11 +58,28 @@ module dnr_inverse #(
     end
   end
 
+  assign unit_busy = fg_valid | second_beat | third_beat;
+
   dnr_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (reset | ((fg_valid | second_beat | third_beat) & ~beat_hold)),
+    .enable      (reset | (unit_busy & ~beat_hold)),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
+  );
+
+  // The strobe is raised in the cycle before the beat's last cycle and kept
+  // while the beat is held, and beat_last then picks the edge. unit_busy
+  // changes only at a beat edge, so its value a cycle early is the same.
+  assign beat_strobe_next = ~reset & unit_busy & ((beat_cycle == 5'(BEAT - 2)) | beat_hold);
+
+  dnr_group_gate u_beat_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (beat_strobe_next),
+    .qualifier   (beat_last),
+    .open        (1'b0),
+    .gated_clk   (beat_clk)
   );
 
   // =========================================================================
@@ -72,14 +92,12 @@ module dnr_inverse #(
   logic [85:0] fields_third;
   logic [9:0]  weight_third;
 
-  always_ff @(posedge unit_clk) begin
-    if (beat_last) begin
-      fields_second <= {fg_tag, fg_ref_x, fg_ref_y, fg_block_x, fg_block_y};
-      fields_third  <= fields_second;
-      weight_third  <= stack_weight;
-      {ma_tag, ma_ref_x, ma_ref_y, ma_block_x, ma_block_y} <= fields_third;
-      ma_weight     <= weight_third;
-    end
+  always_ff @(posedge beat_clk) begin
+    fields_second <= {fg_tag, fg_ref_x, fg_ref_y, fg_block_x, fg_block_y};
+    fields_third  <= fields_second;
+    weight_third  <= stack_weight;
+    {ma_tag, ma_ref_x, ma_ref_y, ma_block_x, ma_block_y} <= fields_third;
+    ma_weight     <= weight_third;
   end
 
   // =========================================================================
@@ -91,12 +109,58 @@ module dnr_inverse #(
   // One lifting step serves all three uses: s2 and s1 at phase 5, blocks
   // 1 and 0 at phase 6, blocks 3 and 2 at phase 2.
   logic [2:0]         lifting_phase;
+  logic [2:0]         next_phase;
+  logic               level_strobe_next;
+  logic               blocks_low_strobe_next;
+  logic               blocks_high_strobe_next;
+  logic               level_clk;
+  logic               blocks_low_clk;
+  logic               blocks_high_clk;
   logic signed [15:0] average_word [16];
   logic signed [17:0] level_low [16];
   logic signed [17:0] level_high [16];
   logic signed [17:0] block_coefficient [4][16];
 
   assign lifting_phase = beat_cycle[2:0];
+
+  // A held beat stays at phase 7, where next_phase reads 0, and no store
+  // group loads at phase 0.
+  assign next_phase = lifting_phase + 3'd1;
+
+  // store groups
+  assign level_strobe_next       = ~reset & unit_busy & (next_phase == 3'd5);
+  assign blocks_low_strobe_next  = ~reset & unit_busy & (next_phase == 3'd6);
+  assign blocks_high_strobe_next = ~reset & unit_busy & (next_phase == 3'd2);
+
+  dnr_group_gate u_level_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (level_strobe_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (level_clk)
+  );
+
+  dnr_group_gate u_blocks_low_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (blocks_low_strobe_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (blocks_low_clk)
+  );
+
+  dnr_group_gate u_blocks_high_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (blocks_high_strobe_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (blocks_high_clk)
+  );
 
   for (genvar k = 0; k < 16; k++) begin : g_lifting
     logic signed [15:0] difference;
@@ -121,16 +185,20 @@ module dnr_inverse #(
     always_ff @(posedge unit_clk) begin
       average_word[k] <= difference;
       level_high[k]   <= upper;
-      if (lifting_phase == 3'd5)
-        level_low[k] <= lower;
-      if (lifting_phase == 3'd6) begin
-        block_coefficient[1][k] <= lower;
-        block_coefficient[0][k] <= upper;
-      end
-      if (lifting_phase == 3'd2) begin
-        block_coefficient[3][k] <= lower;
-        block_coefficient[2][k] <= upper;
-      end
+    end
+
+    always_ff @(posedge level_clk) begin
+      level_low[k] <= lower;
+    end
+
+    always_ff @(posedge blocks_low_clk) begin
+      block_coefficient[1][k] <= lower;
+      block_coefficient[0][k] <= upper;
+    end
+
+    always_ff @(posedge blocks_high_clk) begin
+      block_coefficient[3][k] <= lower;
+      block_coefficient[2][k] <= upper;
     end
   end
 
@@ -254,9 +322,10 @@ module dnr_inverse #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (beat_last)
-      ma_pixel <= stack_pixels;
+  // Most of ma_pixel copies staging flop to flop across two gate branches,
+  // a hold path that the layout must cover.
+  always_ff @(posedge beat_clk) begin
+    ma_pixel <= stack_pixels;
   end
 
 endmodule
