@@ -3,6 +3,7 @@
   "files": [
     "rtl/dnr_sync.sv",
     "rtl/dnr_clock_gate.sv",
+    "rtl/dnr_group_gate.sv",
     "rtl/dnr_sram_sp.sv",
     "rtl/dnr_sram_2p.sv",
     "rtl/dnr_ling_adder.sv",
