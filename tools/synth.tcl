@@ -25,7 +25,9 @@ set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # ---------------------------------------------------------------------------
 
 # Registers keep their names and polarity, so that the equivalence checker
-# and the sign-off rtl check pair them with the source.
+# and the sign-off rtl check pair them with the source. The keep policy and
+# set_keep_registers each hold polarity on their own, so -same_polarity
+# changes nothing here and only states the rule.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
