@@ -31,8 +31,10 @@ module dnr_shrink #(
   // Control and clock gate
   // =========================================================================
 
-  logic second_beat;
-  logic unit_clk;
+  logic       second_beat;
+  logic       stack_enable;
+  logic [4:0] beat_cycle_next;
+  logic       unit_clk;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -41,12 +43,19 @@ module dnr_shrink #(
       second_beat <= fg_valid;
   end
 
+  assign stack_enable = (fg_valid | second_beat) & ~beat_hold;
+
   dnr_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (reset | ((fg_valid | second_beat) & ~beat_hold)),
+    .enable      (reset | stack_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
+
+  // beat counter one cycle ahead, for the group gates' strobes
+  assign beat_cycle_next = beat_last ? 5'd0
+                         : beat_hold ? beat_cycle
+                         :             beat_cycle + 5'd1;
 
   // noise variance of the stack's own stripe
   logic [15:0] sigma2;
@@ -61,14 +70,29 @@ module dnr_shrink #(
 
   // The guide coefficient of slot g enters at cycle g + 4, and its weight
   // leaves the last stage at cycle g + 11. G^2 is below 2^28.
-  logic [4:0] last_stage_slot;
-  logic       store_write;
   logic [9:0] weight_next [4];
   logic [9:0] weight_out [4];
   logic [9:0] weight_store [8][2][4];
+  logic [7:0] store_clk;
 
-  assign last_stage_slot = wrap(6'(beat_cycle) + 6'd13);
-  assign store_write     = ~last_stage_slot[4] & last_stage_slot[0];
+  // Both weights of pair j are written together, when W(2j + 1) leaves
+  // the last stage. Writing W(2j) a cycle earlier would overwrite pair 0
+  // while Cr of the previous stack still reads it. Pair 6 is written in a
+  // beat's first cycle, where the stack flags are not known a cycle ahead,
+  // so the flags qualify each pair's gate instead of entering its strobe.
+  for (genvar pair = 0; pair < 8; pair++) begin : g_store_gate
+    localparam logic [4:0] WRITE_CYCLE = 5'((2 * pair + 1 + 11) % BEAT);
+
+    dnr_group_gate u_store_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .strobe_next ((beat_cycle_next == WRITE_CYCLE) & ~reset),
+      .qualifier   (stack_enable),
+      .open        (1'b0),
+      .gated_clk   (store_clk[pair])
+    );
+  end
 
   for (genvar h = 0; h < 4; h++) begin : g_weight_lane
     logic signed [14:0] guide;
@@ -178,15 +202,10 @@ module dnr_shrink #(
       weight_out[h] <= weight_next[h];
     end
 
-    // Both weights of pair j are written together, when W(2j + 1) leaves
-    // the last stage. Writing W(2j) a cycle earlier would overwrite pair 0
-    // while Cr of the previous stack still reads it.
     for (genvar pair = 0; pair < 8; pair++) begin : g_store
-      always_ff @(posedge unit_clk) begin
-        if (store_write && last_stage_slot[3:1] == 3'(pair)) begin
-          weight_store[pair][0][h] <= weight_out[h];
-          weight_store[pair][1][h] <= weight_next[h];
-        end
+      always_ff @(posedge store_clk[pair]) begin
+        weight_store[pair][0][h] <= weight_out[h];
+        weight_store[pair][1][h] <= weight_next[h];
       end
     end
   end
@@ -232,6 +251,8 @@ module dnr_shrink #(
 
   // W^2 of slot g reaches the sum at cycle g + 15.
   logic [4:0]  sum_slot;
+  logic [4:0]  sum_slot_next;
+  logic        sum_clk;
   logic [14:0] square_low [4];
   logic [14:0] square_high [4];
   logic [19:0] square [4];
@@ -249,7 +270,8 @@ module dnr_shrink #(
   logic [9:0]  weight_reciprocal;
   logic [9:0]  stack_weight_next;
 
-  assign sum_slot = wrap(6'(beat_cycle) + 6'd9);
+  assign sum_slot      = wrap(6'(beat_cycle) + 6'd9);
+  assign sum_slot_next = wrap(6'(beat_cycle_next) + 6'd9);
 
   // squares, two stages
   for (genvar h = 0; h < 4; h++) begin : g_square
@@ -267,14 +289,23 @@ module dnr_shrink #(
     square_total <= 22'(square[0]) + 22'(square[1]) + 22'(square[2]) + 22'(square[3]);
   end
 
-  // sum over the sixteen slots
-  always_ff @(posedge unit_clk) begin
-    if (!sum_slot[4]) begin
-      if (sum_slot[3:0] == 4'd0)
-        square_sum <= 26'(square_total);
-      else
-        square_sum <= square_sum + 26'(square_total);
-    end
+  // Sum over the sixteen slots. The window spans the beat edge, so the
+  // stack flags and the hold qualify the gate.
+  dnr_group_gate u_sum_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~sum_slot_next[4] & ~reset),
+    .qualifier   (stack_enable),
+    .open        (1'b0),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (sum_slot[3:0] == 4'd0)
+      square_sum <= 26'(square_total);
+    else
+      square_sum <= square_sum + 26'(square_total);
   end
 
   // leading one, table and shift; the sum is final from cycle 7
