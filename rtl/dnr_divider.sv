@@ -12,6 +12,7 @@ module dnr_divider (
   input  logic [2:0]  in_flags,
 
   output logic        out_valid,
+  output logic        out_valid_next,
   output logic [29:0] out_pixel,
   output logic [2:0]  out_flags
 );
@@ -107,8 +108,9 @@ module dnr_divider (
   // Result
   // =========================================================================
 
-  assign out_valid = valid[STEPS];
-  assign out_flags = flags[STEPS];
+  assign out_valid      = valid[STEPS];
+  assign out_valid_next = valid[STEPS-1];
+  assign out_flags      = flags[STEPS];
 
   for (genvar c = 0; c < 3; c++) begin : g_pixel
     assign out_pixel[10*c +: 10] = quotient[STEPS][c] | {10{saturated[STEPS][c]}};

@@ -63,12 +63,21 @@ module dnr_normalize (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stack_start && !stripe_active) begin
-      stripe_height      <= {half_height, 1'b0};
-      last_reference_row <= {half_height, 1'b0} - 11'd4;
-      last_row           <= {half_height, 1'b0} - 11'd1;
-    end
+  // Stripe geometry. Its load condition is already a product of two
+  // registers, so the gate takes it directly and needs no early strobe.
+  logic stripe_clk;
+
+  dnr_clock_gate u_stripe_gate (
+    .clk         (clk),
+    .enable      (reset | (stack_start & ~stripe_active)),
+    .test_enable (scan_en),
+    .gated_clk   (stripe_clk)
+  );
+
+  always_ff @(posedge stripe_clk) begin
+    stripe_height      <= {half_height, 1'b0};
+    last_reference_row <= {half_height, 1'b0} - 11'd4;
+    last_row           <= {half_height, 1'b0} - 11'd1;
   end
 
   // Output row y is final once reference row min(2 floor((y + 4) / 2), H - 4)
@@ -137,19 +146,21 @@ module dnr_normalize (
   // =========================================================================
 
   logic        divided_valid;
+  logic        divided_valid_next;
   logic [29:0] divided_pixel;
   logic [2:0]  divided_flags;
 
   dnr_divider u_divider (
-    .clk       (clk),
-    .gated_clk (gated_clk),
-    .reset     (reset),
-    .in_valid  (drain_valid),
-    .in_word   (drain_word),
-    .in_flags  ({stripe_tag, return_last, return_first}),
-    .out_valid (divided_valid),
-    .out_pixel (divided_pixel),
-    .out_flags (divided_flags)
+    .clk            (clk),
+    .gated_clk      (gated_clk),
+    .reset          (reset),
+    .in_valid       (drain_valid),
+    .in_word        (drain_word),
+    .in_flags       ({stripe_tag, return_last, return_first}),
+    .out_valid      (divided_valid),
+    .out_valid_next (divided_valid_next),
+    .out_pixel      (divided_pixel),
+    .out_flags      (divided_flags)
   );
 
   // =========================================================================
@@ -163,11 +174,29 @@ module dnr_normalize (
   logic        advance;
   logic        queue_pop;
   logic        queue_pop_registered;
+  logic [2:0]  queue_slot_next;
   logic        out_tag;
 
-  always_ff @(posedge gated_clk) begin
-    if (divided_valid)
-      queue[queue_write[2:0]] <= {divided_flags, divided_pixel};
+  // One gate for each entry. A result is still counted in outstanding when
+  // it is written, so the unit gate's condition is left out of the strobe.
+  assign queue_slot_next = queue_write[2:0] + 3'(divided_valid);
+
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic slot_clk;
+
+    dnr_group_gate u_slot_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .strobe_next (divided_valid_next & (queue_slot_next == 3'(slot)) & ~reset),
+      .qualifier   (1'b1),
+      .open        (1'b0),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      queue[slot] <= {divided_flags, divided_pixel};
+    end
   end
 
   // The pointers carry a wrap bit, so fill is known from registers alone
