@@ -36,6 +36,8 @@ module dnr_ring (
 
   // ring side
   logic        segment_clk;
+  logic        update_clk;
+  logic        transfer_clk;
   logic [31:0] segment;
   logic [9:0]  half_height;
   logic [15:0] sigma2;
@@ -58,6 +60,7 @@ module dnr_ring (
   logic        ring_reset_core;
   logic        acknowledge;
   logic        apply;
+  logic        apply_clk;
   logic        configuration_needed;
 
   // ========================================================================
@@ -104,12 +107,21 @@ module dnr_ring (
   // configuration registers
   assign half_height_clamped = (segment[9:0] < HALF_HEIGHT_MIN) ? HALF_HEIGHT_MIN : segment[9:0];
 
-  always_ff @(posedge segment_clk) begin
+  // ring_update acts at the edge that samples it, so it enables the gate
+  // directly, as for the segment, and no strobe can be formed a cycle early.
+  dnr_clock_gate u_update_gate (
+    .clk         (cfg_clk),
+    .enable      (ring_update | reset_ring),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     if (reset_ring) begin
       half_height  <= HALF_HEIGHT_RESET;
       sigma2       <= SIGMA2_RESET;
       clear_status <= 1'b0;
-    end else if (ring_update) begin
+    end else begin
       half_height  <= half_height_clamped;
       sigma2       <= segment[25:10];
       clear_status <= segment[26];
@@ -162,11 +174,18 @@ module dnr_ring (
       pending <= 1'b0;
   end
 
-  // Held from request to acknowledge. It has no reset, because a ring reset
-  // must not change data that the core side may be sampling.
-  always_ff @(posedge cfg_clk) begin
-    if (transfer_start)
-      transfer_data <= {clear_status, sigma2, half_height};
+  // Held from request to acknowledge. It has no reset, and its gate stays
+  // shut through either reset, because a ring reset must not change data
+  // that the core side may be sampling.
+  dnr_clock_gate u_transfer_gate (
+    .clk         (cfg_clk),
+    .enable      (transfer_start),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    transfer_data <= {clear_status, sigma2, half_height};
   end
 
   // ========================================================================
@@ -199,12 +218,21 @@ module dnr_ring (
       acknowledge <= 1'b0;
   end
 
-  // applied configuration, sampled only on the synchronized request
-  always_ff @(posedge clk) begin
+  // Applied configuration, sampled only on the synchronized request. The
+  // gate takes apply directly, because an early strobe would only repeat
+  // the acknowledge register.
+  dnr_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (reset | apply),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
     if (reset) begin
       config_half_height <= HALF_HEIGHT_RESET;
       config_sigma2      <= SIGMA2_RESET;
-    end else if (apply) begin
+    end else begin
       config_half_height <= transfer_data[9:0];
       config_sigma2      <= transfer_data[25:10];
     end
