@@ -31,6 +31,9 @@ set ::timing_model_view 1
 source $::env(CONSTRAINTS_SDC)
 read_spef $::env(HANDOFF_SPEF)
 
+# The setup and hold arcs come out with the SDC's derate, the clock-to-output
+# arcs with the corner's plain delays. The views rules add the derate to
+# those afterwards (liberty_derate.py).
 write_timing_model -library_name [file rootname [file tail $::env(HANDOFF_LIB)]] $::env(HANDOFF_LIB)
 
 if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
