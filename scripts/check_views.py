@@ -49,10 +49,11 @@ DELAY_PORTS  = ["in_data[0]", "in_valid", "in_ready", "out_ready", "out_valid", 
 PORT_CLOCKS  = ["in_*:clk", "out_*:clk", "ring_*:cfg_clk"]
 GROUPS       = ["in_*", "out_*", "ring_*"]
 
-# A model arc may differ from the block's own figure by 5 ps. Both sides are
-# timed on the same SPEF, cell tables and derate, so what remains is the
-# model's interpolation between its load points (about 1 ps at 4 fF), and
-# 5 ps stays well inside the 8 ps hold and 30 ps setup uncertainty.
+# A model arc, timed as written, may differ from the block's own figure by
+# 5 ps. The block is timed with the SDC's derate, which the model carries in
+# every arc, so what remains is the model's interpolation between its load
+# points (about 1 ps at 4 fF), well inside the 8 ps hold and 30 ps setup
+# uncertainty.
 TOLERANCE_PS = 5.0
 PORT_LOAD_FF = 4.0
 
@@ -650,6 +651,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/final/kamacite_dnr.def", help="routed DEF")
     parser.add_argument("--lef", help="LEF abstract, by default the one in --views")
     parser.add_argument("--sdc", nargs="+", help="SDC files, by default those in --views")
+    parser.add_argument("--model", action="append", default=[], metavar="CORNER=FILE",
+                        help="a Liberty model in place of the one in --views (ss or ff)")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--bands", default="flow/floorplan_m7.tcl", help="the flow script of the M7 reservation")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
@@ -675,6 +678,12 @@ def main():
     sdcs = [Path(path) for path in arguments.sdc] if arguments.sdc else \
         sorted(views.glob(f"{arguments.top}.sdc")) + sorted(views.glob(f"{arguments.top}_*.sdc"))
     models = {corner: views / f"{arguments.top}_{corner}.lib" for corner in CORNERS}
+    for choice in arguments.model:
+        corner, _, path = choice.partition("=")
+        if corner not in CORNERS or not path:
+            print(f"FAIL  {'arguments':<22} --model {choice}: give ss=FILE or ff=FILE")
+            return 1
+        models[corner] = Path(path)
     spefs = {corner: views / f"{arguments.top}_{corner}.spef" for corner in CORNERS}
 
     try:
@@ -815,7 +824,7 @@ def check_arcs(arguments, common, netlist, sdc, models, spefs, libraries, declar
     except ValueError as error:
         report(False, "liberty arcs", str(error))
         return
-    info("model derate", f"early {early}, late {late} on the model's cell delays, from {Path(sdc).name}")
+    info("derate", f"block timed with early {early}, late {late} from {Path(sdc).name}, model as written")
     figures = {}
     insertion = []
     for corner in CORNERS:
@@ -834,28 +843,32 @@ def check_arcs(arguments, common, netlist, sdc, models, spefs, libraries, declar
                     figures[(corner_, check, port, edge, role_)] = None if value == "none" else float(value)
         insertion += [words[1:] for words in block if words[0] in ("insertion", "unregistered")]
 
-    print(f"      {'corner':<6} {'arc':<11} {'port':<12} {'edge':<4} {'nominal':>9} {'model':>9} {'block':>9} "
-          f"{'diff':>7}  ps")
+    # The last column times the model with the derate once more on the
+    # instance, as a chip would that left it under its own derate.
+    print(f"      {'corner':<6} {'arc':<11} {'port':<12} {'edge':<4} {'model':>9} {'block':>9} {'diff':>7} "
+          f"{'derated':>9}  ps")
+    # check_views.tcl labels the model as written "nominal" and the model
+    # under the instance derate "model".
     rows = sorted({key[:4] for key in figures}, key=lambda key: (key[0], key[2], key[1], key[3]))
     worst = 0.0
     bad = []
     for corner, check, port, edge in rows:
-        nominal = figures.get((corner, check, port, edge, "nominal"))
-        model = figures.get((corner, check, port, edge, "model"))
+        model = figures.get((corner, check, port, edge, "nominal"))
+        derated = figures.get((corner, check, port, edge, "model"))
         block = figures.get((corner, check, port, edge, "block"))
         if model is None or block is None:
             bad.append(f"{corner} {check} {port} {edge} without a figure")
-            print(f"      {corner:<6} {check:<11} {port:<12} {edge:<4} {str(nominal):>9} {str(model):>9} "
-                  f"{str(block):>9} {'-':>7}")
+            print(f"      {corner:<6} {check:<11} {port:<12} {edge:<4} {str(model):>9} {str(block):>9} {'-':>7} "
+                  f"{str(derated):>9}")
             continue
         difference = model - block
         worst = max(worst, abs(difference))
         flag = "" if abs(difference) <= TOLERANCE_PS else "  over"
         if flag:
             bad.append(f"{corner} {check} {port} {edge} {difference:+.1f} ps")
-        nominal_text = f"{nominal:9.1f}" if nominal is not None else f"{'-':>9}"
-        print(f"      {corner:<6} {check:<11} {port:<12} {edge:<4} {nominal_text} {model:9.1f} {block:9.1f} "
-              f"{difference:+7.1f}{flag}")
+        derated_text = f"{derated:9.1f}" if derated is not None else f"{'-':>9}"
+        print(f"      {corner:<6} {check:<11} {port:<12} {edge:<4} {model:9.1f} {block:9.1f} {difference:+7.1f} "
+              f"{derated_text}{flag}")
     expected_rows = 2 * (4 * len(common["VIEWS_ARC_INPUTS"].split()) + 4 * len(common["VIEWS_ARC_OUTPUTS"].split()))
     if len(rows) != expected_rows:
         bad.append(f"{len(rows)} arcs figured, {expected_rows} expected")

@@ -241,6 +241,7 @@ check-size:
 #   utilization    a flow configuration that asks for 60% utilization
 #   views-pin      the LEF abstract with out_valid moved to the west edge
 #   views-sdc      the hand-off SDC with a first line that sources an outside file
+#   views-derate   the SS model with its clock-to-output arcs back to plain delays
 FAULT_WORK    := $(CHECK_BUILD)/faults
 FAULT_EXPECT   = tests/checks/expect_failure.sh
 
@@ -281,5 +282,9 @@ checks-faults: $(CHECK_CELLS)
 	$(FAULT_EXPECT) views-sdc 'FAIL  sdc self-contained' $(FAULT_WORK)/views_sdc.log \
 	  python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(CHECK_DEF) \
 	  --sdc $(FAULT_WORK)/outside_source.sdc $(VIEW_SHIFT_SDC) --only sdc --work $(FAULT_WORK)/views_sdc || failed=1; \
+	python3 tests/checks/break_views.py no-derate $(VIEW_SS_LIB) $(FAULT_WORK)/no_derate_ss.lib || failed=1; \
+	$(FAULT_EXPECT) views-derate 'FAIL  liberty arcs' $(FAULT_WORK)/views_derate.log \
+	  python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(CHECK_DEF) \
+	  --model ss=$(FAULT_WORK)/no_derate_ss.lib --only arcs --work $(FAULT_WORK)/views_derate || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "checks-faults: FAIL, a check passed a bad input, see $(FAULT_WORK)"; exit 1; fi; \
 	echo "checks-faults: PASS, every check failed on its bad input"
