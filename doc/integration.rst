@@ -91,12 +91,33 @@ are written one corner per session, from the functional constraints without
 a driving cell on any port, so the chip's own drivers and clock network are
 added by the chip's timing run.
 
-The setup and hold arcs of the models include the block's 5% OCV derate,
-but the clock-to-output arcs are written without it. The chip must
-therefore time the instance with the same cell derate (0.95 early, 1.05
-late), as the block's own constraints do. Without it, the latest
-clock-to-output times of run route_full_7 come out 19 to 21 ps short at SS
-and 11 to 12 ps short at FF, and the earliest as much too long.
+The setup, hold and clock-to-output arcs of both models carry the block's
+5% OCV derate (0.95 early, 1.05 late), as the block's own timing does. The
+setup and hold arcs are written with it. The clock-to-output arcs are
+written with the corner's plain delays, so the flow scales them afterwards.
+Each clock-to-output arc stands in the model as two timing groups. The early
+one is marked with ``sdf_cond : "1'b1"`` and scaled by 0.95, and the late
+one is scaled by 1.05. A timer that takes the smaller of two parallel arcs
+in early analysis and the larger in late analysis, as OpenSTA does, reads
+the early delay for hold and the late delay for setup at either corner.
+
+The chip must leave the instance out of its own cell derate, because a
+derate on the instance would count the block's derate twice. The wires
+outside the block keep the chip's derate. In SDC, with the instance name of
+the chip:
+
+::
+
+    set_timing_derate -cell_delay -early 1.0 [get_cells INSTANCE]
+    set_timing_derate -cell_delay -late  1.0 [get_cells INSTANCE]
+
+The setup and hold arcs are timing checks, which a cell delay derate does
+not scale. Where the chip's sign-off asks for a reason for an instance
+derate below 5%, the reason is that the models carry the block's own
+derate. An instance left under a 5% derate is timed pessimistically at
+both ends. Its latest clock-to-output times come out 21 to 23 ps long and
+its earliest 18 to 20 ps short at SS, and 12 to 14 ps long and 10 to 11 ps
+short at FF (run record views_check, section 5).
 
 6. Pins
 =======
@@ -146,10 +167,13 @@ out_*      clk       41         233.9 / 240.1 / 242.0        141.1 / 149.4 / 151
 ring_*     cfg_clk   60         170.9 / 172.6 / 173.3        106.3 / 107.7 / 108.3
 =========  ========  =========  ===========================  ===========================
 
-The Liberty models carry the same insertion in their arcs. With the cell
-derate of section 5 on the instance, their setup, hold and clock-to-output
-figures agree with the block's own timing of the same arcs within 0.5 ps at
-both corners (run record views_check).
+The Liberty models carry the same insertion in their arcs, under the
+derate of section 5. Timed as written, with no derate on the instance,
+their setup, hold and clock-to-output figures agree with the block's own
+timing of the same arcs within 0.5 ps at both corners (run record
+views_check, section 5). The clock tree path arcs of ``clk`` and
+``cfg_clk`` in the models are written without the derate, as the table
+above is measured.
 
 9. Scan chains
 ==============

@@ -110,3 +110,87 @@ sign-off LVS and parasitics checks read them). Only the arcs above were
 compared with the Liberty models, not every port. The macros have typical
 views only, so arcs through them would be estimates; none of the arcs
 above passes through a macro.
+
+5. Derate on the clock-to-output arcs
+=====================================
+
+The models of release 1.0 carried the block's 5% OCV derate in their
+setup and hold arcs only, and the check of section 2 judged them with the
+derate put once more on the instance. For release 1.1 the models carry it
+in their clock-to-output arcs too, and the check judges them as written.
+
+The router's ``help write_timing_model`` lists what a model holds (port
+checks, arcs, clock tree delays, pin loads and limits) and says nothing of
+derates, and the OpenROAD flow documentation on this machine does not
+describe the command. Its behaviour was therefore measured on a four-cell
+netlist (a register behind two clock buffers, then an inverter and a
+buffer to the output port), with a model written under no derate and under
+each form of ``set_timing_derate`` (design-wide, ``-cell_delay``,
+``-net_delay``, ``-clock``, ``-data``, ``-cell_check`` and on instances).
+The setup and hold arcs moved with every derate that reached a cell of the
+netlist. The clock-to-output arcs and the clock tree path arcs moved with
+none, so they are the corner's plain delays. Each clock-to-output arc is
+written as two timing groups, the early one marked with an ``sdf_cond``,
+as the comment at the head of the model states.
+
+The views rules now keep the router's model in ``build/flow/models`` and
+write the hand-off model from it with ``flow/liberty_derate.py``. The
+script reads the design-wide derate of the functional hand-off SDC (0.95
+early, 1.05 late), scales the early group of every clock-to-output arc by
+the early factor and the late group by the late factor, and states the
+factors at the head of the model. It stops where the SDC gives cells and
+wires different factors, or where the model does not mark its early
+groups. Scaling the whole arc gives the block's derated delay, because
+one factor applies to every cell and wire of a port path, no port path
+passes a macro, and a derate leaves slews alone. ``scripts/check_views.py``
+now compares the model as written with the block's own timing under the
+SDC's derate, and shows beside it the model with the derate once more on
+the instance.
+
+The views rules of commit 5cd5058 built every view but the GDS from the
+layout of run route_full_7, reading its final database and DEF in place
+and writing into the worktree's build folder, in two sessions of two
+threads (1 min 4 s). The router's models, the SPEF,
+the SDC, the LEF and the netlist were byte for byte those of the 1.0
+views, so only the derate step differs. The views check then ran on these
+views (6 min 55 s on two threads) and, for the figures before, on the 1.0
+views:
+
+::
+
+    1.0 views  FAIL  liberty arcs  ff output_max out_valid fall -11.1 ps; ff output_max out_valid rise -11.1 ps; ...
+    1.1 views  PASS  liberty arcs  32 arcs, worst difference 0.5 ps, tolerance 5 ps
+
+Every other item passed on both. The clock-to-output arcs compare as
+below (ps). The last column is the 1.1 model with the 5% derate on the
+instance as well, which is what a chip sees if it leaves the instance
+under its own derate.
+
+======  ==========  =========  ====  =====  =====  =====  =====  =====  =============
+Corner  Arc         Port       Edge  Block  1.0    Diff.  1.1    Diff.  Derated twice
+======  ==========  =========  ====  =====  =====  =====  =====  =====  =============
+SS      output max  out_valid  rise  416.9  397.4  -19.5  417.2  +0.3   438.1
+SS      output min  out_valid  rise  355.0  373.4  +18.5  354.8  -0.2   337.0
+SS      output max  ring_out   fall  452.0  431.0  -21.1  452.5  +0.5   475.1
+SS      output min  ring_out   rise  399.0  419.8  +20.8  398.8  -0.2   378.8
+FF      output max  out_valid  rise  236.1  225.0  -11.1  236.2  +0.2   248.1
+FF      output min  out_valid  rise  202.5  213.2  +10.7  202.5  +0.0   192.4
+FF      output max  ring_out   fall  261.9  249.8  -12.1  262.3  +0.4   275.4
+FF      output min  ring_out   fall  229.2  241.3  +12.2  229.3  +0.1   217.8
+======  ==========  =========  ====  =====  =====  =====  =====  =====  =============
+
+The setup and hold arcs gave the same figures before and after, within
+0.1 ps of the block's. The new fault (make signoff-check-faults,
+``views-derate``) takes the derate back off the clock-to-output arcs of
+the SS model, and the check refuses it:
+
+::
+
+    break_views: derate early 0.95, late 1.05 taken off 88 clock-to-output groups
+    FAIL  liberty arcs           ss output_max out_valid fall -19.5 ps; ss output_max out_valid rise -19.5 ps; ...
+
+The ``views-pin`` and ``views-sdc`` faults were caught again on these
+views. The three views faults were run by hand with the rule's commands,
+not through the whole fault target. Only OpenSTA was seen to take the
+early group in early analysis and the late group in late analysis. No
+layout of release 1.1 was timed.
