@@ -199,9 +199,9 @@ proc arcs {label} {
   }
 }
 
-# The model is timed as written, then with the SDC's cell derate on the
-# instance, as the chip times it. Its clock-to-output arcs are written
-# without the derate, while its setup and hold arcs include it.
+# The model is timed as written, which carries the derate on every arc,
+# and then with the SDC's cell derate applied once more on the instance,
+# to show what a chip that derates the instance again would see.
 if {"arcs" in $tasks} {
   if {$role eq "model"} {
     arcs nominal
