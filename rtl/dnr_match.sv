@@ -92,6 +92,16 @@ module dnr_match (
   logic [1:0]  fill_word;
   logic [11:0] fill_image_row;
 
+  // next values, for the group strobes
+  logic        score_active_next;
+  logic [3:0]  score_block_next;
+  logic [4:0]  score_group_next;
+  logic        extract_pending_next;
+  logic [1:0]  extract_step_next;
+  logic        next_ready_next;
+  logic        shadow_full_next;
+  logic        shadow_last_pair_next;
+
   // stripe heights
   logic [9:0]  window_half_height;
   logic [9:0]  shadow_half_height;
@@ -101,6 +111,8 @@ module dnr_match (
   assign shadow_half_height  = shadow_tag  ? table_half_height[19:10] : table_half_height[9:0];
   assign extract_half_height = extract_tag ? table_half_height[19:10] : table_half_height[9:0];
 
+  assign shadow_last_pair_next = (shadow_row == {shadow_half_height, 1'b0} - 11'd4);
+
   // The heights only change between stripes, so the last-pair flags are
   // registered a cycle behind their rows.
   always_ff @(posedge clk) begin
@@ -108,7 +120,7 @@ module dnr_match (
       shadow_last_pair  <= 1'b0;
       extract_last_pair <= 1'b0;
     end else begin
-      shadow_last_pair  <= (shadow_row  == {shadow_half_height, 1'b0}  - 11'd4);
+      shadow_last_pair  <= shadow_last_pair_next;
       extract_last_pair <= (extract_row == {extract_half_height, 1'b0} - 11'd4);
     end
   end
@@ -171,66 +183,140 @@ module dnr_match (
     end
   end
 
+  always_comb begin
+    score_active_next    = score_active;
+    score_block_next     = score_block;
+    score_group_next     = score_group;
+    extract_pending_next = extract_pending;
+    extract_step_next    = extract_step;
+
+    if (issue)
+      score_group_next = score_group + 5'd1;
+
+    if (extract_active)
+      extract_step_next = extract_step + 2'd1;
+
+    if (extract_finish)
+      extract_pending_next = 1'b0;
+
+    if (shift) begin
+      extract_pending_next = 1'b1;
+      extract_step_next    = '0;
+      score_group_next     = '0;
+      if (score_block == 4'd15)
+        score_active_next = 1'b0;
+      else
+        score_block_next = score_block + 4'd1;
+    end
+
+    if (change) begin
+      score_active_next = 1'b1;
+      score_block_next  = '0;
+      score_group_next  = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      score_active     <= 1'b0;
-      score_block      <= '0;
-      score_group      <= '0;
-      score_bank       <= 1'b0;
-      window_tag       <= 1'b0;
-      window_row       <= '0;
-      extract_pending  <= 1'b0;
-      extract_step     <= '0;
-      extract_bank     <= 1'b0;
-      extract_tag      <= 1'b0;
-      extract_x        <= '0;
-      extract_row      <= '0;
-      extract_pair_end <= 1'b0;
-      produce_tag      <= 1'b0;
-      produce_row      <= '0;
-      result_valid     <= 1'b0;
+      score_active    <= 1'b0;
+      score_block     <= '0;
+      score_group     <= '0;
+      extract_pending <= 1'b0;
+      extract_step    <= '0;
+      produce_tag     <= 1'b0;
+      produce_row     <= '0;
+      result_valid    <= 1'b0;
     end else begin
-      if (issue)
-        score_group <= score_group + 5'd1;
-
-      if (extract_active)
-        extract_step <= extract_step + 2'd1;
+      score_active    <= score_active_next;
+      score_block     <= score_block_next;
+      score_group     <= score_group_next;
+      extract_pending <= extract_pending_next;
+      extract_step    <= extract_step_next;
 
       if (result_take)
         result_valid <= 1'b0;
 
       if (extract_finish) begin
-        extract_pending <= 1'b0;
-        result_valid    <= 1'b1;
+        result_valid <= 1'b1;
         if (extract_pair_end) begin
           produce_tag <= extract_last_pair ? ~extract_tag : extract_tag;
           produce_row <= extract_last_pair ? 11'd0 : extract_row + 11'd2;
         end
       end
+    end
+  end
 
-      if (shift) begin
-        extract_pending  <= 1'b1;
-        extract_step     <= '0;
-        extract_bank     <= score_bank;
-        extract_tag      <= window_tag;
-        extract_x        <= 6'd4 + {1'b0, score_block, 1'b0};
-        extract_row      <= window_row;
-        extract_pair_end <= (score_block == 4'd15);
-        score_bank       <= ~score_bank;
-        score_group      <= '0;
-        if (score_block == 4'd15)
-          score_active <= 1'b0;
-        else
-          score_block <= score_block + 4'd1;
-      end
+  // group strobes a cycle ahead
+  // These repeat the terms of shift, change and issue on the next values,
+  // so a change to one must be made to the other.
+  logic shift_next;
+  logic change_next;
+  logic issue_next;
+  logic extract_active_next;
 
-      if (change) begin
-        score_active <= 1'b1;
-        score_block  <= '0;
-        score_group  <= '0;
-        window_tag   <= shadow_tag;
-        window_row   <= shadow_row;
-      end
+  assign shift_next          = ~reset & score_active_next & score_group_next[4]
+                             & ~extract_pending_next
+                             & (next_ready_next | (score_block_next == 4'd15));
+  assign change_next         = ~reset & ~score_active_next & ~extract_pending_next
+                             & shadow_full_next;
+  assign issue_next          = ~reset & score_active_next & ~score_group_next[4] & ~plan_extract;
+  assign extract_active_next = ~reset & plan_extract;
+
+  // extraction setup, loaded on a shift
+  logic shift_clk;
+
+  dnr_group_gate u_shift_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (shift_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    if (reset) begin
+      score_bank       <= 1'b0;
+      extract_bank     <= 1'b0;
+      extract_tag      <= 1'b0;
+      extract_x        <= '0;
+      extract_row      <= '0;
+      extract_pair_end <= 1'b0;
+    end else begin
+      score_bank       <= ~score_bank;
+      extract_bank     <= score_bank;
+      extract_tag      <= window_tag;
+      extract_x        <= 6'd4 + {1'b0, score_block, 1'b0};
+      extract_row      <= window_row;
+      extract_pair_end <= (score_block == 4'd15);
+    end
+  end
+
+  // row pair positions, loaded on a change
+  logic change_clk;
+
+  dnr_group_gate u_change_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (change_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (change_clk)
+  );
+
+  always_ff @(posedge change_clk) begin
+    if (reset) begin
+      window_tag <= 1'b0;
+      window_row <= '0;
+      shadow_tag <= 1'b0;
+      shadow_row <= '0;
+    end else begin
+      window_tag <= shadow_tag;
+      window_row <= shadow_row;
+      shadow_tag <= shadow_tag ^ shadow_last_pair;
+      shadow_row <= shadow_last_pair ? 11'd0 : shadow_row + 11'd2;
     end
   end
 
@@ -401,10 +487,20 @@ module dnr_match (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (read2_valid)
-      read_word <= guide_read_data[49:0];
-  end
+  logic read_word_clk;
+
+  dnr_group_gate u_read_word_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & read1_valid),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk)
+    read_word <= guide_read_data[49:0];
 
   logic       write_shadow;
   logic       write_last;
@@ -442,10 +538,22 @@ module dnr_match (
                           | (read2_valid & read2_info[INFO_BITS-1])
                           | (read3_valid & read3_info[INFO_BITS-1]);
 
+  always_comb begin
+    next_ready_next = next_ready;
+    if (read3_valid && !write_shadow && write_last)
+      next_ready_next = 1'b1;
+    if (shift || change)
+      next_ready_next = 1'b0;
+
+    shadow_full_next = shadow_full;
+    if (fill_done && !shadow_in_flight)
+      shadow_full_next = 1'b1;
+    if (change)
+      shadow_full_next = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      shadow_tag     <= 1'b0;
-      shadow_row     <= '0;
       shadow_full    <= 1'b0;
       fill_done      <= 1'b0;
       fill_row       <= 4'd4;
@@ -453,13 +561,8 @@ module dnr_match (
       fill_image_row <= '0;
       next_ready     <= 1'b0;
     end else begin
-      if (read3_valid && !write_shadow && write_last)
-        next_ready <= 1'b1;
-      if (shift || change)
-        next_ready <= 1'b0;
-
-      if (fill_done && !shadow_in_flight)
-        shadow_full <= 1'b1;
+      next_ready  <= next_ready_next;
+      shadow_full <= shadow_full_next;
 
       if (fill_active) begin
         if (fill_row_end) begin
@@ -476,16 +579,12 @@ module dnr_match (
       // A new stripe fills rows 4 to 10 (its rows 0 to 6), a next row
       // pair only rows 9 and 10.
       if (change) begin
-        shadow_full <= 1'b0;
-        fill_done   <= 1'b0;
-        fill_word   <= '0;
+        fill_done <= 1'b0;
+        fill_word <= '0;
         if (shadow_last_pair) begin
-          shadow_tag     <= ~shadow_tag;
-          shadow_row     <= '0;
           fill_row       <= 4'd4;
           fill_image_row <= '0;
         end else begin
-          shadow_row     <= shadow_row + 11'd2;
           fill_row       <= 4'd9;
           fill_image_row <= {1'b0, shadow_row} + 12'd7;
         end
@@ -494,39 +593,136 @@ module dnr_match (
   end
 
   // =========================================================================
-  // Window and shadow registers
+  // Window registers
   // =========================================================================
 
+  // next columns, on the unit gate
   always_ff @(posedge gated_clk) begin
     if (read3_valid && !write_shadow) begin
-      if (write_next_low)
-        window[write_row][13] <= pixel_low;
-      if (write_next_high)
-        window[write_row][14] <= pixel_high;
-    end
-
-    if (change) begin
-      for (int row = 0; row < ROWS; row++)
-        for (int position = 0; position < SHADOW; position++)
-          window[row][position + 2] <= shadow[row][position];
-    end else if (shift) begin
-      for (int row = 0; row < ROWS; row++)
-        for (int position = 0; position < POSITIONS - 2; position++)
-          window[row][position] <= window[row][position + 2];
+      for (int row = 0; row < ROWS; row++) begin
+        if (write_row == 4'(row)) begin
+          if (write_next_low)
+            window[row][13] <= pixel_low;
+          if (write_next_high)
+            window[row][14] <= pixel_high;
+        end
+      end
     end
   end
 
+  // previous block's columns, moved on a shift
+  always_ff @(posedge shift_clk) begin
+    for (int row = 0; row < ROWS; row++)
+      for (int position = 0; position < 2; position++)
+        window[row][position] <= window[row][position + 2];
+  end
+
+  // scored columns, from the shadow on a change or moved on a shift
+  logic move_clk;
+
+  dnr_group_gate u_move_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (shift_next | change_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
+    for (int row = 0; row < ROWS; row++)
+      for (int position = 2; position < POSITIONS - 2; position++)
+        window[row][position] <= change ? shadow[row][position - 2] : window[row][position + 2];
+  end
+
+  // =========================================================================
+  // Shadow registers
+  // =========================================================================
+
   // The next row pair shares nine rows with this one, so a change moves
   // them up and only the two new rows are read.
+  logic       shadow_move;
+  logic       shadow_move_next;
+  logic       upcoming_shadow;
+  logic [3:0] upcoming_row;
+  logic [1:0] upcoming_word;
+
+  assign shadow_move      = change & ~shadow_last_pair;
+  assign shadow_move_next = change_next & ~shadow_last_pair_next;
+  assign upcoming_shadow  = ~reset & read2_valid & read2_info[INFO_BITS-1];
+  assign upcoming_row     = read2_info[13:10];
+  assign upcoming_word    = read2_info[9:8];
+
+  // Rows 0 to 3 are never read from the guide buffer, so they load only
+  // on a move.
+  logic shadow_top_clk;
+
+  dnr_group_gate u_shadow_top_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (shadow_move_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (shadow_top_clk)
+  );
+
+  always_ff @(posedge shadow_top_clk) begin
+    for (int row = 0; row < 4; row++)
+      for (int position = 0; position < SHADOW; position++)
+        shadow[row][position] <= shadow[row + 2][position];
+  end
+
+  // words 0 and 1 of rows 4 to 10, one gate each
+  for (genvar row = 4; row < ROWS; row++) begin : g_shadow_row
+    for (genvar word = 0; word < 2; word++) begin : g_shadow_word
+      logic word_clk;
+      logic word_write_next;
+      logic word_load_next;
+
+      assign word_write_next = upcoming_shadow & (upcoming_row == 4'(row))
+                             & (upcoming_word == 2'(word));
+
+      dnr_group_gate u_gate (
+        .clk         (clk),
+        .reset       (reset),
+        .scan_en     (scan_en),
+        .strobe_next (word_load_next),
+        .qualifier   (1'b1),
+        .open        (1'b0),
+        .gated_clk   (word_clk)
+      );
+
+      if (row < ROWS - 2) begin : g_moved
+        assign word_load_next = shadow_move_next | word_write_next;
+
+        always_ff @(posedge word_clk) begin
+          for (int index = 0; index < 5; index++)
+            shadow[row][5 * word + index] <= shadow_move ? shadow[row + 2][5 * word + index]
+                                                         : read_pixel[index];
+        end
+      end else begin : g_read
+        assign word_load_next = word_write_next;
+
+        always_ff @(posedge word_clk) begin
+          for (int index = 0; index < 5; index++)
+            shadow[row][5 * word + index] <= read_pixel[index];
+        end
+      end
+    end
+  end
+
+  // Word 2 holds one pixel per row, too few for gates of its own, so it
+  // stays on the unit gate.
   always_ff @(posedge gated_clk) begin
-    if (change && !shadow_last_pair) begin
-      for (int row = 0; row < ROWS - 2; row++)
-        for (int position = 0; position < SHADOW; position++)
-          shadow[row][position] <= shadow[row + 2][position];
-    end else if (read3_valid && write_shadow) begin
-      for (int index = 0; index < 5; index++)
-        if (5 * int'(write_word) + index < SHADOW)
-          shadow[write_row][5 * write_word + index] <= read_pixel[index];
+    if (shadow_move) begin
+      for (int row = 4; row < ROWS - 2; row++)
+        shadow[row][SHADOW - 1] <= shadow[row + 2][SHADOW - 1];
+    end else if (read3_valid && write_shadow && write_word == 2'd2) begin
+      for (int row = 4; row < ROWS; row++)
+        if (write_row == 4'(row))
+          shadow[row][SHADOW - 1] <= read_pixel[0];
     end
   end
 
@@ -600,20 +796,30 @@ module dnr_match (
       difference_valid <= issue;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      difference_bank            <= score_bank;
-      difference_first           <= (score_group[3:0] == 4'd0);
-      difference_last            <= (score_group[3:0] == 4'd15);
-      difference_group           <= score_group[3:0];
-      difference_candidate_valid <= issue_candidate_valid;
-      for (int candidate = 0; candidate < 4; candidate++)
-        for (int pixel = 0; pixel < 16; pixel++) begin
-          difference[candidate][pixel]      <= issue_difference[candidate][pixel][9:0]
-                                             ^ {10{issue_difference[candidate][pixel][10]}};
-          difference_sign[candidate][pixel] <= issue_difference[candidate][pixel][10];
-        end
-    end
+  logic difference_clk;
+
+  dnr_group_gate u_difference_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (issue_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    difference_bank            <= score_bank;
+    difference_first           <= (score_group[3:0] == 4'd0);
+    difference_last            <= (score_group[3:0] == 4'd15);
+    difference_group           <= score_group[3:0];
+    difference_candidate_valid <= issue_candidate_valid;
+    for (int candidate = 0; candidate < 4; candidate++)
+      for (int pixel = 0; pixel < 16; pixel++) begin
+        difference[candidate][pixel]      <= issue_difference[candidate][pixel][9:0]
+                                           ^ {10{issue_difference[candidate][pixel][10]}};
+        difference_sign[candidate][pixel] <= issue_difference[candidate][pixel][10];
+      end
   end
 
   // =========================================================================
@@ -635,24 +841,34 @@ module dnr_match (
       partial_valid <= difference_valid;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (difference_valid) begin
-      partial_bank            <= difference_bank;
-      partial_first           <= difference_first;
-      partial_last            <= difference_last;
-      partial_group           <= difference_group;
-      partial_candidate_valid <= difference_candidate_valid;
-      for (int candidate = 0; candidate < 4; candidate++)
-        for (int row = 0; row < 4; row++)
-          partial[4 * candidate + row] <= 12'(difference[candidate][4 * row])
-                                       + 12'(difference[candidate][4 * row + 1])
-                                       + 12'(difference[candidate][4 * row + 2])
-                                       + 12'(difference[candidate][4 * row + 3])
-                                       + 12'(difference_sign[candidate][4 * row])
-                                       + 12'(difference_sign[candidate][4 * row + 1])
-                                       + 12'(difference_sign[candidate][4 * row + 2])
-                                       + 12'(difference_sign[candidate][4 * row + 3]);
-    end
+  logic partial_clk;
+
+  dnr_group_gate u_partial_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & issue),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_bank            <= difference_bank;
+    partial_first           <= difference_first;
+    partial_last            <= difference_last;
+    partial_group           <= difference_group;
+    partial_candidate_valid <= difference_candidate_valid;
+    for (int candidate = 0; candidate < 4; candidate++)
+      for (int row = 0; row < 4; row++)
+        partial[4 * candidate + row] <= 12'(difference[candidate][4 * row])
+                                     + 12'(difference[candidate][4 * row + 1])
+                                     + 12'(difference[candidate][4 * row + 2])
+                                     + 12'(difference[candidate][4 * row + 3])
+                                     + 12'(difference_sign[candidate][4 * row])
+                                     + 12'(difference_sign[candidate][4 * row + 1])
+                                     + 12'(difference_sign[candidate][4 * row + 2])
+                                     + 12'(difference_sign[candidate][4 * row + 3]);
   end
 
   logic        sum_valid;
@@ -670,17 +886,27 @@ module dnr_match (
       sum_valid <= partial_valid;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (partial_valid) begin
-      sum_bank            <= partial_bank;
-      sum_first           <= partial_first;
-      sum_last            <= partial_last;
-      sum_group           <= partial_group;
-      sum_candidate_valid <= partial_candidate_valid;
-      for (int candidate = 0; candidate < 4; candidate++)
-        sum[candidate] <= 14'(partial[4 * candidate])     + 14'(partial[4 * candidate + 1])
-                        + 14'(partial[4 * candidate + 2]) + 14'(partial[4 * candidate + 3]);
-    end
+  logic sum_clk;
+
+  dnr_group_gate u_sum_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & difference_valid),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_bank            <= partial_bank;
+    sum_first           <= partial_first;
+    sum_last            <= partial_last;
+    sum_group           <= partial_group;
+    sum_candidate_valid <= partial_candidate_valid;
+    for (int candidate = 0; candidate < 4; candidate++)
+      sum[candidate] <= 14'(partial[4 * candidate])     + 14'(partial[4 * candidate + 1])
+                      + 14'(partial[4 * candidate + 2]) + 14'(partial[4 * candidate + 3]);
   end
 
   // =========================================================================
@@ -725,21 +951,31 @@ module dnr_match (
       ordered_valid <= sum_valid;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (sum_valid) begin
-      ordered_bank  <= sum_bank;
-      ordered_first <= sum_first;
-      ordered_last  <= sum_last;
-      for (int slot = 0; slot < 3; slot++) begin
-        ordered_entry_valid[slot] <= 1'b0;
-        ordered_sad[slot]         <= '0;
-        ordered_index[slot]       <= '0;
-        for (int candidate = 0; candidate < 4; candidate++) begin
-          if (new_rank[candidate] == 2'(slot)) begin
-            ordered_entry_valid[slot] <= sum_candidate_valid[candidate];
-            ordered_sad[slot]         <= sum[candidate];
-            ordered_index[slot]       <= {sum_group, 2'(candidate)};
-          end
+  logic ordered_clk;
+
+  dnr_group_gate u_ordered_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & partial_valid),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (ordered_clk)
+  );
+
+  always_ff @(posedge ordered_clk) begin
+    ordered_bank  <= sum_bank;
+    ordered_first <= sum_first;
+    ordered_last  <= sum_last;
+    for (int slot = 0; slot < 3; slot++) begin
+      ordered_entry_valid[slot] <= 1'b0;
+      ordered_sad[slot]         <= '0;
+      ordered_index[slot]       <= '0;
+      for (int candidate = 0; candidate < 4; candidate++) begin
+        if (new_rank[candidate] == 2'(slot)) begin
+          ordered_entry_valid[slot] <= sum_candidate_valid[candidate];
+          ordered_sad[slot]         <= sum[candidate];
+          ordered_index[slot]       <= {sum_group, 2'(candidate)};
         end
       end
     end
@@ -802,15 +1038,43 @@ module dnr_match (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (ordered_valid) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        top3_valid[slot] <= merged_valid[slot];
-        top3_sad[slot]   <= merged_sad[slot];
-        top3_index[slot] <= merged_index[slot];
-        if (ordered_last)
-          final_index[ordered_bank][slot] <= merged_index[slot];
-      end
+  logic top3_clk;
+
+  dnr_group_gate u_top3_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (~reset & sum_valid),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (top3_clk)
+  );
+
+  always_ff @(posedge top3_clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      top3_valid[slot] <= merged_valid[slot];
+      top3_sad[slot]   <= merged_sad[slot];
+      top3_index[slot] <= merged_index[slot];
+    end
+  end
+
+  // final indices, one gate per bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_final
+    logic final_clk;
+
+    dnr_group_gate u_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .strobe_next (~reset & sum_valid & sum_last & (sum_bank == 1'(bank))),
+      .qualifier   (1'b1),
+      .open        (1'b0),
+      .gated_clk   (final_clk)
+    );
+
+    always_ff @(posedge final_clk) begin
+      for (int slot = 0; slot < 3; slot++)
+        final_index[bank][slot] <= merged_index[slot];
     end
   end
 
@@ -840,14 +1104,27 @@ module dnr_match (
           selected[row][4'(column_select) + 4'(column)];
   end
 
-  always_ff @(posedge gated_clk) begin
+  // result fields, loaded at the first extraction step
+  logic result_clk;
+
+  dnr_group_gate u_result_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (extract_active_next & (extract_step_next == 2'd0)),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (reset) begin
       result_tag     <= 1'b0;
       result_ref_x   <= '0;
       result_ref_y   <= '0;
       result_block_x <= '0;
       result_block_y <= '0;
-    end else if (extract_active && extract_step == 2'd0) begin
+    end else begin
       result_tag           <= extract_tag;
       result_ref_x         <= extract_x;
       result_ref_y         <= extract_row;
@@ -862,22 +1139,29 @@ module dnr_match (
     end
   end
 
-  // Written with a constant select per block, because Yosys turns a
-  // variable part-select into a negative-based select that Verilator
-  // misreads.
-  always_ff @(posedge gated_clk) begin
-    if (extract_active)
-      for (int block = 0; block < 4; block++)
-        if (extract_step == 2'(block))
-          result_guide[160 * block +: 160] <= extract_pixels;
+  // guide pixels, one gate per block and step
+  for (genvar block = 0; block < 4; block++) begin : g_result_block
+    logic block_clk;
+
+    dnr_group_gate u_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .strobe_next (extract_active_next & (extract_step_next == 2'(block))),
+      .qualifier   (1'b1),
+      .open        (1'b0),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk)
+      result_guide[160 * block +: 160] <= extract_pixels;
   end
 
   // =========================================================================
   // Clock gate
   // =========================================================================
 
-  assign gate_enable = reset | issue | extract_active | shift | change
-                     | difference_valid | partial_valid | sum_valid | ordered_valid
-                     | read2_valid | read3_valid;
+  // Only the next columns and word 2 of the shadow are left on this gate.
+  assign gate_enable = reset | read3_valid | change;
 
 endmodule
