@@ -110,6 +110,29 @@ module dnr_input (
   assign frame_column_last = (frame_column == 6'd39);
   assign frame_row_last    = (frame_row == frame_last_row);
 
+  // next position, for the stripe-table strobes
+  logic        framing_started_next;
+  logic        frame_tag_next;
+  logic [5:0]  frame_column_next;
+  logic [10:0] frame_row_next;
+
+  always_comb begin
+    framing_started_next = framing_started;
+    frame_tag_next       = frame_tag;
+    frame_column_next    = frame_column;
+    frame_row_next       = frame_row;
+    if (port_keep) begin
+      framing_started_next = 1'b1;
+      frame_tag_next       = pixel_tag;
+      if (frame_column_last) begin
+        frame_column_next = '0;
+        frame_row_next    = frame_row_last ? 11'd0 : frame_row + 11'd1;
+      end else begin
+        frame_column_next = frame_column + 6'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       framing_started <= 1'b0;
@@ -117,17 +140,13 @@ module dnr_input (
       frame_row       <= '0;
       frame_last_row  <= '0;
       frame_tag       <= 1'b0;
-    end else if (port_keep) begin
-      framing_started <= 1'b1;
-      frame_tag       <= pixel_tag;
+    end else begin
+      framing_started <= framing_started_next;
+      frame_tag       <= frame_tag_next;
+      frame_column    <= frame_column_next;
+      frame_row       <= frame_row_next;
       if (stripe_start)
         frame_last_row <= {port_config[25:16] - 10'd1, 1'b1};
-      if (frame_column_last) begin
-        frame_column <= '0;
-        frame_row    <= frame_row_last ? 11'd0 : frame_row + 11'd1;
-      end else begin
-        frame_column <= frame_column + 6'd1;
-      end
     end
   end
 
@@ -163,17 +182,38 @@ module dnr_input (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      table_half_height <= '0;
-      table_sigma2      <= '0;
-    end else if (stripe_start) begin
-      if (new_tag) begin
-        table_half_height[19:10] <= port_config[25:16];
-        table_sigma2[31:16]      <= port_config[15:0];
+  // The port pixel of the next cycle is the one accepted now, and the port
+  // registers are open whenever in_ready is high.
+  logic frame_at_start_next;
+  logic stripe_start_next;
+  logic new_tag_next;
+
+  assign frame_at_start_next = (frame_column_next == 6'd0) & (frame_row_next == 11'd0);
+  assign stripe_start_next   = ~reset & in_valid & in_ready
+                             & (framing_started_next ? frame_at_start_next : in_data[40]);
+  assign new_tag_next        = framing_started_next & ~frame_tag_next;
+
+  // one gate per entry
+  for (genvar entry = 0; entry < 2; entry++) begin : g_table_entry
+    logic entry_clk;
+
+    dnr_group_gate u_gate (
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .strobe_next (stripe_start_next & (new_tag_next == 1'(entry))),
+      .qualifier   (1'b1),
+      .open        (1'b0),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        table_half_height[10 * entry +: 10] <= '0;
+        table_sigma2[16 * entry +: 16]      <= '0;
       end else begin
-        table_half_height[9:0]   <= port_config[25:16];
-        table_sigma2[15:0]       <= port_config[15:0];
+        table_half_height[10 * entry +: 10] <= port_config[25:16];
+        table_sigma2[16 * entry +: 16]      <= port_config[15:0];
       end
     end
   end
@@ -185,16 +225,18 @@ module dnr_input (
   // Entry 0 is the head, and a pop moves every entry down one place.
   logic [41:0] fifo_entry [FIFO_DEPTH];
   logic [2:0]  fifo_count;
+  logic [2:0]  fifo_count_next;
   logic [2:0]  fifo_push_place;
   logic        pop;
 
   assign fifo_push_place = fifo_count - {2'b0, pop};
+  assign fifo_count_next = fifo_count + {2'b0, port_keep} - {2'b0, pop};
 
   always_ff @(posedge clk) begin
     if (reset)
       fifo_count <= '0;
     else
-      fifo_count <= fifo_count + {2'b0, port_keep} - {2'b0, pop};
+      fifo_count <= fifo_count_next;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -341,53 +383,156 @@ module dnr_input (
                             & ~color_read_enable[bank];
   end
 
-  // consumer position
+  // position after the head pixel
+  logic [5:0]  after_column;
+  logic [10:0] after_row;
+  logic [2:0]  after_phase;
+  logic [2:0]  after_word;
+  logic [2:0]  after_slot;
+
+  always_comb begin
+    if (pixel_column == 6'd39) begin
+      after_column = '0;
+      after_row    = pixel_row + 11'd1;
+      after_phase  = '0;
+      after_word   = '0;
+      if (pixel_row[1:0] == 2'd3)
+        after_slot = (pixel_slot == 3'd5) ? 3'd0 : pixel_slot + 3'd1;
+      else
+        after_slot = pixel_slot;
+    end else begin
+      after_column = pixel_column + 6'd1;
+      after_row    = pixel_row;
+      after_slot   = pixel_slot;
+      if (pixel_phase == 3'd4) begin
+        after_phase = '0;
+        after_word  = pixel_word + 3'd1;
+      end else begin
+        after_phase = pixel_phase + 3'd1;
+        after_word  = pixel_word;
+      end
+    end
+  end
+
+  // pending flags
+  logic guide_pending_next;
+  logic color_pending_next;
+
+  always_comb begin
+    guide_pending_next = guide_pending;
+    if (pop && guide_completes)
+      guide_pending_next = 1'b1;
+    else if (guide_write_now)
+      guide_pending_next = 1'b0;
+
+    color_pending_next = color_pending;
+    if (pop && color_completes)
+      color_pending_next = 1'b1;
+    else if (|color_write_now)
+      color_pending_next = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      guide_pending <= 1'b0;
+      color_pending <= 1'b0;
+    end else begin
+      guide_pending <= guide_pending_next;
+      color_pending <= color_pending_next;
+    end
+  end
+
+  // pop a cycle ahead
+  // Pop reads registers only, so the next cycle's pop is the same test on
+  // their next values. The FIFO entries move only while the unit gate is
+  // open, and it is open whenever a pixel is kept or popped.
+  logic        head_tag_next;
+  logic        head_first_next;
+  logic [2:0]  consume_phase_next;
+  logic        consume_odd_next;
+  logic [12:0] guide_room;
+  logic [12:0] color_room;
+  logic        head_at_row_end;
+  logic        guide_row_allowed_next;
+  logic        color_row_allowed_next;
+  logic        guide_completes_next;
+  logic        color_completes_next;
+  logic        pop_next;
+
+  always_comb begin
+    if (port_keep && fifo_push_place == 3'd0)
+      {head_tag_next, head_first_next} = {pixel_tag, stripe_start};
+    else if (pop)
+      {head_tag_next, head_first_next} = fifo_entry[1][41:40];
+    else
+      {head_tag_next, head_first_next} = fifo_entry[0][41:40];
+  end
+
+  // row test of the next head
+  // Each limit takes one subtraction and pop only selects among its
+  // results, because a compare behind pop does not fit the cycle. The
+  // offsets go with consume_row, since fetch_row and oldest_row arrive late
+  // from the other units. After column 39 the row advances, and the 11-bit
+  // wrap of after_row at row 2047 gives row 0, which every limit admits.
+  assign guide_room      = {2'b0, fetch_row} - ({2'b0, consume_row} - 13'd11);
+  assign color_room      = {2'b0, oldest_row} - ({2'b0, consume_row} - 13'd17);
+  assign head_at_row_end = ~head_first & (consume_column == 6'd39);
+
+  always_comb begin
+    if (!pop) begin
+      guide_row_allowed_next = ~guide_room[12];
+      color_row_allowed_next = ~color_room[12];
+    end else if (head_first) begin
+      guide_row_allowed_next = 1'b1;
+      color_row_allowed_next = 1'b1;
+    end else if (head_at_row_end) begin
+      guide_row_allowed_next = (&consume_row) | (~guide_room[12] & (guide_room != 13'd0));
+      color_row_allowed_next = (&consume_row) | (~color_room[12] & (color_room != 13'd0));
+    end else begin
+      guide_row_allowed_next = ~guide_room[12];
+      color_row_allowed_next = ~color_room[12];
+    end
+  end
+
+  assign consume_phase_next   = pop ? after_phase : consume_phase;
+  assign consume_odd_next     = pop ? after_column[0] : consume_column[0];
+  assign guide_completes_next = ~head_first_next & (consume_phase_next == 3'd4);
+  assign color_completes_next = ~head_first_next & consume_odd_next;
+
+  assign pop_next = ~reset & (fifo_count_next != 3'd0)
+                  & (head_tag_next == fetch_tag)
+                  & (head_first_next | guide_row_allowed_next)
+                  & (head_tag_next == oldest_tag)
+                  & (head_first_next | color_row_allowed_next)
+                  & ~(guide_completes_next & guide_pending_next)
+                  & ~(color_completes_next & color_pending_next);
+
+  // consumer position
+  logic consume_clk;
+
+  dnr_group_gate u_consume_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (pop_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (consume_clk)
+  );
+
+  always_ff @(posedge consume_clk) begin
     if (reset) begin
       consume_column <= '0;
       consume_row    <= '0;
       consume_phase  <= '0;
       consume_word   <= '0;
       consume_slot   <= '0;
-    end else if (pop) begin
-      if (pixel_column == 6'd39) begin
-        consume_column <= '0;
-        consume_row    <= pixel_row + 11'd1;
-        consume_phase  <= '0;
-        consume_word   <= '0;
-        if (pixel_row[1:0] == 2'd3)
-          consume_slot <= (pixel_slot == 3'd5) ? 3'd0 : pixel_slot + 3'd1;
-        else
-          consume_slot <= pixel_slot;
-      end else begin
-        consume_column <= pixel_column + 6'd1;
-        consume_row    <= pixel_row;
-        consume_slot   <= pixel_slot;
-        if (pixel_phase == 3'd4) begin
-          consume_phase <= '0;
-          consume_word  <= pixel_word + 3'd1;
-        end else begin
-          consume_phase <= pixel_phase + 3'd1;
-          consume_word  <= pixel_word;
-        end
-      end
-    end
-  end
-
-  // pending flags
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      guide_pending <= 1'b0;
-      color_pending <= 1'b0;
     end else begin
-      if (pop && guide_completes)
-        guide_pending <= 1'b1;
-      else if (guide_write_now)
-        guide_pending <= 1'b0;
-      if (pop && color_completes)
-        color_pending <= 1'b1;
-      else if (|color_write_now)
-        color_pending <= 1'b0;
+      consume_column <= after_column;
+      consume_row    <= after_row;
+      consume_phase  <= after_phase;
+      consume_word   <= after_word;
+      consume_slot   <= after_slot;
     end
   end
 
@@ -405,30 +550,68 @@ module dnr_input (
     endcase
   end
 
+  // Written with a constant select per place, because Yosys turns a
+  // variable part-select into a negative-based select that Verilator
+  // misreads.
   always_ff @(posedge gated_clk) begin
-    if (pop) begin
-      if (guide_completes) begin
-        guide_pending_data    <= {head_pixel[39:30], guide_assembly};
-        guide_pending_address <= {pixel_row[3:0], pixel_word};
-        guide_pending_last    <= (pixel_word == 3'd7);
-      end else begin
-        // Written with a constant select per place, because Yosys turns a
-        // variable part-select into a negative-based select that Verilator
-        // misreads.
-        for (int place = 0; place < 4; place++)
-          if (pixel_phase[1:0] == 2'(place))
-            guide_assembly[10 * place +: 10] <= head_pixel[39:30];
-      end
+    if (pop && !guide_completes)
+      for (int place = 0; place < 4; place++)
+        if (pixel_phase[1:0] == 2'(place))
+          guide_assembly[10 * place +: 10] <= head_pixel[39:30];
+  end
 
-      if (color_completes) begin
-        color_pending_data    <= {head_pixel[29:0], color_assembly};
-        color_pending_bank    <= pixel_row[1:0];
-        color_pending_address <= color_row_base + {2'b0, pixel_column[5:1]};
-        color_pending_last    <= (pixel_column == 6'd39);
-      end else begin
-        color_assembly <= head_pixel[29:0];
-      end
-    end
+  // completed guide word
+  logic guide_word_clk;
+
+  dnr_group_gate u_guide_word_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (pop_next & guide_completes_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (guide_word_clk)
+  );
+
+  always_ff @(posedge guide_word_clk) begin
+    guide_pending_data    <= {head_pixel[39:30], guide_assembly};
+    guide_pending_address <= {pixel_row[3:0], pixel_word};
+    guide_pending_last    <= (pixel_word == 3'd7);
+  end
+
+  // color pixel pairs
+  logic color_assembly_clk;
+
+  dnr_group_gate u_color_assembly_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (pop_next & ~color_completes_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (color_assembly_clk)
+  );
+
+  always_ff @(posedge color_assembly_clk)
+    color_assembly <= head_pixel[29:0];
+
+  logic color_word_clk;
+
+  dnr_group_gate u_color_word_gate (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .strobe_next (pop_next & color_completes_next),
+    .qualifier   (1'b1),
+    .open        (1'b0),
+    .gated_clk   (color_word_clk)
+  );
+
+  always_ff @(posedge color_word_clk) begin
+    color_pending_data    <= {head_pixel[29:0], color_assembly};
+    color_pending_bank    <= pixel_row[1:0];
+    color_pending_address <= color_row_base + {2'b0, pixel_column[5:1]};
+    color_pending_last    <= (pixel_column == 6'd39);
   end
 
   // =========================================================================
