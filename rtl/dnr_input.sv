@@ -110,7 +110,7 @@ module dnr_input (
   assign frame_column_last = (frame_column == 6'd39);
   assign frame_row_last    = (frame_row == frame_last_row);
 
-  // next position, for the stripe-table strobes
+  // next framing position
   logic        framing_started_next;
   logic        frame_tag_next;
   logic [5:0]  frame_column_next;
@@ -182,18 +182,8 @@ module dnr_input (
     end
   end
 
-  // The port pixel of the next cycle is the one accepted now, and the port
-  // registers are open whenever in_ready is high.
-  logic frame_at_start_next;
-  logic stripe_start_next;
-  logic new_tag_next;
-
-  assign frame_at_start_next = (frame_column_next == 6'd0) & (frame_row_next == 11'd0);
-  assign stripe_start_next   = ~reset & in_valid & in_ready
-                             & (framing_started_next ? frame_at_start_next : in_data[40]);
-  assign new_tag_next        = framing_started_next & ~frame_tag_next;
-
-  // one gate per entry
+  // One gate per entry. Its enable is taken from the port registers in
+  // the cycle itself, so that no logic is put between the ports and a flop.
   for (genvar entry = 0; entry < 2; entry++) begin : g_table_entry
     logic entry_clk;
 
@@ -201,8 +191,8 @@ module dnr_input (
       .clk         (clk),
       .reset       (reset),
       .scan_en     (scan_en),
-      .strobe_next (stripe_start_next & (new_tag_next == 1'(entry))),
-      .qualifier   (1'b1),
+      .strobe_next (~reset),
+      .qualifier   (stripe_start & (new_tag == 1'(entry))),
       .open        (1'b0),
       .gated_clk   (entry_clk)
     );
