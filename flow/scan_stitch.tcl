@@ -46,6 +46,23 @@ foreach inst [$block getInsts] {
 # band from scan_in on the west edge to scan_out on the east edge.
 set column_width [expr {5 * $dbu}]
 
+# Inside a column the flip-flops of one clock gate are stitched together,
+# so that a link crosses between two gates' subtrees only where the gate
+# changes. A link across subtrees sees their skew in shift and needed most
+# of the hold buffers of the scan class.
+proc clock_source_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -69,10 +86,13 @@ foreach {clock first count} $chain_plan {
       lassign $entry inst x y
       set column [expr {$x / $column_width}]
       set along  [expr {$column % 2 == 0 ? $y : -$y}]
-      lappend keyed [list $inst $column $along]
+      lappend keyed [list $inst $column [clock_source_of $inst] $along]
     }
     set ordered {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    set sorted [lsort -integer -index 3 $keyed]
+    set sorted [lsort -dictionary -index 2 $sorted]
+    set sorted [lsort -integer -index 1 $sorted]
+    foreach entry $sorted {
       lappend ordered [lindex $entry 0]
     }
     dict set chains      [expr {$first + $band}] $ordered
