@@ -416,6 +416,193 @@ one-bit stripe tag. Each unit reads the entry of the stack that it holds,
 so two stripes with different H and sigma2 can be in flight at once. A
 third stripe waits at the input until the normalizer frees the older entry.
 
+2.11 Clock gating
+-----------------
+
+Clock gating has two levels. A unit gate clocks the registers that load in
+every cycle while its unit holds work, such as the pipeline stages and the
+macro port registers. A register-group gate clocks a group of registers that
+load together on one strobe (a beat edge, a stage's take, a configuration
+apply), so those registers need no hold multiplexer. Every gate is a
+``dnr_clock_gate``, the wrapper of the kit's latch-based gate cell, and
+takes its clock straight from ``clk`` or ``cfg_clk``. No gate is placed
+behind another, so no clock passes two gates. The RTL has 91 gates: 9 unit
+gates, 78 group gates and 4 gates of a single group with a combinational
+enable.
+
+The unit gates and the conditions that open them are listed below. Each is
+also open while its domain's synchronized reset is active. The gather has
+no unit gate, because each of its registers belongs to a group or is
+clocked by ``clk`` itself.
+
+=========================  =========  ==================================================
+Gate                       Clock      Open while
+=========================  =========  ==================================================
+u_input.u_clock_gate       clk        in_ready or port_valid is high, the skid buffer
+                                      holds a pixel, a line-buffer write is pending, or
+                                      a line-buffer read or macro access is under way
+u_match.u_clock_gate       clk        read3_valid (a guide word returns) or change (a
+                                      row-pair change)
+u_forward.u_clock_gate     clk        (fg_valid | second_beat) & ~beat_hold
+u_shrink.u_clock_gate      clk        stack_enable = (fg_valid | second_beat) & ~beat_hold
+u_stack.u_clock_gate       clk        (fg_valid | second_beat | third_beat) & ~beat_hold
+u_inverse.u_clock_gate     clk        (fg_valid | second_beat | third_beat) & ~beat_hold
+u_aggregate.u_clock_gate   clk        sweeping, issue, an issued or product quad, a busy
+                                      bank, or drain_request
+u_normalize.u_clock_gate   clk        outstanding != 0
+u_ring.u_segment_gate      cfg_clk    ring_shift | ring_capture | ring_update
+=========================  =========  ==================================================
+
+A group gate (``dnr_group_gate``) holds a strobe flip-flop on the root
+clock beside its gate cell. The flip-flop registers ``strobe_next``, which
+the unit forms one cycle before the load, and the gate's enable is
+``(strobe & qualifier) | reset | open``. The enable path therefore starts at
+a flip-flop and meets the gate's setup at the gate's own early clock. A
+group whose load is known a cycle ahead has its qualifier tied high. A group
+that loads at the beat edge takes ``beat_last`` as its qualifier. Its strobe
+comes from stack flags that change only at a beat edge, or from
+``beat_cycle``, so it is known a cycle early, and ``beat_last``, which stays
+low while ``agg_stall`` holds the beat, selects the edge. The ``open`` input
+is tied low on all 78 gates, because the clear sweep writes only the
+aggregation sums, whose port registers stay on the aggregation unit gate.
+
+The group gates are listed below by unit, with the ``strobe_next`` that each
+registers and the qualifier that each takes. The indices run over the
+generate loops: e is the stripe-table entry, r and w the shadow row and
+word, b the block or bank, p the pixel column, j the weight pair and s the
+queue slot.
+
+=======================================================  ==========================  ========  ============================  ============
+Gate                                                     Registers                   Bits      strobe_next                   Qualifier
+=======================================================  ==========================  ========  ============================  ============
+u_input.g_table_entry[e].u_gate                          stripe-table entry e        2 x 26    ~reset                        stripe_start
+                                                         (table_half_height,                                                 and new_tag
+                                                         table_sigma2)                                                       = e
+u_input.u_consume_gate                                   consume_column, _row,       26        pop_next                      1
+                                                         _phase, _word, _slot
+u_input.u_guide_word_gate                                guide_pending_data,         58        pop_next &                    1
+                                                         _address, _last                       guide_completes_next
+u_input.u_color_assembly_gate                            color_assembly              30        pop_next &                    1
+                                                                                               ~color_completes_next
+u_input.u_color_word_gate                                color_pending_data, _bank,  70        pop_next &                    1
+                                                         _address, _last                       color_completes_next
+u_match.u_shift_gate                                     extraction setup            21 + 220  shift_next                    1
+                                                         (score_bank, extract_*),
+                                                         window positions 0 and 1
+u_match.u_change_gate                                    window_tag, window_row,     24        change_next                   1
+                                                         shadow_tag, shadow_row
+u_match.u_move_gate                                      window positions 2 to 12    1,210     shift_next | change_next      1
+u_match.u_read_word_gate                                 read_word                   50        read1_valid                   1
+u_match.u_shadow_top_gate                                shadow rows 0 to 3          440       shadow_move_next              1
+u_match.g_shadow_row[r].g_shadow_word[w].u_gate          shadow row r (4 to 10),     14 x 50   fill read of row r, word w    1
+                                                         pixels 5w to 5w+4                     in read stage 2, and for r =
+                                                                                               4 to 8 shadow_move_next
+u_match.u_difference_gate                                difference,                 715       issue_next                    1
+                                                         difference_sign, stage
+                                                         fields
+u_match.u_partial_gate                                   partial, stage fields       203       issue                         1
+u_match.u_sum_gate                                       sum, stage fields           67        difference_valid              1
+u_match.u_ordered_gate                                   ordered_*                   66        partial_valid                 1
+u_match.u_top3_gate                                      top3_valid, top3_sad,       63        sum_valid                     1
+                                                         top3_index
+u_match.g_final[b].u_gate                                final_index of bank b       2 x 18    sum_valid & sum_last &        1
+                                                                                               sum_bank = b
+u_match.u_result_gate                                    result_tag, result_ref_x,   86        extraction step 0 next        1
+                                                         _ref_y, _block_x, _block_y
+u_match.g_result_block[b].u_gate                         result_guide of block b     4 x 160   extraction step b next        1
+u_gather.u_work_gate                                     work_tag, work_ref_x,       750       ~reset                        result_take
+                                                         _ref_y, _block_x,
+                                                         _block_y, work_guide,
+                                                         work_slot_low, _high
+u_gather.u_bank_gate                                     bank_word                   240       read1_valid                   1
+u_gather.g_stage_block[b].g_stage_pixel[p].u_stage_gate  staging, column p of block  16 x 120  read2_valid for block b and   1
+                                                         b                                     the word of column p
+u_gather.u_handoff_gate                                  fg_tag, fg_ref_x,           2,646     work_valid                    beat_last
+                                                         fg_ref_y, fg_block_x,
+                                                         fg_block_y, fg_guide,
+                                                         fg_color
+u_forward.u_hold_gate                                    color_hold (Cb and Cr)      1,280     fg_valid | second_beat        beat_last
+u_shrink.g_store_gate[j].u_store_gate                    weight_store pair j         8 x 80    next beat_cycle = (2j + 12)   stack_enable
+                                                                                               mod BEAT
+u_shrink.u_sum_gate                                      square_sum                  26        next beat_cycle in 15 to      stack_enable
+                                                                                               BEAT-1 or 0 to 6
+u_inverse.u_beat_gate                                    fields_second,              2,198     unit_busy & (beat_cycle =     beat_last
+                                                         fields_third,                         BEAT-2 | beat_hold)
+                                                         weight_third, ma_tag,
+                                                         ma_ref_x, ma_ref_y,
+                                                         ma_block_x, ma_block_y,
+                                                         ma_weight, ma_pixel
+u_inverse.u_level_gate                                   level_low                   288       unit_busy, next phase 5       1
+u_inverse.u_blocks_low_gate                              block_coefficient 0 and 1   576       unit_busy, next phase 6       1
+u_inverse.u_blocks_high_gate                             block_coefficient 2 and 3   576       unit_busy, next phase 2       1
+u_normalize.g_queue[s].u_slot_gate                       queue entry s               8 x 33    divided_valid_next & next     1
+                                                                                               write slot = s
+=======================================================  ==========================  ========  ============================  ============
+
+Every ``strobe_next`` is low during the core reset. The phase of the inverse
+unit is ``beat_cycle`` mod 8. The 78 group gates clock 16,181 register bits,
+counted from the RTL: input 236, matcher 4,541, gather 5,556, forward 1,280,
+shrink 666, inverse 3,638 and normalizer 264.
+
+Four register groups are clocked by a plain ``dnr_clock_gate`` whose enable
+is formed in the cycle itself, with no strobe flip-flop. They are listed
+below.
+
+=========================  ====================================  =====  ====================================
+Gate                       Registers                             Bits   Enable
+=========================  ====================================  =====  ====================================
+u_normalize.u_stripe_gate  stripe_height, last_reference_row,    33     reset | (stack_start & ~stripe_active)
+                           last_row
+u_ring.u_update_gate       half_height, sigma2, clear_status     27     ring_update | reset_ring
+                           (the ring registers)
+u_ring.u_transfer_gate     transfer_data                         27     transfer_start
+u_ring.u_apply_gate        config_half_height, config_sigma2     26     reset | apply
+=========================  ====================================  =====  ====================================
+
+The gates depart from a strobe formed a cycle early where the load cannot be
+known in time, or where a strobe flip-flop gains nothing:
+
+* The gather's work group loads at the beat edge that takes the matcher's
+  result. The matcher can raise ``result_valid`` in the cycle before that
+  edge, so the take cannot be predicted a cycle early. The strobe is high
+  whenever the core is out of reset, and ``result_take`` qualifies it in
+  the cycle itself.
+* The shrink's weight-store pairs and ``square_sum`` are qualified by
+  ``stack_enable``, not by ``beat_last``, because their windows span the
+  beat edge. Pair 6 is written in cycle 0 of the next beat and the sum
+  accumulates from cycle 15 to cycle 6, while the stack flags change at the
+  beat edge and are not known a cycle ahead of it. Their strobes carry the
+  beat cycle alone, and every pair takes the same qualifier.
+* The input unit's stripe-table gates take their enable from the port
+  registers in the same cycle. The strobe is high whenever the core is out
+  of reset, and ``stripe_start`` with the entry's tag qualifies it, so that
+  no logic sits between the ports and a flip-flop.
+* The normalizer's stripe geometry loads when a stack starts while no
+  stripe is active. That condition is already the product of two registers
+  (``stack_start`` and ``stripe_active``), so the gate takes it directly.
+* The ring registers load at the ``cfg_clk`` edge that samples
+  ``ring_update``, because the controls act at that edge (interface
+  specification, section 3.1). A strobe registered a cycle early cannot be
+  formed from a port, and a strobe flip-flop cleared by the ring reset would
+  miss a legal update at the fourth ``cfg_clk`` edge after a ring reset.
+* The transfer data loads at ``transfer_start``, which is formed from
+  registers and synchronizer outputs. Its gate stays shut through a reset
+  of either side (section 4).
+* The applied configuration loads on ``apply``, which the synchronized
+  request and the acknowledge register form. An early strobe would only
+  repeat the acknowledge register.
+
+Some registers that load on a strobe stay on their unit gate with hold
+multiplexers. Groups under about 16 bits stay there, among them the
+matcher's next columns (window positions 13 and 14) and word 2 of the
+shadow, which load 10 bits at a time, the input unit's ``guide_assembly``,
+the shrink's ``stack_weight`` (10 bits) and the aggregation's
+``row_left_y`` (11 bits). The normalizer's ``out_data`` and ``out_tag``
+(33 bits) stay there because their load depends on the late ``out_ready``
+port. The input unit's four skid-buffer entries (42 bits each) and its
+line-buffer write data (``guide_macro_data`` and ``color_macro_data``,
+64 bits each) also stay on the input unit gate with hold multiplexers.
+
 3. Memories
 ===========
 
@@ -456,17 +643,67 @@ synchronized core reset        two-flop synchronizer       core to ring
 synchronized ring reset        two-flop synchronizer       ring to core
 =============================  ==========================  ===============
 
-Every register has a synchronous reset, because the kit's scan flip-flop
-has no asynchronous reset. Each reset input passes a two-flop synchronizer
-in its own domain. Each unit has one clock gate, open while the unit holds
-work, while its domain's synchronized reset is active and, for aggregation,
-during the clear sweep. Reset behaviour and minimum lengths are in the
-interface specification.
+Registers are reset synchronously, because the kit's scan flip-flop has no
+asynchronous reset, and registers that hold only data have no reset. Each
+reset input passes a two-flop synchronizer in its own domain. Reset
+behaviour and minimum lengths are in the interface specification.
+
+Clock gating has two levels, unit gates and register-group gates (section
+2.11). Both sit on the root clock of their domain, and never one behind
+another. A unit gate is open while its unit holds work, and a group gate at
+the edges at which its group loads. The resets, the clear sweep, a stall at
+the beat edge and scan shift act on each kind of gate as follows.
+
+==================  ==========================  ==========================  ==============================
+Event               Unit gates                  Group gates                 Gates with a combinational
+                                                                            enable
+==================  ==========================  ==========================  ==============================
+Core reset          open (clk units)            open, strobe flip-flop      stripe geometry and applied
+                                                cleared                     configuration open, transfer
+                                                                            data shut, ring registers
+                                                                            not affected
+Ring reset          segment gate open, clk      not affected                ring registers open, transfer
+                    units not affected                                      data and applied configuration
+                                                                            shut
+Clear sweep         aggregation gate open       not affected (open tied     not affected
+                    throughout                  low)
+Stall at the beat   forward, shrink, stack and  beat-edge groups, the       not affected
+edge                inverse gates shut          gather's work group and
+                                                the shrink's groups held
+Scan shift          open                        open                        open
+==================  ==========================  ==========================  ==============================
+
+Every gate except the transfer-data gate is open while its domain's
+synchronized reset is active, so the synchronous resets see clock edges. A
+register without a reset on such a gate loads whatever its input holds in
+each cycle of the reset. Such registers hold data only, and every flag that
+marks them valid has a reset. The strobe flip-flops are cleared by the core
+reset, so no group loads at the first edge after the reset ends.
+
+The transfer data has no reset, and its gate stays shut through a reset of
+either side, because the core may be taking that data in the qualified
+crossing while the ring is reset. Its enable, ``transfer_start``, is low
+while the ring reset or the synchronized core reset is active.
+
+The clear sweep writes only the aggregation sums, through the aggregation
+unit gate, which the sweep holds open. No register on a group gate takes
+part in it.
+
+While ``agg_stall`` holds the beat (section 2.2), ``beat_last`` stays low.
+The groups qualified by ``beat_last`` (the gather's handoff, the forward
+unit's color hold and the inverse unit's beat group) keep their strobe and
+load at the edge at which ``beat_last`` rises. The gather's work group is
+held through ``result_take``, and the shrink's weight stores and
+``square_sum`` through ``stack_enable``, which is low in a held cycle. The
+other group gates of the beat units never load in cycle BEAT-1, and the
+input, matcher and normalizer gates do not see the stall.
 
 In ``shift`` the tester runs both clocks at 100 MHz with ``scan_en`` high.
 Chains 0 to 7 hold the ``clk`` flip-flops and chain 8 the ``cfg_clk``
-flip-flops, so no chain crosses clocks. ``scan_en`` is also every clock
-gate's test enable. There is no capture-mode constraint set.
+flip-flops, so no chain crosses clocks. ``scan_en`` is the test enable of
+all 91 clock gates, so every gated clock follows its root clock in shift,
+and every flip-flop shifts, the strobe flip-flops of the group gates
+included. There is no capture-mode constraint set.
 
 5. Timing
 =========
@@ -548,6 +785,23 @@ RTL change after freeze
     64 sign bits with the wrong ones. The change is naming only. The
     equivalence job proves the new synthesized netlist equal to the new
     RTL, and the testbench runs unchanged.
+
+Release 1.1
+    Release 1.1 keeps the function, the ports, the memories, LANES = 8,
+    the beat of 24 cycles and the outline above, which stays frozen. Its
+    RTL puts every register group that loads on one strobe on a clock gate
+    of its own (section 2.11), which removes the hold multiplexers of those
+    registers. The register polarity change planned beside it was dropped.
+    With the synthesis settings that make registers pair by name, synthesis
+    keeps the polarity of every register, so the change gained nothing.
+    Freeing the polarity also merged and removed registers, and the
+    sign-off equiv and rtl checks document no pairing of registers that
+    store the complement (run record synth_polarity).
+
+RTL freeze for release 1.1
+    Declared on the RTL of commit ``[freeze commit]``, which is entered
+    here at freeze. From then on an RTL change needs a stated reason, as
+    for release 1.0.
 
 6.2 Macros and pins
 -------------------
