@@ -8,8 +8,9 @@ kamacite-dnr interface specification
 
 The block has a pixel input stream and a pixel output stream on ``clk``, a
 daisy-chained configuration ring on ``cfg_clk``, and scan. Every port is
-registered at the block edge. This document gives what is seen at the ports
-and in the ring registers, completely enough to verify from.
+registered at the block edge. This document gives what is seen at the ports,
+in the ring registers and in the register groups on clock gates of their
+own, completely enough to verify from.
 
 1. Ports
 ========
@@ -229,7 +230,128 @@ up to 3 edges. A pixel offered in the first cycle after ``rst_n`` rises is
 not accepted (in_ready is low until the sweep and transfer end), and is
 accepted once in_ready rises if it carries FIRST.
 
-5. Requests that meet
+5. Register groups and clock gates
+==================================
+
+Registers that load together on one strobe are clocked by a register-group
+gate of their own, and the other registers of a unit by its unit gate or by
+the root clock. The block specification (section 2.11) gives each gate's
+strobe, qualifier and width. A group's registers keep their value except at
+an edge at which its gate is open. A group gate is open at the edge that
+ends a cycle t when its ``strobe_next`` of cycle t-1 and its qualifier in
+cycle t are both high, at every edge while the core's synchronized reset is
+active, and at every edge while ``scan_en`` is high.
+
+The group gates, their registers and what a core reset and a stall do to
+them are listed below. A ring reset does not act on any group gate, because
+every one is on ``clk``.
+
+=======================================================  ==============================  ====================  ====================
+Gate                                                     Registers                       Core reset            Stall
+=======================================================  ==============================  ====================  ====================
+u_input.g_table_entry[e].u_gate                          stripe-table entry e            cleared               not on the beat
+                                                         (table_half_height,
+                                                         table_sigma2)
+u_input.u_consume_gate                                   consumer position (consume_*)   cleared               not on the beat
+u_input.u_guide_word_gate                                pending guide word with its     loaded                not on the beat
+                                                         address and last flag
+u_input.u_color_assembly_gate                            color_assembly                  loaded                not on the beat
+u_input.u_color_word_gate                                pending color word with its     loaded                not on the beat
+                                                         bank, address and last flag
+u_match.u_shift_gate                                     extraction setup, window        setup cleared,        not on the beat
+                                                         positions 0 and 1               window loaded
+u_match.u_change_gate                                    row-pair positions of window    cleared               not on the beat
+                                                         and shadow
+u_match.u_move_gate                                      window positions 2 to 12        loaded                not on the beat
+u_match.u_read_word_gate                                 read_word                       loaded                not on the beat
+u_match.u_shadow_top_gate                                shadow rows 0 to 3              loaded                not on the beat
+u_match.g_shadow_row[r].g_shadow_word[w].u_gate          shadow row r, pixels 5w to      loaded                not on the beat
+                                                         5w+4
+u_match.u_difference_gate                                difference stage                loaded                not on the beat
+u_match.u_partial_gate                                   row-sum stage                   loaded                not on the beat
+u_match.u_sum_gate                                       SAD stage                       loaded                not on the beat
+u_match.u_ordered_gate                                   ordered candidates              loaded                not on the beat
+u_match.u_top3_gate                                      best three so far               loaded                not on the beat
+u_match.g_final[b].u_gate                                final indices of bank b         loaded                not on the beat
+u_match.u_result_gate                                    result_tag, result_ref_x,       cleared               not on the beat
+                                                         result_ref_y, result_block_x,
+                                                         result_block_y
+u_match.g_result_block[b].u_gate                         result_guide of block b         loaded                not on the beat
+u_gather.u_work_gate                                     work_tag, work_ref_x,           fields cleared,       held
+                                                         work_ref_y, work_block_x,       guide and slots
+                                                         work_block_y, work_guide, work  loaded
+                                                         slots
+u_gather.u_bank_gate                                     bank_word                       loaded                no load in BEAT-1
+u_gather.g_stage_block[b].g_stage_pixel[p].u_stage_gate  staging, column p of block b    loaded                no load in BEAT-1
+u_gather.u_handoff_gate                                  fg_tag, fg_ref_x, fg_ref_y,     fields cleared,       held
+                                                         fg_block_x, fg_block_y,         fg_guide and
+                                                         fg_guide, fg_color              fg_color loaded
+u_forward.u_hold_gate                                    color_hold                      loaded                held
+u_shrink.g_store_gate[j].u_store_gate                    weight_store pair j             loaded                no load in BEAT-1
+u_shrink.u_sum_gate                                      square_sum                      loaded                held, the term of
+                                                                                                               cycle BEAT-1 added
+                                                                                                               once
+u_inverse.u_beat_gate                                    fields_second, fields_third,    loaded                held
+                                                         weight_third, ma_tag,
+                                                         ma_ref_x, ma_ref_y,
+                                                         ma_block_x, ma_block_y,
+                                                         ma_weight, ma_pixel
+u_inverse.u_level_gate                                   level_low                       loaded                no load in BEAT-1
+u_inverse.u_blocks_low_gate                              block_coefficient 0 and 1       loaded                no load in BEAT-1
+u_inverse.u_blocks_high_gate                             block_coefficient 2 and 3       loaded                no load in BEAT-1
+u_normalize.g_queue[s].u_slot_gate                       queue entry s                   loaded                not on the beat
+=======================================================  ==============================  ====================  ====================
+
+In the Core reset column, cleared registers are 0 after the reset, and
+loaded registers take their input at every edge of the reset, so their
+value afterwards is not specified. Loaded registers hold data only, and no
+flag marks them valid before their group has loaded again. The strobe
+flip-flops are cleared by the reset, so no group gate is open at the first
+edge after the core reset ends. The group gates open on the synchronized
+reset itself, as the unit gates do, so the minimum reset lengths of section
+4 hold unchanged.
+
+A stall is a beat held by aggregation. ``agg_stall`` is high in the last
+cycle of a beat, BEAT-1, which then repeats with ``beat_last`` low (block
+specification, section 2.2). In the Stall column, a held group does not load
+while the beat is held and loads at the edge at which ``beat_last`` rises,
+as it would have without the stall. A group marked no load in BEAT-1 never
+loads in the last cycle of a beat, so a stall does not reach it. The input
+unit, the matcher and the normalizer do not run on the beat, and a stall
+does not enter their gates' enables.
+
+The clear sweep after a core reset opens no group gate, and no register on
+a group gate takes part in it. The sweep writes the aggregation sums through
+the aggregation unit gate, which is open for the whole sweep.
+
+While ``scan_en`` is high every clock gate is open through its test enable.
+Every flip-flop then shifts at every edge of its root clock, the strobe
+flip-flops of the group gates included.
+
+Four register groups have a gate of their own whose enable is formed in the
+cycle itself. They are listed below.
+
+=========================  ==========================  ========================  ==============  ============
+Gate                       Registers                   Loads when                Core reset      Ring reset
+=========================  ==========================  ========================  ==============  ============
+u_normalize.u_stripe_gate  stripe_height,              a stack starts while no   loaded          not affected
+                           last_reference_row,         stripe is active
+                           last_row
+u_ring.u_update_gate       HALF_HEIGHT, SIGMA2 and     ring_update               not affected    reset values
+                           CLEAR_STATUS registers
+u_ring.u_transfer_gate     transfer data               a transfer starts         kept            kept
+u_ring.u_apply_gate        applied configuration (H/2  the core applies a        540 and 1600    kept
+                           and sigma2)                 transfer
+=========================  ==========================  ========================  ==============  ============
+
+The gates of the stripe geometry and the applied configuration are open at
+every edge of the core reset, and the gate of the ring registers at every
+edge of the ring reset. The transfer data has no reset, and its gate stays
+shut through a reset of either side, so it keeps its value while the core
+may be taking it in the configuration transfer. None of the four sees a stall or the clear
+sweep, and all four are open while ``scan_en`` is high.
+
+6. Requests that meet
 =====================
 
 Where two requests can meet on one address or resource, the outcome is as
