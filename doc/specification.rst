@@ -599,9 +599,13 @@ shadow, which load 10 bits at a time, the input unit's ``guide_assembly``,
 the shrink's ``stack_weight`` (10 bits) and the aggregation's
 ``row_left_y`` (11 bits). The normalizer's ``out_data`` and ``out_tag``
 (33 bits) stay there because their load depends on the late ``out_ready``
-port. The input unit's four skid-buffer entries (42 bits each) and its
-line-buffer write data (``guide_macro_data`` and ``color_macro_data``,
-64 bits each) also stay on the input unit gate with hold multiplexers.
+port. The input unit's four skid-buffer entries (42 bits each) also stay
+on the input unit gate with hold multiplexers, because their load follows
+the pop of the same cycle, and an early strobe would lengthen the pop path,
+the unit's tightest at synthesis. The line-buffer write data
+(``guide_macro_data`` and ``color_macro_data``, 64 bits each) drive macro
+pins, whose hold rests on the macro clock buffer tapped from the input unit
+gate's tree, so they stay on that gate as well.
 
 3. Memories
 ===========
