@@ -803,9 +803,9 @@ Release 1.1
     store the complement (run record synth_polarity).
 
 RTL freeze for release 1.1
-    Declared on the RTL of commit ``[freeze commit]``, which is entered
-    here at freeze. From then on an RTL change needs a stated reason, as
-    for release 1.0.
+    Declared on the RTL of commit dc91727, the last commit that changed
+    rtl/ before the layout of release 1.1. From then on an RTL change needs
+    a stated reason, as for release 1.0.
 
 6.2 Macros and pins
 -------------------

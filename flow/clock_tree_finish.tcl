@@ -1,8 +1,9 @@
 # ===========================================================================
-# clock_tree_finish.tcl : macro clocks, constraints again, repair
+# clock_tree_finish.tcl : macro clocks, scan links, constraints, repair
 # ===========================================================================
 
 source [file join [file dirname [info script]] clock_tree_macros.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # ---------------------------------------------------------------------------
 # Constraints on the built tree

@@ -160,7 +160,8 @@ FINAL_DEF     := $(FINAL_DIR)/kamacite_dnr.def
 FINAL_GDS     := $(FINAL_DIR)/kamacite_dnr.gds
 FINAL_NETLIST := $(FINAL_DIR)/kamacite_dnr.v
 
-CTS_SCRIPTS   := flow/clock_tree_prepare.tcl flow/clock_tree_macros.tcl flow/clock_tree_finish.tcl
+CTS_SCRIPTS   := flow/clock_tree_prepare.tcl flow/clock_tree_macros.tcl flow/scan_restitch.tcl \
+                 flow/clock_tree_finish.tcl
 ROUTE_SCRIPTS := flow/global_route_prepare.tcl flow/detail_route_prepare.tcl flow/detail_route_finish.tcl
 FINAL_SCRIPTS := flow/final_report_prepare.tcl flow/gds_pin_metal.py
 
