@@ -10,3 +10,7 @@ route_full_4,2026-12-24,52170d8,GDS,0.0,0.0,4.1,0,0,130990,25326.9,pin column bl
 route_full_5,2026-12-24,9db741d,GDS,0.0,0.0,4.9,1,0,130990,25332.1,buffer nets renamed apart from their cells so the sign-off reads the netlist; flow report: setup +35.5 ps slow; one gcell edge one track over the derated capacity; input of the first whole sign-off run
 route_full_6,2026-12-24,2374862,GDS,0.0,0.0,5.4,2,0,129908,25294.6,frozen outline; M7 straps under M9 and M8 over every M6 strap; sign-off run signoff_full_3: setup +55.3 ps SS and hold +5.4 ps FF; IR 0.85% VDD and 0.86% VSS; all checks pass but rtl (pending; tool)
 route_full_7,2026-12-24,8b0b3a2,GDS,0.0,0.0,7.2,0,0,132053,25464.6,matcher's sign and row-sum registers declared one-dimensional; clean-checkout make signoff (signoff_full_4) failed only on one fault's command; recorded whole run signoff_full_5: SIGNOFF PASS; setup +33.3 ps SS and hold +7.2 ps FF
+route_gates_0,2026-12-25,dc91727,GDS,0.0,0.0,1.8,1,0,120092,24304.2,release 1.0 flow on the group-gated RTL; 23977 hold buffers, mostly on scan links across gate subtrees
+route_gates_1,2026-12-25,cb30b13,GDS,0.0,0.0,5.8,1,0,107036,23174.8,flip-flops of one clock gate stitched together inside each column; 10408 hold buffers; flow report setup +30.5 ps SS
+route_gates_skew,2026-12-25,cb30b13,GDS,0.0,0.0,8.0,1,0,107079,23247.7,tree skew bounded to 15 ps made the tree 40 ps deeper; 10785 hold buffers; not kept
+route_gates_2,2026-12-25,0d41348,GDS,0.0,0.0,6.8,1,0,105123,23079.0,chains linked again by clock-tree leaf once the tree stands; 8797 hold buffers; input of the whole sign-off run signoff_gates_2
