@@ -126,6 +126,12 @@ patch   = "tests/checks/output_valid_reset.patch"
 command = "make xcheck"
 says    = "XCHECK FAIL"
 
+# Four-state restart after a scan shift
+[[fault]]
+patch   = "tests/faults/group_gate_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL: after shift"
+
 # Own checks on the routed layout
 [[fault]]
 name    = "scan_chain_cut"

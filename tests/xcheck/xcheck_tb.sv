@@ -25,6 +25,7 @@ module xcheck_tb;
   localparam int      STRIPE_LIMIT   = 20000;
   localparam int      QUIET_CYCLES   = 200;
   localparam int      REPORT_LIMIT   = 10;
+  localparam int      SHIFT_CYCLES   = 4000;
 
   localparam int      CORE_READY_BIT = 29;
   localparam int      OUT_LAST_BIT   = 31;
@@ -237,13 +238,16 @@ module xcheck_tb;
     $finish;
   endtask
 
-  initial begin
+  task automatic stripe_after_reset(input string phase);
     logic [31:0] captured;
     logic        core_ready;
     int          polls;
     int          cycles;
 
-    wait (checking);
+    accepted   = 0;
+    received   = 0;
+    last_seen  = 1'b0;
+    ready_time = 0.0;
 
     // configuration for a stripe of eight rows
     ring_idle(RING_WAIT);
@@ -256,7 +260,7 @@ module xcheck_tb;
       core_ready = (captured[CORE_READY_BIT] === 1'b1) && (captured[9:0] === 10'(HALF_HEIGHT));
     end
     if (!core_ready)
-      fail_run($sformatf("the core did not report the configuration, last capture %b", captured));
+      fail_run($sformatf("%s: the core did not report the configuration, last capture %b", phase, captured));
 
     cycles = 0;
     while (in_ready !== 1'b1 && cycles < STRIPE_LIMIT) begin
@@ -264,7 +268,7 @@ module xcheck_tb;
       cycles++;
     end
     if (in_ready !== 1'b1)
-      fail_run("in_ready did not rise after reset");
+      fail_run($sformatf("%s: in_ready did not rise after reset", phase));
 
     // one stripe through the whole pipeline
     out_ready = 1'b1;
@@ -278,16 +282,64 @@ module xcheck_tb;
       cycles++;
     end
     if (received < OUTPUTS)
-      fail_run($sformatf("%0d of %0d pixels accepted and %0d of %0d received in %0d cycles",
-                         accepted, PIXELS, received, OUTPUTS, STRIPE_LIMIT));
+      fail_run($sformatf("%s: %0d of %0d pixels accepted and %0d of %0d received in %0d cycles",
+                         phase, accepted, PIXELS, received, OUTPUTS, STRIPE_LIMIT));
     if (last_seen !== 1'b1)
-      fail_run("the stripe's last output pixel does not carry LAST");
+      fail_run($sformatf("%s: the stripe's last output pixel does not carry LAST", phase));
 
     repeat (QUIET_CYCLES)
       @(posedge clk);
+    out_ready = 1'b0;
 
-    $display("XCHECK reset %0.1f ns, in_ready at %0.1f ns after release, %0d pixels in, %0d out",
-             RESET_LENGTH, ready_time - release_time, accepted, received);
+    $display("XCHECK %s: reset %0.1f ns, in_ready at %0.1f ns after release, %0d pixels in, %0d out",
+             phase, RESET_LENGTH, ready_time - release_time, accepted, received);
+  endtask
+
+  // A shift with unknown scan data, and every other input unknown, leaves
+  // every flip-flop unknown in the netlist and every register behind an
+  // open gate unknown in the RTL. scan_en falls while clk is high, and
+  // functional mode then starts with both resets at their minimum length.
+  task automatic shift_then_reset();
+    checking = 1'b0;
+    @(negedge clk);
+    scan_en      = 1'b1;
+    scan_in      = 'x;
+    in_valid     = 1'bx;
+    in_data      = 'x;
+    out_ready    = 1'bx;
+    ring_in      = 1'bx;
+    ring_shift   = 1'bx;
+    ring_capture = 1'bx;
+    ring_update  = 1'bx;
+    repeat (SHIFT_CYCLES)
+      @(posedge clk);
+
+    #(CLK_PERIOD / 4);
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    in_valid     = 1'b0;
+    in_data      = '0;
+    out_ready    = 1'b0;
+    ring_in      = 1'b0;
+    ring_shift   = 1'b0;
+    ring_capture = 1'b0;
+    ring_update  = 1'b0;
+    rst_n        = 1'b0;
+    cfg_rst_n    = 1'b0;
+
+    #(RESET_LENGTH);
+    rst_n        = 1'b1;
+    cfg_rst_n    = 1'b1;
+    release_time = $realtime;
+    checking     = 1'b1;
+  endtask
+
+  initial begin
+    wait (checking);
+    stripe_after_reset("power-up");
+    shift_then_reset();
+    stripe_after_reset("after shift");
+
     $display("XCHECK %0d samples, %0d unknown control outputs", samples, failures);
     if (failures != 0)
       fail_run($sformatf("%0d samples with an unknown control output", failures));
