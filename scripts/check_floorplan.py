@@ -282,9 +282,11 @@ def check_outline(design, config, masters, netlist, core):
         cell_area += size[0] * size[1]
     target = float(config["CORE_UTILIZATION"])
     utilization = 100.0 * cell_area / (width * height)
-    report(near(utilization, target, UTILIZATION_MARGIN), "utilization",
-           f"{utilization:.2f} % of the core, scan flip-flops and macros (target {target:.0f} "
-           f"+- {UTILIZATION_MARGIN})")
+    # The outline was frozen at the target for release 1.0, and release 1.1
+    # keeps it, so cells saved since then show as a lower utilization.
+    report(utilization <= target + UTILIZATION_MARGIN, "utilization",
+           f"{utilization:.2f} % of the core, scan flip-flops and macros (frozen at {target:.0f} "
+           f"+ {UTILIZATION_MARGIN} at most)")
 
     placed = 0.0
     for component in design["components"].values():
@@ -449,6 +451,41 @@ def check_pins(design, core):
     else:
         report(near(clock["location"][1], middle, 2.0), "clock pin",
                f"clk at y {clock['location'][1]:.2f} um, core middle {middle:.2f} um")
+
+
+def check_pin_positions(design, positions_file):
+    """Every signal pin on the layer, edge and track of release 1.0."""
+    wanted = {}
+    for line in open(positions_file):
+        match = re.match(r"^place_pin -pin_name \{([^}]+)\} -layer (\S+) -location \{(\S+) (\S+)\}", line)
+        if match:
+            wanted[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    if not wanted:
+        fail("pin positions", f"no positions read from {positions_file}")
+        return
+    moved = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if name not in wanted:
+            moved.append(f"{name} has no release 1.0 position")
+            continue
+        if pin["location"] is None or not pin["shapes"]:
+            moved.append(f"{name} unplaced")
+            continue
+        layer, shape = pin["shapes"][0]
+        x = pin["location"][0] + (shape[0] + shape[2]) / 2
+        y = pin["location"][1] + (shape[1] + shape[3]) / 2
+        want_layer, want_x, want_y = wanted[name]
+        # The pin placer rounds an M6 pin's length to an even 70 nm, so x
+        # may move by half a nanometre while the pin still ends on the edge.
+        if layer != want_layer or not near(x, want_x, 0.002) or not near(y, want_y, 0.0005):
+            moved.append(f"{name} {layer} ({x:.4f}, {y:.4f}) against {want_layer} ({want_x:.4f}, {want_y:.4f})")
+    missing = sorted(set(wanted) - set(design["pins"]))
+    moved += [f"{name} missing" for name in missing]
+    report(not moved, "pin positions",
+           f"{len(wanted)} signal pins on the layer and track of release 1.0" if not moved
+           else "; ".join(moved[:6]))
 
 
 def check_chains(design, masters):
@@ -700,6 +737,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that was placed")
+    parser.add_argument("--pin-positions", default="flow/pin_positions.tcl",
+                        help="place_pin commands of the release 1.0 pins")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                          "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
@@ -734,6 +773,7 @@ def main():
     if placed_macros:
         check_channels(design, masters, config, core, placed_macros)
     check_pins(design, core)
+    check_pin_positions(design, arguments.pin_positions)
     check_chains(design, masters)
     check_layers(design, config)
 
