@@ -75,3 +75,43 @@ S4   One sigma2 for Haar outputs whose noise differs   serious   sigma2 / 4 for 
 S5   "Nearest 52,000 cells" picks fewer than 8 lanes,  serious   LANES fixed at 8; the outline is sized from the   bench sustained; first synthesis count
      which cannot meet 24 cycles per block                       8-lane netlist                                    (run synth_first_lanes8)
 ===  ================================================  ========  ===============================================  ==========================================
+
+3. Release 1.1 review
+=====================
+
+The plan for release 1.1 (register-group clock gates, register polarity and
+hold buffers fixed at their cause) was reviewed from the requirements and
+the whole plan, hunting faults of the change across ordinary operation,
+limits and mode changes, and the budgets. The rows G1 to G5 are what the
+group gates must not break, each covered by a run of its own.
+
+===  ================================================  ========  ===============================================  ==========================================
+#    Failing case                                      Severity  Fix                                              Covered by
+===  ================================================  ========  ===============================================  ==========================================
+V1   A register that copies another at the beat edge   serious   Direct copies are a hold class of their own.     hold buffers by path class at FF on the
+     loses its hold multiplexer, leaving a bare flop             With polarity kept, each copy keeps the          1.1 layout beside the 1.0 counts (run
+     to flop path across two gate branches                       inverter behind its QN output, and the size      records power_1_0 and signoff_gates_3)
+                                                                 table counts the delay cells it still needs
+V2   The cell target rests on the register-polarity    serious   Target 122,000 placed cells; trial synthesis     runs synth_1_1, synth_polarity and
+     change, which may be dropped                                with its equivalence proof counted before the    route_gates_3
+                                                                 layout; the polarity change was dropped
+V3   A new outline moves the pins, M7 bands and        serious   The 1.0 outline, bands and bumps are kept, and   floorplan check (outline frozen, pin
+     bumps under the chip; a fresh pin placement                 every signal pin is fixed at its 1.0 position    positions) and views check (bands) on
+     moves the pins too (seen in route_gates_2)                  from the routed DEF of release 1.0               route_gates_3
+V4   Power is not compared like for like (25.5 mW of   minor     1.1 is measured by the sign-off's power with     sign-off power of run signoff_gates_3
+     macros in the 1.0 figure, not 24.0 mW)                      the 1.0 macro views, macro share beside it       against release_1_0
+V5   The SLVT share rises as cells are removed         minor     None needed beyond counting it on the 1.1        size script on the final netlist of
+                                                                 netlist                                          route_gates_3
+G1   Each reset alone and both together in             serious   Every gate opens on its domain's synchronized    bench reset_core, reset_ring and
+     mid-traffic, with group registers holding data              reset; the transfer-data gate stays shut, so     reset_both at the minimum length, from
+                                                                 the data in a crossing stays stable              random starts (locked testbench)
+G2   An access in the first cycle after each reset     serious   Strobe flip-flops are cleared by the reset, so   bench reset runs (access in the first
+                                                                 no group loads at the first edge after it        cycle after each reset)
+G3   The clear sweep behind a closed gate              serious   The sweep writes only through the aggregation    every bench run after reset (in_ready
+                                                                 unit gate, which it holds open                   waits for the sweep); four-state check
+G4   An aggregation stall at the beat edge             serious   Beat-edge groups are qualified by beat_last,     bench stall and dense
+                                                                 which stays low while the stall holds the beat
+G5   A change from shift to functional mode leaves     serious   Both resets at their minimum length open every   four-state check, run after a shift with
+     group gates and strobe flip-flops unknown                   gate and clear every strobe flip-flop            unknown data; planted fault
+                                                                                                                  group_gate_reset fails it
+===  ================================================  ========  ===============================================  ==========================================
