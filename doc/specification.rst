@@ -837,7 +837,11 @@ Aggregation banks      east third, two columns facing each       pin edges facin
 
 The input stream, ring, clocks, resets and scan inputs have their pins on the
 west edge, with ``clk`` mid-west. The output stream and scan outputs are on
-the east edge. All pins are on M4 and M6.
+the east edge. All pins are on M4 and M6. From release 1.1 every signal pin
+is fixed at the layer, edge and track that the routed layout of release 1.0
+gave it, because the chip is placed around those pins. The positions are
+generated from that layout's DEF into the flow's pin list, and the
+floorplan check holds the placed pins to it.
 
 6.3 Routing layers and power
 ----------------------------
