@@ -38,6 +38,7 @@ PLATFORM_LIBRARIES = [
     "asap7sc7p5t_OA_{flavour}_{corner}_nldm_211120.lib.gz",
 ]
 MACROS = ["fakeram7_128x64", "fakeram7_64x256", "fakeregfile_128x64"]
+SIGNOFF_RUN = "release"
 
 
 def fail(message):
@@ -121,7 +122,7 @@ def is_macro(master):
 
 def check_inputs(release, checkout, files):
     """The files read must be those that the release sign-off judged."""
-    report = json.loads((release / "signoff/release/report.json").read_text())
+    report = json.loads((release / "signoff" / SIGNOFF_RUN / "report.json").read_text())
     judged = report["inputs"]
     for relative in files:
         if relative not in judged:
@@ -165,7 +166,7 @@ def run_yosys(checkout, release, work, platform):
 def signoff_macro_views(release):
     """The sign-off's power copies of the macro views, by macro."""
     views = {}
-    for path in sorted((release / "signoff/release/power").glob("macro*.lib")):
+    for path in sorted((release / "signoff" / SIGNOFF_RUN / "power").glob("macro*.lib")):
         match = re.search(r"^library\s*\(\s*(\w+)\s*\)", path.read_text(), re.M)
         if match is None or match.group(1) not in MACROS:
             fail(f"{path} is no view of a macro of the block")
@@ -207,8 +208,8 @@ def session_environment(stage, work, release, platform, corner, spef, extra):
 def run_sessions(checkout, release, work, platform, threads):
     script = checkout / "scripts/power_hold.tcl"
     power = session_environment("power", work, release, platform, "TT",
-                                release / "signoff/release/parasitics/TT.spef",
-                                {"ANALYSIS_ACTIVITY": str(release / "signoff/release/activity/activity.tcl")})
+                                release / "signoff" / SIGNOFF_RUN / "parasitics/TT.spef",
+                                {"ANALYSIS_ACTIVITY": str(release / "signoff" / SIGNOFF_RUN / "activity/activity.tcl")})
     hold = session_environment("hold", work, release, platform, "FF",
                                release / "views/kamacite_dnr_ff.spef",
                                {"ANALYSIS_SDC": str(checkout / "constraints/kamacite_dnr_func.sdc")})
@@ -764,11 +765,14 @@ def main():
     parser = argparse.ArgumentParser(description="Power, register and hold-buffer tables of a routed layout.")
     parser.add_argument("--release", type=Path, required=True, help="build folder of the layout")
     parser.add_argument("--work", type=Path, required=True, help="folder for the session outputs")
+    parser.add_argument("--signoff", default="release", help="sign-off run folder under build/signoff")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--reuse", action="store_true", help="read the session outputs of an earlier run")
     arguments = parser.parse_args()
 
     checkout = Path(__file__).resolve().parent.parent
+    global SIGNOFF_RUN
+    SIGNOFF_RUN = arguments.signoff
     release = arguments.release.resolve()
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -804,7 +808,7 @@ def main():
     routed_structure = hold_structure(routed)
 
     power = power_tables(work, routed, set(synthesized.cells), routed_structure, fixed,
-                         release / "signoff/release/power/instances.tsv")
+                         release / "signoff" / SIGNOFF_RUN / "power/instances.tsv")
     hold = hold_tables(work, routed, synthesized, routed_structure)
 
     output = []
