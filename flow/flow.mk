@@ -200,7 +200,7 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ROUTE_ODB) $(call stamp,final)
 # ---------------------------------------------------------------------------
 
 # Each corner is written in a session of its own, from the functional SDC
-# without port drivers. The timer's model of a corner lands in MODEL_DIR,
+# without port drivers. The timer's model of a corner lands in TIMING_MODEL_DIR,
 # and the hand-off model is that model with the derate of the hand-off SDC
 # put on its clock-to-output arcs.
 VIEWS_DIR   := build/views
@@ -215,9 +215,9 @@ VIEW_SS_RC  := $(VIEWS_DIR)/kamacite_dnr_ss.spef
 VIEW_FF_RC  := $(VIEWS_DIR)/kamacite_dnr_ff.spef
 VIEW_INPUTS := $(FINAL_DEF) $(call stamp,constraints)
 
-MODEL_DIR    := $(FLOW_WORK)/models
-MODEL_SS_LIB := $(MODEL_DIR)/kamacite_dnr_ss.lib
-MODEL_FF_LIB := $(MODEL_DIR)/kamacite_dnr_ff.lib
+TIMING_MODEL_DIR    := $(FLOW_WORK)/models
+MODEL_SS_LIB := $(TIMING_MODEL_DIR)/kamacite_dnr_ss.lib
+MODEL_FF_LIB := $(TIMING_MODEL_DIR)/kamacite_dnr_ff.lib
 
 STAMP_INPUTS_handoff_block  := flow/handoff_block.tcl
 STAMP_INPUTS_handoff_sdc    := flow/handoff_sdc.tcl
@@ -234,7 +234,7 @@ $(VIEW_LEF) $(VIEW_NET) &: $(VIEW_INPUTS) $(call stamp,handoff_block)
 	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_LEF=$(abspath $(VIEW_LEF)) HANDOFF_NETLIST=$(abspath $(VIEW_NET))
 
 $(MODEL_SS_LIB) $(VIEW_SS_RC) $(VIEW_SDC) &: $(VIEW_INPUTS) $(call stamp,handoff_corner)
-	@mkdir -p $(VIEWS_DIR) $(MODEL_DIR)
+	@mkdir -p $(VIEWS_DIR) $(TIMING_MODEL_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=7_handoff_slow \
 	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_CORNER=slow HANDOFF_LIB=$(abspath $(MODEL_SS_LIB)) \
 	  HANDOFF_SPEF=$(abspath $(VIEW_SS_RC)) HANDOFF_SDC=$(abspath $(VIEW_SDC))
@@ -246,14 +246,14 @@ $(VIEW_SHIFT_SDC): $(VIEW_INPUTS) $(call stamp,handoff_sdc)
 	  HANDOFF_SDC=$(abspath $@)
 
 $(MODEL_FF_LIB) $(VIEW_FF_RC) &: $(VIEW_INPUTS) $(call stamp,handoff_corner)
-	@mkdir -p $(VIEWS_DIR) $(MODEL_DIR)
+	@mkdir -p $(VIEWS_DIR) $(TIMING_MODEL_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=7_handoff_fast \
 	  HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_CORNER=fast HANDOFF_LIB=$(abspath $(MODEL_FF_LIB)) \
 	  HANDOFF_SPEF=$(abspath $(VIEW_FF_RC)) HANDOFF_SDC=
 
 # Both corners take the derate of the functional hand-off SDC, the one that
 # the chip receives.
-$(VIEWS_DIR)/kamacite_dnr_%.lib: $(MODEL_DIR)/kamacite_dnr_%.lib $(VIEW_SDC) $(call stamp,liberty_derate)
+$(VIEWS_DIR)/kamacite_dnr_%.lib: $(TIMING_MODEL_DIR)/kamacite_dnr_%.lib $(VIEW_SDC) $(call stamp,liberty_derate)
 	python3 flow/liberty_derate.py --sdc $(VIEW_SDC) $< $@
 
 $(VIEW_GDS): $(FINAL_GDS)
