@@ -215,9 +215,9 @@ VIEW_SS_RC  := $(VIEWS_DIR)/kamacite_dnr_ss.spef
 VIEW_FF_RC  := $(VIEWS_DIR)/kamacite_dnr_ff.spef
 VIEW_INPUTS := $(FINAL_DEF) $(call stamp,constraints)
 
-TIMING_MODEL_DIR    := $(FLOW_WORK)/models
-MODEL_SS_LIB := $(TIMING_MODEL_DIR)/kamacite_dnr_ss.lib
-MODEL_FF_LIB := $(TIMING_MODEL_DIR)/kamacite_dnr_ff.lib
+TIMING_MODEL_DIR := $(FLOW_WORK)/models
+MODEL_SS_LIB     := $(TIMING_MODEL_DIR)/kamacite_dnr_ss.lib
+MODEL_FF_LIB     := $(TIMING_MODEL_DIR)/kamacite_dnr_ff.lib
 
 STAMP_INPUTS_handoff_block  := flow/handoff_block.tcl
 STAMP_INPUTS_handoff_sdc    := flow/handoff_sdc.tcl
