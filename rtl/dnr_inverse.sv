@@ -191,15 +191,27 @@ module dnr_inverse #(
       level_low[k] <= lower;
     end
 
+    // The blocks of each gate are registers of their own, so that no array
+    // is written from more than one clock.
+    logic signed [17:0] block_first;
+    logic signed [17:0] block_second;
+    logic signed [17:0] block_third;
+    logic signed [17:0] block_fourth;
+
     always_ff @(posedge blocks_low_clk) begin
-      block_coefficient[1][k] <= lower;
-      block_coefficient[0][k] <= upper;
+      block_second <= lower;
+      block_first  <= upper;
     end
 
     always_ff @(posedge blocks_high_clk) begin
-      block_coefficient[3][k] <= lower;
-      block_coefficient[2][k] <= upper;
+      block_fourth <= lower;
+      block_third  <= upper;
     end
+
+    assign block_coefficient[0][k] = block_first;
+    assign block_coefficient[1][k] = block_second;
+    assign block_coefficient[2][k] = block_third;
+    assign block_coefficient[3][k] = block_fourth;
   end
 
   // =========================================================================

@@ -194,9 +194,15 @@ module dnr_normalize (
       .gated_clk   (slot_clk)
     );
 
+    // Each entry is a register of its own, so that no array is written
+    // from more than one clock.
+    logic [32:0] entry;
+
     always_ff @(posedge slot_clk) begin
-      queue[slot] <= {divided_flags, divided_pixel};
+      entry <= {divided_flags, divided_pixel};
     end
+
+    assign queue[slot] = entry;
   end
 
   // The pointers carry a wrap bit, so fill is known from registers alone

@@ -202,11 +202,19 @@ module dnr_shrink #(
       weight_out[h] <= weight_next[h];
     end
 
+    // Each pair's weights are registers of their own, so that no array is
+    // written from more than one clock.
     for (genvar pair = 0; pair < 8; pair++) begin : g_store
+      logic [9:0] even_weight;
+      logic [9:0] odd_weight;
+
       always_ff @(posedge store_clk[pair]) begin
-        weight_store[pair][0][h] <= weight_out[h];
-        weight_store[pair][1][h] <= weight_next[h];
+        even_weight <= weight_out[h];
+        odd_weight  <= weight_next[h];
       end
+
+      assign weight_store[pair][0][h] = even_weight;
+      assign weight_store[pair][1][h] = odd_weight;
     end
   end
 
