@@ -51,8 +51,16 @@ module dnr_match (
     .gated_clk   (gated_clk)
   );
 
-  logic [9:0] window [ROWS][POSITIONS];
-  logic [9:0] shadow [ROWS][SHADOW];
+  // The synthesis reader keeps an unpacked array as flip-flops only when
+  // one clock writes it. Each gate group therefore has its own storage
+  // array, and window and shadow are only assembled from them.
+  logic [9:0] window          [ROWS][POSITIONS];
+  logic [9:0] window_previous [ROWS][2];
+  logic [9:0] window_scored   [ROWS][POSITIONS-4];
+  logic [9:0] window_next     [ROWS][2];
+  logic [9:0] shadow          [ROWS][SHADOW];
+  logic [9:0] shadow_top      [4][SHADOW];
+  logic [9:0] shadow_word2    [4:ROWS-1];
 
   // =========================================================================
   // Control state
@@ -602,9 +610,9 @@ module dnr_match (
       for (int row = 0; row < ROWS; row++) begin
         if (write_row == 4'(row)) begin
           if (write_next_low)
-            window[row][13] <= pixel_low;
+            window_next[row][0] <= pixel_low;
           if (write_next_high)
-            window[row][14] <= pixel_high;
+            window_next[row][1] <= pixel_high;
         end
       end
     end
@@ -614,7 +622,7 @@ module dnr_match (
   always_ff @(posedge shift_clk) begin
     for (int row = 0; row < ROWS; row++)
       for (int position = 0; position < 2; position++)
-        window[row][position] <= window[row][position + 2];
+        window_previous[row][position] <= window[row][position + 2];
   end
 
   // scored columns, from the shadow on a change or moved on a shift
@@ -633,7 +641,19 @@ module dnr_match (
   always_ff @(posedge move_clk) begin
     for (int row = 0; row < ROWS; row++)
       for (int position = 2; position < POSITIONS - 2; position++)
-        window[row][position] <= change ? shadow[row][position - 2] : window[row][position + 2];
+        window_scored[row][position - 2] <= change ? shadow[row][position - 2] : window[row][position + 2];
+  end
+
+  // window assembly
+  for (genvar row = 0; row < ROWS; row++) begin : g_window_row
+    for (genvar position = 0; position < 2; position++) begin : g_edge
+      assign window[row][position]                 = window_previous[row][position];
+      assign window[row][POSITIONS - 2 + position] = window_next[row][position];
+    end
+
+    for (genvar position = 2; position < POSITIONS - 2; position++) begin : g_scored
+      assign window[row][position] = window_scored[row][position - 2];
+    end
   end
 
   // =========================================================================
@@ -671,15 +691,23 @@ module dnr_match (
   always_ff @(posedge shadow_top_clk) begin
     for (int row = 0; row < 4; row++)
       for (int position = 0; position < SHADOW; position++)
-        shadow[row][position] <= shadow[row + 2][position];
+        shadow_top[row][position] <= shadow[row + 2][position];
+  end
+
+  // top rows assembly
+  for (genvar row = 0; row < 4; row++) begin : g_shadow_top
+    for (genvar position = 0; position < SHADOW; position++) begin : g_position
+      assign shadow[row][position] = shadow_top[row][position];
+    end
   end
 
   // words 0 and 1 of rows 4 to 10, one gate each
   for (genvar row = 4; row < ROWS; row++) begin : g_shadow_row
     for (genvar word = 0; word < 2; word++) begin : g_shadow_word
-      logic word_clk;
-      logic word_write_next;
-      logic word_load_next;
+      logic       word_clk;
+      logic       word_write_next;
+      logic       word_load_next;
+      logic [9:0] word_pixels [5];
 
       assign word_write_next = upcoming_shadow & (upcoming_row == 4'(row))
                              & (upcoming_word == 2'(word));
@@ -699,18 +727,24 @@ module dnr_match (
 
         always_ff @(posedge word_clk) begin
           for (int index = 0; index < 5; index++)
-            shadow[row][5 * word + index] <= shadow_move ? shadow[row + 2][5 * word + index]
-                                                         : read_pixel[index];
+            word_pixels[index] <= shadow_move ? shadow[row + 2][5 * word + index]
+                                              : read_pixel[index];
         end
       end else begin : g_read
         assign word_load_next = word_write_next;
 
         always_ff @(posedge word_clk) begin
           for (int index = 0; index < 5; index++)
-            shadow[row][5 * word + index] <= read_pixel[index];
+            word_pixels[index] <= read_pixel[index];
         end
       end
+
+      for (genvar index = 0; index < 5; index++) begin : g_pixel
+        assign shadow[row][5 * word + index] = word_pixels[index];
+      end
     end
+
+    assign shadow[row][SHADOW - 1] = shadow_word2[row];
   end
 
   // Word 2 holds one pixel per row, too few for gates of its own, so it
@@ -718,11 +752,11 @@ module dnr_match (
   always_ff @(posedge gated_clk) begin
     if (shadow_move) begin
       for (int row = 4; row < ROWS - 2; row++)
-        shadow[row][SHADOW - 1] <= shadow[row + 2][SHADOW - 1];
+        shadow_word2[row] <= shadow[row + 2][SHADOW - 1];
     end else if (read3_valid && write_shadow && write_word == 2'd2) begin
       for (int row = 4; row < ROWS; row++)
         if (write_row == 4'(row))
-          shadow[row][SHADOW - 1] <= read_pixel[0];
+          shadow_word2[row] <= read_pixel[0];
     end
   end
 
@@ -1060,7 +1094,8 @@ module dnr_match (
 
   // final indices, one gate per bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_final
-    logic final_clk;
+    logic       final_clk;
+    logic [5:0] bank_index [3];
 
     dnr_group_gate u_gate (
       .clk         (clk),
@@ -1074,7 +1109,11 @@ module dnr_match (
 
     always_ff @(posedge final_clk) begin
       for (int slot = 0; slot < 3; slot++)
-        final_index[bank][slot] <= merged_index[slot];
+        bank_index[slot] <= merged_index[slot];
+    end
+
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      assign final_index[bank][slot] = bank_index[slot];
     end
   end
 
