@@ -816,6 +816,18 @@ RTL freeze for release 1.1
     rtl/ before the layout of release 1.1. From then on an RTL change needs
     a stated reason, as for release 1.0.
 
+RTL change after freeze (release 1.1)
+    Six arrays were written from several group clocks (the matcher's
+    window, shadow and final indices, the shrink's weight stores, the
+    inverse's block coefficients and the normalizer's queue). The sign-off
+    rtl check reads the RTL into a form that maps an array to flip-flops
+    only when one clock writes it, and it stopped with an error on layout
+    route_gates_3. Each gate's share of these arrays is now a register of
+    its own, and the arrays that the logic reads are wires assigned from
+    them (commits 3a2e610 and 4d3e0f8). Function, gates and strobes are
+    unchanged: the testbench, the four-state check and the equivalence
+    proof pass, and synthesis gives the same 90,860 cells.
+
 6.2 Macros and pins
 -------------------
 
