@@ -14,3 +14,5 @@ route_gates_0,2026-12-25,dc91727,GDS,0.0,0.0,1.8,1,0,120092,24304.2,release 1.0 
 route_gates_1,2026-12-25,cb30b13,GDS,0.0,0.0,5.8,1,0,107036,23174.8,flip-flops of one clock gate stitched together inside each column; 10408 hold buffers; flow report setup +30.5 ps SS
 route_gates_skew,2026-12-25,cb30b13,GDS,0.0,0.0,8.0,1,0,107079,23247.7,tree skew bounded to 15 ps made the tree 40 ps deeper; 10785 hold buffers; not kept
 route_gates_2,2026-12-25,0d41348,GDS,0.0,0.0,6.8,1,0,105123,23079.0,chains linked again by clock-tree leaf once the tree stands; 8797 hold buffers; input of the whole sign-off run signoff_gates_2
+route_gates_3,2026-12-25,e1a0883,GDS,0.0,0.0,7.4,1,0,105966,23151.5,every signal pin fixed at its release 1.0 position; whole sign-off run signoff_gates_3 on it
+route_gates_4,2026-12-25,56c8253,GDS,0.0,0.0,7.2,0,0,105246,23080.8,arrays written from several group clocks held in registers of one clock each so the sign-off rtl check reads them; 8060 hold buffers
