@@ -9,73 +9,99 @@ Wiener weights that shrink the color stack, and the filtered blocks are
 averaged back into each pixel with their stack weights. It is hardened as
 one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
-<img src="runs/route_full_7_floorplan.png" alt="Floorplan of run route_full_7: macros, cells by unit, reserved M7 bands and pin sides" width="480">
+<img src="runs/route_gates_4_floorplan.png" alt="Floorplan of run route_gates_4: macros, cells by unit, reserved M7 bands and pin sides" width="480">
 
 ## Status
 
-**Release 1.0: signed off.** The sign-off run with the release bars,
-release_1_0 (`signoff run signoff/kamacite_dnr.toml --release`), gave
-SIGNOFF PASS on the layout of run route_full_7: 30 checks passed, the rest
-had nothing to judge, nothing was open, and the record check found all 17
-figures of runs/signoff.csv equal to the measured ones. The layout is the
-one that a clean checkout built from an empty build folder (run record
-signoff_full_4, make signoff, layout in 14 minutes), and the project's own
-checks (make signoff-checks) passed on it. A fresh clone of commit
-091e0bc (tag v1.0) with an empty build folder then ran `make signoff
-SIGNOFF_FLAGS=--release` end to end: the same layout, SIGNOFF PASS with
-the release bars and the own checks passed, in 3 h 15 min (run record
-release_1_0, section 6).
+**Release 1.0 is signed off; release 1.1 is not yet.** Release 1.0 is
+commit 091e0bc. Release 1.1 keeps its function, interfaces, memories,
+outline, pins, M7 bands and bump points and every limit, and recovers power
+and cell area with register-group clock gates (specification, sections
+2.11 and 4). Its figures come from commit 3cdbc9c and the runs named below.
 
-Release 1.0 is the commit that first carries this statement. Its figures
-come from these runs, all on one layout:
+The main figures of the two releases are given below. Release 1.0's come
+from the release run release_1_0, release 1.1's from the whole sign-off run
+signoff_gates_3 on layout route_gates_3 and from route_gates_4, the layout
+of the current RTL.
 
-| Run | What | Commit |
+| Figure | Release 1.0 (release_1_0) | Release 1.1 (signoff_gates_3) |
 |---|---|---|
-| route_full_7 | layout, built from a clean checkout | layout inputs of 8b0b3a2 |
-| signoff_full_4 | clean-checkout make signoff, every stage | 8b0b3a2 |
-| signoff_full_5 | whole sign-off run with --record (runs/signoff.csv) | b881d19 |
-| make signoff-checks | the project's own checks | bd0a87c |
-| release_1_0 | whole sign-off run with --release; clean-checkout make signoff with --release | 9656184; 091e0bc |
-| drc_seeds | ten more DRC draws of the drc check alone | 8b0b3a2, 9656184, 091e0bc |
+| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF FAIL: 28 checks pass, rtl could not run |
+| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.0 mW, macros 25.5 mW |
+| Synthesized cells | 113,388 | 90,850 |
+| Placed cells | 132,053 | 105,966 (105,246 in route_gates_4) |
+| Hold buffers | 11,454 | 9,658 (8,060 in route_gates_4) |
+| Utilisation of the same outline | 57.3% | 51.7% |
+| Setup at SS, func | +33.3 ps | +38.5 ps |
+| Hold at FF, func / shift | +7.2 / +7.2 ps | +7.1 / +3.3 ps |
+| Static IR drop, worst rail | 0.86% | 0.91% |
 
-RTL freeze is declared on the RTL of commit 52170d8 (specification,
-section 6.1), with the outline frozen at 261.198 x 174.960 um (die_area
-45,699.2 um2, core 259.038 x 172.800 um at 52.98% utilization). One change
-followed, naming only: the matcher's sign and row-sum registers are
-declared with one unpacked dimension, so that the sign-off rtl check pairs
-them with the netlist (commit a503d2c, run record signoff_full_4).
+The rtl check of signoff_gates_3 could not read six arrays that the 1.1
+RTL wrote from several group clocks. Each gate's share of them is now a
+register of its own (specification, section 6.1), the function is
+unchanged (testbench, four-state check, equivalence proof, same 90,860
+synthesized cells), and route_gates_4 is the layout of that RTL. Its own
+checks (make signoff-checks) passed. Its whole sign-off run is
+signoff_gates_4 (run record route_gates_4 gives the layout).
+
+### Release 1.1 targets
+
+The release's targets are given below with the run of each figure.
+
+| Target | 1.0 | 1.1 target | 1.1 measured | Run |
+|---|---|---|---|---|
+| Power at TT, sustained, macro views of 1.0 | 75.3 mW (macros 25.5) | at most 64.0 mW | 61.0 mW (macros 25.5) | signoff_gates_3, power |
+| Placed cells | 132,053 | at most 122,000 | 105,966; 105,246 | signoff_gates_3; route_gates_4 |
+| Outline, pins, M7 bands, bump points | 261.198 x 174.960 um | unchanged | unchanged; every signal pin on the layer and track of 1.0; utilisation 51.7% | route_gates_4, floorplan and views checks; signoff_gates_3 |
+| Every limit of 1.0, release bars | SIGNOFF PASS | SIGNOFF PASS | not yet: no run with the release bars | signoff_gates_3 |
+| SLVT share | 3.0% | at most 32% | 3.5% | route_gates_4, size script |
+| Throughput | 24 cycles per block | 24 | 24 | signoff_gates_3, goals |
+
+The trial synthesis before the layout gave 90,860 cells, proved equal to
+its RTL (run record synth_1_1). The register polarity change was tried and
+dropped, because synthesis keeps register polarity under the settings that
+let the checks pair registers by name (run record synth_polarity).
 
 ### Open
 
-Nothing is open in signoff/pending. These items stand, and are stated by
-the sign-off command or by the run records:
+These items stand, and are stated by the sign-off command or by the run
+records. signoff/pending holds no row.
 
+- Release 1.1 has no run with the release bars and no clean-checkout
+  `make signoff`, so it is not signed off.
+- The rtl check has not yet passed on a 1.1 layout (signoff_gates_3
+  above).
+- The locked testbench leaves two mutants of the 1.1 RTL alive (survivors
+  22 and 100 of signoff_gates_3); the testbench is locked for this
+  release, so they are listed, not answered.
+- Most of the 1.1 hold buffers sit on direct copies between two group
+  gates (design review V1); the copies keep their inverter, and no other
+  fix was tried (run record route_gates_2).
+- The DRC deck samples windows. Release 1.1's layout has had the whole
+  run's draw and one more; release 1.0's eleven draws covered 403 of the
+  486 windows (run record drc_seeds). Every window has not been checked on
+  a 1.1 layout.
+- The loop-margin note and the integration notes quote route_gates_3.
 - Every macro slack, and the macros' share of power and IR drop, rests on
-  typical-only macro views and is an estimate (release_1_0, slack and
-  power notes).
-- The rtl check leaves 1,278 of 88,896 compare points to 20,000 random
-  cycles, and the rtl and equiv checks compare with scan_en = 0 only
-  (release_1_0). Scan shift is checked by the project's own flush of all
-  nine chains.
-- The DRC deck samples windows: eleven clean draws cover 403 of the 486
-  windows, and 83 were never checked, most along the die's edges; the
-  macros are black boxes (run record drc_seeds). The kit has no LVS deck, so LVS traces metal to the
-  cells' pins only.
-- The Liberty models' clock-to-output arcs are written without the 5%
-  derate; the integration notes (section 5) ask the chip to apply it (run
-  record views_check).
+  typical-only macro views and is an estimate.
+- The rtl check leaves some compare points to random cycles, and the rtl
+  and equiv checks compare with scan_en = 0 only (release_1_0). Scan shift
+  is checked by the project's own flush of all nine chains.
+- The kit has no LVS deck, so LVS traces metal to the cells' pins only.
 - The locked cell plan (104,000 cells, of which the size check allows up
-  to 1.5 times) is twice the requirements' about 52,000; the block has
-  113,388 synthesized cells (113,110 with buffers and ties aside, the size
-  check's count) and 132,053 placed cells (release_1_0). The
-  specification (section 7) gives the reasons; the plan is left as
-  locked.
+  to 1.5 times) is about twice the requirements' 52,000; release 1.1
+  synthesizes to 90,850 cells by the size check. The specification
+  (section 7) gives the reasons; the plan is left as locked.
 
-### Targets
+### Release 1.0
 
-Targets against measured results. Each figure names the run that made it
-(runs/runs.csv and the run records). The figures of release_1_0 equal
-those of signoff_full_4 and signoff_full_5.
+Release 1.0 was signed off by release_1_0 (`signoff run
+signoff/kamacite_dnr.toml --release`): SIGNOFF PASS on the layout of run
+route_full_7, 30 checks passed, nothing open, record 19 of 19. A fresh
+clone of commit 091e0bc with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--release` end to end with the same result in 3 h 15 min
+(run record release_1_0, section 6). Its figures against its targets are
+given below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,20 +114,13 @@ those of signoff_full_4 and signoff_full_5.
 | SLVT share | <= 32% of cells | 3.0% | route_full_7, make signoff-checks |
 | Clock-pin slew at TT | <= 60 ps | 27.6 ps | release_1_0, clocks |
 | Port skew, clk | <= 50 ps | 23.5 ps SS | release_1_0, clocks |
-| Clock skew, clk | measured | 43.1 ps SS, 27.5 ps FF (insertion 274.6 to 317.6 ps SS); the sign-off command's own figure 36.2 ps at 267.5 ps latency | route_full_7, make signoff-checks; release_1_0, clocks |
 | Static IR drop | <= 2% per rail | 0.81% VDD, 0.86% VSS | release_1_0, ir |
 | Power at TT | measured | 75.3 mW, of which macros 25.5 mW | release_1_0, power |
 | Line and branch coverage | >= 90% | 100% and 100% | release_1_0, coverage |
 | Mutants caught | >= 85% and 70% | 30 of 30, control 20 of 20 | release_1_0, mutants |
 | DRC | no class beyond a stock block's | 0 on 98 windows; 0 on ten more draws (403 of 486 windows in all) | release_1_0, drc_seeds |
-| RTL against the final netlist | proved | 7 of 7 items; 1,278 of 88,896 points on random runs | release_1_0, rtl |
 | Planted faults | each caught | 10 of 10 | release_1_0, faults |
 | Outline | 1.5:1 at 53% | 261.198 x 174.960 um, 52.98% | route_full_7 |
-| Size | about 52,000 cells (locked plan 104,000, at most 156,000) | 113,110 by the size check (113,388 synthesized) and 132,053 placed cells; 112,458 by the project's size script | release_1_0, size and placement; route_full_7 |
-
-The block is about twice the requirements' size estimate. The block
-specification (section 7) gives the reasons. The macros have typical
-timing views only, so every slack of a macro path is an estimate.
 
 ### Hand-off views
 
@@ -120,7 +139,10 @@ none is committed. Each file is also a make goal of its own:
 | SDC, shift mode | build/views/kamacite_dnr_shift.sdc | flow/handoff_sdc.tcl |
 
 For example, `make build/views/kamacite_dnr_ff.lib` builds the fast model
-and its SPEF alone. `make check-views` checks the views against the routed
+and its SPEF alone. From release 1.1 the models carry the block's 5% derate
+on their clock-to-output arcs as well as on their setup and hold arcs, so
+the chip leaves the instance out of its own cell derate (integration notes,
+section 5; run record views_check, section 5). `make check-views` checks the views against the routed
 block (run record views_check); the integration notes (pin table, M7
 bands, bumps, clock insertion, scan chains, reset, power) and the
 loop-margin note are in doc/.
