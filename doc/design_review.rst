@@ -88,20 +88,20 @@ group gates must not break, each covered by a run of its own.
 ===  ================================================  ========  ===============================================  ==========================================
 #    Failing case                                      Severity  Fix                                              Covered by
 ===  ================================================  ========  ===============================================  ==========================================
-V1   A register that copies another at the beat edge   serious   Direct copies are a hold class of their own.     hold buffers by path class at FF on the
-     loses its hold multiplexer, leaving a bare flop             With polarity kept, each copy keeps the          1.1 layout beside the 1.0 counts (run
-     to flop path across two gate branches                       inverter behind its QN output, and the size      records power_1_0 and signoff_gates_3)
+V1   A register that copies another at the beat edge   serious   Direct copies are a hold class of their own.     1.0 by path class: run record power_1_0;
+     loses its hold multiplexer, leaving a bare flop             With polarity kept, each copy keeps the          1.1 total: route_gates_4; 1.1 by class
+     to flop path across two gate branches                       inverter behind its QN output, and the size      not yet counted
                                                                  table counts the delay cells it still needs
 V2   The cell target rests on the register-polarity    serious   Target 122,000 placed cells; trial synthesis     runs synth_1_1, synth_polarity and
-     change, which may be dropped                                with its equivalence proof counted before the    route_gates_3
+     change, which may be dropped                                with its equivalence proof counted before the    route_gates_4
                                                                  layout; the polarity change was dropped
 V3   A new outline moves the pins, M7 bands and        serious   The 1.0 outline, bands and bumps are kept, and   floorplan check (outline frozen, pin
      bumps under the chip; a fresh pin placement                 every signal pin is fixed at its 1.0 position    positions) and views check (bands) on
-     moves the pins too (seen in route_gates_2)                  from the routed DEF of release 1.0               route_gates_3
-V4   Power is not compared like for like (25.5 mW of   minor     1.1 is measured by the sign-off's power with     sign-off power of run signoff_gates_3
+     moves the pins too (seen in route_gates_2)                  from the routed DEF of release 1.0               route_gates_4
+V4   Power is not compared like for like (25.5 mW of   minor     1.1 is measured by the sign-off's power with     sign-off power of run signoff_gates_4
      macros in the 1.0 figure, not 24.0 mW)                      the 1.0 macro views, macro share beside it       against release_1_0
 V5   The SLVT share rises as cells are removed         minor     None needed beyond counting it on the 1.1        size script on the final netlist of
-                                                                 netlist                                          route_gates_3
+                                                                 netlist                                          route_gates_4
 G1   Each reset alone and both together in             serious   Every gate opens on its domain's synchronized    bench reset_core, reset_ring and
      mid-traffic, with group registers holding data              reset; the transfer-data gate stays shut, so     reset_both at the minimum length, from
                                                                  the data in a crossing stays stable              random starts (locked testbench)
