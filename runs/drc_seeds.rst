@@ -304,3 +304,21 @@ the die's edges and in columns 12 to 14 of rows 0 to 4. The draw is the
 sign-off command's; why it favours some windows was not looked into. The
 macros are black boxes with only their LEF pins, so their inside is not
 checked.
+
+Release 1.1 layouts
+===================
+
+The DRC draws of release 1.1 so far are the whole runs' own draws and one
+draw with seed 2 on each of two layouts, all with 0 violations. The
+windows were counted with ``scripts/drc_windows.py`` as above.
+
+=============  ===================================  =====  ==================
+Layout         Draws                                Clean  Windows covered
+=============  ===================================  =====  ==================
+route_gates_3  record_gates_3, drc_gates_seed2      yes    168 of 486
+route_gates_4  record_gates_4, drc_gates4_seed2     yes    170 of 486
+=============  ===================================  =====  ==================
+
+A draw takes about 31 minutes on four threads, and a layout of release 1.1
+needs many draws before every window has been checked once. That has not
+been done, so 316 windows of route_gates_4 are unchecked by the deck.
