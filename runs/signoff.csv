@@ -2,17 +2,17 @@ name,figure,value
 kamacite_dnr,bench_cycles,16737
 kamacite_dnr,bench_sustained_blocks,256
 kamacite_dnr,bench_sustained_cycles,6144
-kamacite_dnr,cell_area_um2,18496.2
+kamacite_dnr,cell_area_um2,18425.5
 kamacite_dnr,core_area_um2,44761.8
 kamacite_dnr,cycles_per_block,24
 kamacite_dnr,die_area_um2,45699.2
 kamacite_dnr,excepted_endpoints,420
 kamacite_dnr,exceptions,15
-kamacite_dnr,hold_slack_ns,0.003347
+kamacite_dnr,hold_slack_ns,0.003565
 kamacite_dnr,max_delays_ns,5.5
 kamacite_dnr,period_ns,1
-kamacite_dnr,power_mw,61.0475
-kamacite_dnr,setup_slack_ns,0.038467
+kamacite_dnr,power_mw,61.5029
+kamacite_dnr,setup_slack_ns,0.044766
 kamacite_dnr,synth_cells,90850
 kamacite_dnr,timed_endpoints,118852
-kamacite_dnr,wire_length_um,627589
+kamacite_dnr,wire_length_um,633108
