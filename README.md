@@ -17,32 +17,32 @@ one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 commit 091e0bc. Release 1.1 keeps its function, interfaces, memories,
 outline, pins, M7 bands and bump points and every limit, and recovers power
 and cell area with register-group clock gates (specification, sections
-2.11 and 4). Its figures come from commit 3cdbc9c and the runs named below.
+2.11 and 4). On its layout route_gates_4 the whole sign-off run with
+`--record`, signoff_gates_4, gave SIGNOFF PASS (28 checks, runs/signoff.csv
+written) and the own checks passed; the run with the release bars and the
+clean-checkout `make signoff` are still to be made. The figures of this
+README come from commit 79d4d09 and the runs named below.
 
-The main figures of the two releases are given below. Release 1.0's come
-from the release run release_1_0, release 1.1's from the whole sign-off run
-signoff_gates_3 on layout route_gates_3 and from route_gates_4, the layout
-of the current RTL.
+The main figures of the two releases are given below.
 
-| Figure | Release 1.0 (release_1_0) | Release 1.1 (signoff_gates_3) |
+| Figure | Release 1.0 (release_1_0) | Release 1.1 (signoff_gates_4) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF FAIL: 28 checks pass, rtl could not run |
-| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.0 mW, macros 25.5 mW |
+| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with --record; release bars not yet run |
+| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW |
 | Synthesized cells | 113,388 | 90,850 |
-| Placed cells | 132,053 | 105,966 (105,246 in route_gates_4) |
-| Hold buffers | 11,454 | 9,658 (8,060 in route_gates_4) |
-| Utilisation of the same outline | 57.3% | 51.7% |
-| Setup at SS, func | +33.3 ps | +38.5 ps |
-| Hold at FF, func / shift | +7.2 / +7.2 ps | +7.1 / +3.3 ps |
-| Static IR drop, worst rail | 0.86% | 0.91% |
+| Placed cells | 132,053 | 105,246 |
+| Hold buffers | 11,454 | 8,060 |
+| Utilisation of the same outline | 57.3% | 51.6% |
+| Setup at SS, func | +33.3 ps | +44.8 ps |
+| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps |
+| Static IR drop, worst rail | 0.86% | 1.00% |
+| Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
-The rtl check of signoff_gates_3 could not read six arrays that the 1.1
-RTL wrote from several group clocks. Each gate's share of them is now a
-register of its own (specification, section 6.1), the function is
-unchanged (testbench, four-state check, equivalence proof, same 90,860
-synthesized cells), and route_gates_4 is the layout of that RTL. Its own
-checks (make signoff-checks) passed. Its whole sign-off run is
-signoff_gates_4 (run record route_gates_4 gives the layout).
+An earlier whole run on route_gates_3, signoff_gates_3, failed only
+because its rtl check could not read six arrays that the RTL wrote from
+several group clocks. Each gate's share of them is now a register of its
+own (specification, section 6.1), with the function unchanged, and
+route_gates_4 is the layout of that RTL.
 
 ### Release 1.1 targets
 
@@ -50,12 +50,12 @@ The release's targets are given below with the run of each figure.
 
 | Target | 1.0 | 1.1 target | 1.1 measured | Run |
 |---|---|---|---|---|
-| Power at TT, sustained, macro views of 1.0 | 75.3 mW (macros 25.5) | at most 64.0 mW | 61.0 mW (macros 25.5) | signoff_gates_3, power |
-| Placed cells | 132,053 | at most 122,000 | 105,966; 105,246 | signoff_gates_3; route_gates_4 |
-| Outline, pins, M7 bands, bump points | 261.198 x 174.960 um | unchanged | unchanged; every signal pin on the layer and track of 1.0; utilisation 51.7% | route_gates_4, floorplan and views checks; signoff_gates_3 |
-| Every limit of 1.0, release bars | SIGNOFF PASS | SIGNOFF PASS | not yet: no run with the release bars | signoff_gates_3 |
+| Power at TT, sustained, macro views of 1.0 | 75.3 mW (macros 25.5) | at most 64.0 mW | 61.5 mW (macros 25.5) | signoff_gates_4, power |
+| Placed cells | 132,053 | at most 122,000 | 105,246 | signoff_gates_4, placement |
+| Outline, pins, M7 bands, bump points | 261.198 x 174.960 um | unchanged | unchanged; every signal pin on the layer and track of 1.0; utilisation 51.6% | route_gates_4, floorplan and views checks; signoff_gates_4 |
+| Every limit of 1.0, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with --record; release bars not yet run | signoff_gates_4 |
 | SLVT share | 3.0% | at most 32% | 3.5% | route_gates_4, size script |
-| Throughput | 24 cycles per block | 24 | 24 | signoff_gates_3, goals |
+| Throughput | 24 cycles per block | 24 | 24 | signoff_gates_4, goals |
 
 The trial synthesis before the layout gave 90,860 cells, proved equal to
 its RTL (run record synth_1_1). The register polarity change was tried and
@@ -69,23 +69,22 @@ records. signoff/pending holds no row.
 
 - Release 1.1 has no run with the release bars and no clean-checkout
   `make signoff`, so it is not signed off.
-- The rtl check has not yet passed on a 1.1 layout (signoff_gates_3
-  above).
-- The locked testbench leaves two mutants of the 1.1 RTL alive (survivors
-  22 and 100 of signoff_gates_3); the testbench is locked for this
-  release, so they are listed, not answered.
+- The hold buffers of release 1.1 are not yet counted by path class on its
+  layout (design review V1).
 - Most of the 1.1 hold buffers sit on direct copies between two group
   gates (design review V1); the copies keep their inverter, and no other
   fix was tried (run record route_gates_2).
-- The DRC deck samples windows. Release 1.1's layout has had the whole
-  run's draw and one more; release 1.0's eleven draws covered 403 of the
-  486 windows (run record drc_seeds). Every window has not been checked on
-  a 1.1 layout.
-- The loop-margin note and the integration notes quote route_gates_3.
+- The DRC deck samples windows. route_gates_4 has had the whole run's
+  draw and one more, 170 of 486 windows, all clean; release 1.0's eleven
+  draws covered 403 of them (run record drc_seeds). Not every window has
+  been checked on a 1.1 layout.
+- The loop-margin note and the integration notes quote route_gates_3, the
+  layout before the arrays were split, not route_gates_4.
 - Every macro slack, and the macros' share of power and IR drop, rests on
   typical-only macro views and is an estimate.
-- The rtl check leaves some compare points to random cycles, and the rtl
-  and equiv checks compare with scan_en = 0 only (release_1_0). Scan shift
+- The rtl check leaves 1,291 of 89,121 compare points to 20,000 random
+  cycles, and the rtl and equiv checks compare with scan_en = 0 only
+  (signoff_gates_4). Scan shift
   is checked by the project's own flush of all nine chains.
 - The kit has no LVS deck, so LVS traces metal to the cells' pins only.
 - The locked cell plan (104,000 cells, of which the size check allows up
