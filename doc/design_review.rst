@@ -88,10 +88,10 @@ group gates must not break, each covered by a run of its own.
 ===  ================================================  ========  ===============================================  ==========================================
 #    Failing case                                      Severity  Fix                                              Covered by
 ===  ================================================  ========  ===============================================  ==========================================
-V1   A register that copies another at the beat edge   serious   Direct copies are a hold class of their own.     1.0 by path class: run record power_1_0;
-     loses its hold multiplexer, leaving a bare flop             With polarity kept, each copy keeps the          1.1 total: route_gates_4; 1.1 by class
-     to flop path across two gate branches                       inverter behind its QN output, and the size      not yet counted
-                                                                 table counts the delay cells it still needs
+V1   A register that copies another at the beat edge   serious   Direct copies are a hold class of their own.     hold at FF by path class, 1.1 beside
+     loses its hold multiplexer, leaving a bare flop             With polarity kept, each copy keeps the          1.0: run record hold_gates_4 (3,832
+     to flop path across two gate branches                       inverter behind its QN output, and the size      direct-copy buffers against 221, all
+                                                                 table counts the delay cells it still needs      met at FF); 1.0: power_1_0
 V2   The cell target rests on the register-polarity    serious   Target 122,000 placed cells; trial synthesis     runs synth_1_1, synth_polarity and
      change, which may be dropped                                with its equivalence proof counted before the    route_gates_4
                                                                  layout; the polarity change was dropped
