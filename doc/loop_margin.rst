@@ -55,45 +55,50 @@ function. The functional hold of the loop is the class table's.
 =====================
 
 The slack figures of this note are from the loop report of make
-signoff-checks on the routed layout of run route_gates_3 (release 1.1,
-layout inputs of commit e1a0883), with release 1.0's layout route_full_7
-beside them. Delays include the 5% OCV derate.
+signoff-checks on the routed layout of run route_gates_4 (release 1.1,
+layout inputs of commit 56c8253), with release 1.0's layout route_full_7
+beside them. The stage splits, clock arrivals and wire delays were read
+from timing sessions on the final netlists (route_gates_4 at SS and FF,
+route_full_7 at SS), each with the SPEF of its corner and the functional
+constraints, and these sessions give the loop report's slacks to the last
+digit. Delays include the 5% OCV derate.
 
-The worst loop path at SS runs in bank 2 from ``select_read[2]`` to
-``write_data[17]`` (compare class). Its arrival is split by stage below,
-beside the worst forward path (``write_data[25]``, the summary line's setup
-path) and the worst read data path (``stage3_read_word[17]``) of the same
-bank, which end at the same register. The last column is the worst loop
-path of route_full_7, in bank 1 from ``write_data[46]`` to
+The worst loop path at SS runs in bank 2 from ``select_last[3]`` to
+``write_data[34]`` (compare class). Its arrival is split by stage below,
+beside the worst forward path (``write_data[21]``) and the worst read data
+path (``stage3_read_word[16]``) of the same bank, which end at the same
+register. The read data path is only 1.4 ps behind the select path. The
+summary line's setup path is the worst forward path of bank 0, from
+``write_data[57]`` to ``write_data[1]`` (+261.7 ps). The last column is the
+worst loop path of route_full_7, in bank 1 from ``write_data[46]`` to
 ``write_data[48]``.
 
 =======================================  ========  ========  =========  ============
 Stage (ps)                               Select    Forward   Read data  Forward, 1.0
 =======================================  ========  ========  =========  ============
-Clock arrival at the launching register  315.0     314.2     310.1      303.6
-Register clock to output                 127.2     81.1      103.2      70.3
+Clock arrival at the launching register  312.1     312.0     310.0      303.6
+Register clock to output                 126.1     79.2      118.4      70.3
 Two inverters on ``write_data`` fan-out  none      none      none       71.4
-Bypass mux                               96.2      103.6     117.8      106.3
-Ling adder                               178.2     124.5     124.7      122.6
-Carry out and halving decision           237.5     268.9     268.9      256.2
-Halving select into ``write_data``       66.7      66.7      66.7       51.2
-Arrival                                  1,020.9   959.0     991.3      981.6
-Required                                 1,243.1   1,243.1   1,243.1    1,233.4
-Slack                                    +222.2    +284.1    +251.8     +251.7
+Bypass mux                               122.3     104.2     111.5      106.3
+Ling adder                               132.9     127.2     124.2      122.6
+Carry out and halving decision           240.5     268.2     268.2      256.2
+Halving select into ``write_data``       69.7      69.7      69.7       51.2
+Arrival                                  1,003.5   960.5     1,002.0    981.6
+Required                                 1,230.9   1,230.9   1,230.9    1,233.4
+Slack                                    +227.4    +270.4    +228.9     +251.7
 =======================================  ========  ========  =========  ============
 
-The bypass mux is three cells (OA22, OA331 and a NAND2 or OR2) on the
-forward and read data paths. On the select path the OA331 drives the
-adder's first gate, so the mux is two cells and the adder stage six, one of
-them an inverter outside the adder's instance. The carry out and halving
-decision is five cells on the forward and read data paths and four on the
-select path. The halving select is an OR2 and an OA21, where release 1.0
-had one AO32.
+The bypass mux is three cells (OA22, OA331 and a NAND2 or OR2) and the
+adder four cells on all three paths. The carry out and halving decision is
+five cells on the forward and read data paths (AND2, AO221, an OR2x6 with
+52 loads, a BUFx3 and an INVx1) and four on the select path, where the
+adder's last cell drives the AO221 directly. The halving select is an OR2
+and an OA21, where release 1.0 had one AO32.
 
-The required time is the capture clock at ``write_data[17]`` (1,263.6 ps)
-less the 30 ps setup uncertainty and the 22.7 ps setup time, plus 32.2 ps
+The required time is the capture clock at ``write_data[34]`` (1,255.4 ps)
+less the 30 ps setup uncertainty and the 23.0 ps setup time, plus 28.5 ps
 of common clock path. At release 1.0 these were 1,250.2 ps, 15.7 ps and
-28.8 ps. The compare runs a cycle earlier and has at least +529.4 ps from
+28.8 ps. The compare runs a cycle earlier and has at least +526.8 ps from
 the address and flag registers to a select (+534.3 ps at release 1.0). The
 macro stages agree with the specification's timing section. The read takes
 239.8 ps (218 ps typical with the 10% macro derate) and the write data
@@ -103,62 +108,66 @@ setup is 50.0 ps.
 ==========================
 
 The worst setup and hold slack of each class is given below in ps, from the
-class table of run route_gates_3 (make signoff-checks) with its SS and FF
+class table of run route_gates_4 (make signoff-checks) with its SS and FF
 parasitics.
 
 ====  =======  ========  =======  ========  =======
 Bank  Class    SS setup  SS hold  FF setup  FF hold
 ====  =======  ========  =======  ========  =======
-0     read     +279.1    +63.7    +597.6    +10.7
-0     forward  +296.7    +103.1   +604.8    +47.4
-0     compare  +250.1    +98.1    +577.7    +46.2
-1     read     +276.9    +69.8    +600.5    +13.1
-1     forward  +330.2    +108.9   +625.9    +55.3
-1     compare  +274.2    +100.0   +591.3    +45.0
-2     read     +251.8    +83.9    +586.2    +16.9
-2     forward  +284.1    +117.2   +601.1    +57.3
-2     compare  +222.2    +91.2    +564.9    +43.0
-3     read     +244.6    +66.2    +587.5    +12.5
-3     forward  +304.9    +117.9   +616.3    +57.7
-3     compare  +263.8    +82.3    +589.8    +36.8
+0     read     +262.3    +81.1    +591.5    +14.7
+0     forward  +261.7    +93.4    +591.0    +42.4
+0     compare  +234.4    +90.8    +578.6    +40.6
+1     read     +291.4    +72.4    +610.7    +12.0
+1     forward  +337.4    +114.6   +631.4    +53.9
+1     compare  +252.3    +99.5    +587.8    +47.7
+2     read     +228.9    +70.0    +571.3    +11.4
+2     forward  +270.4    +112.9   +590.4    +53.7
+2     compare  +227.4    +91.8    +565.0    +42.8
+3     read     +244.0    +69.3    +582.3    +13.8
+3     forward  +304.2    +116.3   +609.7    +56.4
+3     compare  +267.2    +98.4    +586.8    +46.4
 ====  =======  ========  =======  ========  =======
 
 The read class's worst setup is always the read data to ``write_data`` and
 its worst hold the macro's write port. The forward class's worst hold
-starts at ``last_word``. The compare class's worst setup ends at
-``write_data`` and its worst hold at a select.
+starts at ``last_word``, except in bank 0 at SS, where it starts at
+``older_word``. The compare class's worst setup ends at ``write_data`` and
+its worst hold at a select.
 
 The summary line and the class table give different figures because they
 cover different paths. The summary line covers ``write_data`` to
-``write_data`` only, and its hold is the scan link from ``write_data[33]``
-to the scan input of ``write_data[34]`` in bank 3 at both corners. The
+``write_data`` only, and its hold is the scan link from ``write_data[54]``
+to the scan input of ``write_data[61]`` in bank 3 at both corners. The
 class table covers the functional paths of the read, forward and compare
 classes. Both are compared below in ps, worst over the four banks, for
-run route_gates_3 (make signoff-checks) and release 1.0's route_full_7.
+run route_gates_4 (make signoff-checks) and release 1.0's route_full_7.
 
 ========================  ================================  ===============  ===============
-Figure                    Paths                             route_gates_3    route_full_7
+Figure                    Paths                             route_gates_4    route_full_7
                                                             SS / FF          SS / FF
 ========================  ================================  ===============  ===============
-Summary line, setup       ``write_data`` to ``write_data``  +284.1 / +601.1  +251.7 / +585.2
-Summary line, hold        scan link from ``write_data`` to  +36.3 / +13.4    +36.1 / +12.7
+Summary line, setup       ``write_data`` to ``write_data``  +261.7 / +590.4  +251.7 / +585.2
+Summary line, hold        scan link from ``write_data`` to  +39.6 / +13.3    +36.1 / +12.7
                           the next scan input
-Class table, worst setup  read, forward and compare         +222.2 / +564.9  +251.7 / +580.9
-Class table, worst hold   read, forward and compare         +63.7 / +10.7    +60.8 / +12.6
+Class table, worst setup  read, forward and compare         +227.4 / +565.0  +251.7 / +580.9
+Class table, worst hold   read, forward and compare         +69.3 / +11.4    +60.8 / +12.6
 ========================  ================================  ===============  ===============
 
 At SS the scan link's hold is below every functional hold. At FF the write
-port of bank 0 (+10.7 ps) is below the scan link (+13.4 ps).
+ports of banks 1 and 2 (+12.0 and +11.4 ps) are below the scan link
+(+13.3 ps).
 
 4. What holds the margin
 ========================
 
 The sum macros are clocked from a buffer each, tapped from the aggregation
-clock gate's tree (run record route_first). In route_gates_3 the macros of
-banks 0, 1 and 3 are clocked 15 to 19 ps ahead of their read data registers
-at SS on late arrivals, and 7 to 10 ps on early ones. The bank 2 macro is
-clocked 7 ps behind its read data registers on both. At release 1.0 every
-macro led, by 24 to 37 ps and 5 to 17 ps.
+clock gate's tree (run record route_first). In route_gates_4 every macro is
+clocked ahead of its read data registers, by 14.5 to 19.4 ps at SS on late
+arrivals and by 9.3 to 14.3 ps on early ones. Each lead is the mean clock
+arrival at the bank's 64 ``stage3_read_word`` registers less the arrival at
+the macro's read clock pin, and bank 2 has the smallest on both. Measured
+the same way, the macros of release 1.0 led by 20.3 to 30.5 ps and 12.8 to
+20.9 ps.
 
 The flow aims each macro clock pin 20 ps ahead of the mean late arrival of
 the 144 registers that talk to the macro. Its macro clock report at the
@@ -166,33 +175,37 @@ clock tree stage gives the leads of the read clock pins below (ps, SS,
 late arrival).
 
 ====  =============  ============  ============================================
-Bank  route_gates_3  route_full_7  Buffer and tap, route_gates_3
+Bank  route_gates_4  route_full_7  Buffer and tap, route_gates_4
 ====  =============  ============  ============================================
-0     17.9           23.3          BUFx4f on a first-level buffer of the tree
-1     15.8           30.6          BUFx4f on a first-level buffer of the tree
-2     -5.0           23.0          BUFx12f on a second-level buffer of the tree
-3     18.7           28.9          BUFx4f on a first-level buffer of the tree
+0     17.7           23.3          BUFx12f on a first-level buffer of the tree
+1     18.5           30.6          BUFx6f on a first-level buffer of the tree
+2     16.3           23.0          BUFx6f on a first-level buffer of the tree
+3     17.1           28.9          BUFx6f on a first-level buffer of the tree
 ====  =============  ============  ============================================
 
 The read data is registered before the mux, so the lead acts only on the
-macro stages, which have 681.6 to 707.9 ps (read) and 672.7 to 701.2 ps
+macro stages, which have 695.1 to 704.6 ps (read) and 682.3 to 698.2 ps
 (write port) of setup slack at SS. It adds to the hold of the write port,
 the smallest functional hold of the loop, and is paid for in read hold
-(151.2 to 168.6 ps at SS). In bank 2, where the macro is clocked late, the
-write port's worst hold and setup paths carry two and three hold buffers,
-and the bank has the smallest write port setup slack of the four.
+(140.0 to 157.9 ps at SS). The write port's worst setup path carries one
+or two hold buffers in each bank. Its worst hold path at FF carries none,
+only the inverter in front of the data pin.
 
 The four macros sit in two facing columns in the east third, each on an
 open M7 band (block specification, section 6.2), with the bank logic
 between their pin edges. The wires of the worst path add 14.2 ps in all
-(9.6 ps at release 1.0), 8.1 ps of it on the net that carries the halving
-decision to 53 loads. No run has placed a bank under a reserved band, so
-that cost is not measured.
+(9.6 ps at release 1.0), 12.1 ps of it on the three nets that carry the
+halving decision to 52, 20 and 16 loads. No run has placed a bank under a
+reserved band, so that cost is not measured.
 
-The Ling adder keeps its prefix nodes, so it stays four cells deep on the
-forward and read data paths (124.5 and 124.7 ps above, an eighth of the
-cycle) and is not rebuilt as a ripple chain. The selects and the halving
-decision are copied for each 16-bit field.
+The Ling adder keeps its prefix nodes, so it stays four cells deep on all
+three paths (124.2 to 132.9 ps above, about an eighth of the cycle) and is
+not rebuilt as a ripple chain. The selects are copied for each 16-bit
+field, so the worst path's select register drives 17 loads. The RTL also
+keeps a copy of the halving decision for each field, but synthesis joins
+the four copies in both releases. Each bank of the synthesized netlist of
+route_gates_4 has one halving decision net with 69 to 71 loads, and repair
+then splits it with buffers, as on the worst path above.
 
 5. What would consume it
 ========================
@@ -203,12 +216,12 @@ that measured it.
 =====================================================  ===========================  ==================
 Item                                                   Figure                       Run
 =====================================================  ===========================  ==================
-Another synthesis and repair of the same bank RTL      worst +222.2 ps at SS,       route_gates_3,
+Another synthesis and repair of the same bank RTL      worst +227.4 ps at SS,       route_gates_4,
                                                        against +251.7 and           route_full_7,
                                                        +188.8 ps                    route_full_6
-Halving decision, bank 2 against bank 1                268.9 against 215.0 ps       route_gates_3
+Halving decision, bank 2 against bank 1                268.2 against 188.6 ps       route_gates_4
 One select register and one halving net for 64 bits    361 ps, loop at -13.3 ps     synth_first_lanes8
-Clock skew of the worst path after the common path     19.2 ps (24.6 ps at          route_gates_3,
+Clock skew of the worst path after the common path     28.2 ps (24.6 ps at          route_gates_4,
                                                        release 1.0)                 route_full_7
 =====================================================  ===========================  ==================
 
@@ -217,11 +230,15 @@ read data paths (the halving figures above are those of each bank's worst
 forward path), and its depth depends on the gates that synthesis and
 repair choose. In route_full_6 it took 320.2 ps in bank 0, and that
 layout's worst loop path (bank 0, ``select_read`` to ``write_data``) had
-63 ps less than route_full_7's. In route_gates_3 the worst path is again a
-select path. Its select register drives 17 loads (127.2 ps clock to
-output) and its adder stage is six cells, which together cost 92.4 ps more
-than the forward path up to the adder's output. At FF the write port's hold
-(10.7 to 16.9 ps, against 12.6 to 15.4 ps at release 1.0) is what a later
+63 ps less than route_full_7's. In route_gates_4 the worst path is again a
+select path. Its select register drives 17 loads (126.1 ps clock to
+output), which with the slower mux and adder that follow costs 70.8 ps more
+than the forward path up to the adder's output. The select path and the
+read data path then share the halving decision of bank 2, whose last cell,
+an INVx1 with 16 loads, takes 77.2 ps. The select register is also
+clocked 28.2 ps later than ``write_data[34]`` after the common path, 3.6 ps
+more than on the worst path of release 1.0. At FF the write port's hold
+(11.4 to 14.7 ps, against 12.6 to 15.4 ps at release 1.0) is what a later
 hold repair or clock change would take first.
 
 6. Estimates
