@@ -44,11 +44,12 @@ package comes on top, so the chip's budget must leave room for it.
 The power budget at the typical corner counts each single-port SRAM macro at
 2 mW and each two-port macro at 3 mW (24 mW in all), and the cells at an
 estimated 20 to 30 mW. The sign-off power on the sustained workload at the
-typical corner was 75.3 mW at release 1.0 (run signoff_full_4, layout
-route_full_7):
-25.5 mW for the macros, their leakage included, and about 50 mW for the
-cells, twice the estimate. The static drop at the bump points was 0.81% on
-VDD and 0.86% on VSS in the same run.
+typical corner is 61.5 mW for release 1.1 (run signoff_gates_4, layout
+route_gates_4): 25.5 mW for the macros, their leakage included, and
+36.0 mW for the cells. Release 1.0 took 75.3 mW (run signoff_full_4,
+layout route_full_7), about 50 mW of it in the cells, twice the estimate.
+The static drop at the bump points is 1.00% on VDD and 0.84% on VSS in
+signoff_gates_4, against 0.81% and 0.86% at release 1.0.
 
 The IR analysis takes its sources at the bump points of the sign-off
 configuration (the power sources table, written by
@@ -74,10 +75,11 @@ wait after ``cfg_rst_n`` are given in the interface specification (section 4).
 The block's timing is closed with these budgets at its ports. Each budget
 counts from the clock arrival at one reference register of its clock, the
 register whose arrival lies nearest the mean over every register of that
-clock. In the hand-off SDC of run route_gates_3 these are
-``u_gather.staging[789]`` for ``clk`` and ``u_ring.clear_status`` for
-``cfg_clk`` (``u_gather.bank_word[0][33]`` and ``u_ring.transfer_data[1]``
-at release 1.0).
+clock. In the hand-off SDC of run route_gates_4 these are
+``u_match.g_shadow_row[10].g_shadow_word[0].word_pixels[0][2]`` for
+``clk`` and ``u_ring.request`` for ``cfg_clk``
+(``u_gather.bank_word[0][33]`` and ``u_ring.transfer_data[1]`` at release
+1.0).
 
 ==============  ===========  ============  ==========================================
 Ports           Input delay  Output delay  Reason
@@ -117,9 +119,10 @@ The setup and hold arcs are timing checks, which a cell delay derate does
 not scale. Where the chip's sign-off asks for a reason for an instance
 derate below 5%, the reason is that the models carry the block's own
 derate. An instance left under a 5% derate is timed pessimistically at
-both ends. Its latest clock-to-output times come out 15 to 22 ps long and
-its earliest 13 to 19 ps short at SS, and 9 to 13 ps long and 8 to 11 ps
-short at FF (views check of run route_gates_3, make signoff-checks).
+both ends. Its latest clock-to-output times come out 15.7 to 23.0 ps long
+and its earliest 13.5 to 19.8 ps short at SS, and 9.3 to 13.1 ps long and
+8.1 to 11.3 ps short at FF (views check of run route_gates_4, make
+signoff-checks).
 
 6. Pins
 =======
@@ -127,7 +130,7 @@ short at FF (views check of run route_gates_3, make signoff-checks).
 Every signal pin is on the west or east edge, on M4 or M6, as the LEF
 abstract of the closure layout places them. They sit where release 1.0
 put them, on the same edge, layer and track (floorplan check "pin
-positions" of run route_gates_3). The M6 pins are 70 nm long instead of
+positions" of run route_gates_4). The M6 pins are 70 nm long instead of
 69 nm, because the pin placer rounds that length. The table below gives
 the pins from south to north, one row for each run of neighbouring bits of
 one bus. It is generated from the LEF abstract by ``scripts/pin_table.py``.
@@ -141,7 +144,7 @@ The M7 tracks kept for the chip's buses form 21 vertical bands of 64
 tracks, 4.064 um wide on a 12.288 um pitch, across the whole height of the
 block. The LEF abstract leaves them open on M7 and obstructs the rest of M1
 to M7. Their x spans, from the block's west edge, are given below (views
-check "lef m7 bands" of run route_gates_3, make signoff-checks). They are
+check "lef m7 bands" of run route_gates_4, make signoff-checks). They are
 equal to those of release 1.0 (route_full_7).
 
 ====  ===================  ====  ===================  ====  ===================
@@ -162,7 +165,7 @@ Band  x (um)               Band  x (um)               Band  x (um)
 The chip balances its clocks against the insertion delay of the block's
 port registers. The table gives the clock arrival at the registers behind
 each port group, measured from the clock pin on the routed layout of run
-route_gates_3 with its own parasitics, one corner a session (views check
+route_gates_4 with its own parasitics, one corner a session (views check
 "insertion ss" and "insertion ff", make signoff-checks). The last column
 gives the mean of release 1.0 (route_full_7). The 23 reserved inputs
 ``in_data[63:41]`` have no register.
@@ -171,9 +174,9 @@ gives the mean of release 1.0 (route_full_7). The 23 reserved inputs
 Ports    Clock     Registers  SS min / mean / max (ps)  FF min / mean / max (ps)  1.0 mean SS /
                                                                                   FF (ps)
 =======  ========  =========  ========================  ========================  ==============
-in_*     clk       43         265.7 / 286.7 / 288.7     157.9 / 173.0 / 174.5     269.5 / 164.0
-out_*    clk       41         256.7 / 259.3 / 276.2     155.4 / 159.5 / 163.3     240.1 / 149.4
-ring_*   cfg_clk   33         127.1 / 129.2 / 129.4     77.8 / 80.6 / 80.9        172.6 / 107.7
+in_*     clk       43         261.1 / 292.2 / 294.9     156.6 / 175.2 / 177.3     269.5 / 164.0
+out_*    clk       41         256.8 / 258.5 / 267.8     160.2 / 164.6 / 166.1     240.1 / 149.4
+ring_*   cfg_clk   33         130.3 / 131.3 / 131.7     78.7 / 79.8 / 80.3        172.6 / 107.7
 =======  ========  =========  ========================  ========================  ==============
 
 The ring group counts 33 registers, against 60 at release 1.0. The check
@@ -189,7 +192,7 @@ The Liberty models carry the same insertion in their arcs, under the
 derate of section 5. Timed as written, with no derate on the instance,
 their setup, hold and clock-to-output figures agree with the block's own
 timing of the same arcs at both corners. The views check of run
-route_gates_3 (make signoff-checks) compared 32 arcs, with a worst
+route_gates_4 (make signoff-checks) compared 32 arcs, with a worst
 difference of 0.4 ps. The clock tree path arcs of ``clk`` and
 ``cfg_clk`` in the models are written without the derate, as the table
 above is measured.
@@ -211,7 +214,7 @@ Chain  Clock    Length      Scan input      Scan output
 =====  =======  ==========  ==============  ===============
 
 The lengths are those of the chain trace and the floorplan check of run
-route_gates_3 (make signoff-checks), 29,212 scan flip-flops in all. The
+route_gates_4 (make signoff-checks), 29,212 scan flip-flops in all. The
 project's scan shift simulation flushed every chain on the routed netlist
 of that run. Chains 1, 2, 3, 5, 6 and 7 deliver their data inverted at
 ``scan_out``, and chains 0, 4 and 8 deliver it true (chain trace of the
