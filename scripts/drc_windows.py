@@ -11,8 +11,10 @@
 # for each draw its windows as column/row from the south-west corner, then
 # the overlaps of the draws and the windows that no draw covered.
 #
-# Usage: drc_windows.py --die W H --grid COLUMNS ROWS NAME=FOLDER ...
+# Usage: drc_windows.py --die W H --grid COLUMNS ROWS [--def DEF --lef LEF --lef LEF ...] NAME=FOLDER ...
 #   FOLDER is a drc folder of a sign-off run (the one holding windowN.gds).
+#   With --def and the macros' LEF files, each window that no draw covered
+#   is listed with the share of its area under a macro.
 #
 # It needs KLayout's Python module (klayout.db).
 
@@ -67,6 +69,48 @@ def draw_cells(folder, pitch_x, pitch_y):
     return set(cells)
 
 
+def macro_outlines(def_path, lef_paths):
+    """Outlines (x0, y0, x1, y1) in um of the placed macros of a DEF."""
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        sys.exit("drc_windows: no macro SIZE in the LEF files")
+    text = open(def_path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit(f"drc_windows: no UNITS line in {def_path}")
+    scale = float(units.group(1))
+    outlines = []
+    pattern = r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+    for master, x, y, orient in re.findall(pattern, text):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / scale, int(y) / scale
+        outlines.append((x0, y0, x0 + width, y0 + height))
+    if not outlines:
+        sys.exit(f"drc_windows: no macro of the LEF files is placed in {def_path}")
+    return outlines
+
+
+def macro_share(cell, pitch_x, pitch_y, outlines):
+    """Share of one grid cell's area under the macros."""
+    column, row = cell
+    x0, y0 = column * pitch_x, row * pitch_y
+    x1, y1 = x0 + pitch_x, y0 + pitch_y
+    covered = 0.0
+    for mx0, my0, mx1, my1 in outlines:
+        covered += max(0.0, min(x1, mx1) - max(x0, mx0)) * max(0.0, min(y1, my1) - max(y0, my0))
+    return covered / (pitch_x * pitch_y)
+
+
 def listing(cells):
     text = " ".join(f"{c}/{r}" for c, r in sorted(cells))
     return textwrap.fill(text, 70, initial_indent="    ", subsequent_indent="    ")
@@ -76,6 +120,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True)
     parser.add_argument("--grid", nargs=2, type=int, required=True)
+    parser.add_argument("--def", dest="def_path", help="routed DEF, for the macro share of uncovered windows")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file that gives macro sizes (repeat)")
     parser.add_argument("draws", nargs="+", help="NAME=FOLDER")
     args = parser.parse_args()
     pitch_x = args.die[0] / args.grid[0]
@@ -103,6 +149,21 @@ def main():
     print(f"covered: {len(covered)} of {total} windows")
     print(f"not covered: {total - len(covered)}")
     print(listing(every - covered))
+
+    if args.def_path:
+        outlines = macro_outlines(args.def_path, args.lef)
+        share = {cell: macro_share(cell, pitch_x, pitch_y, outlines) for cell in every}
+        print()
+        print("windows by the share of their area under a macro:")
+        bands = (("over half", lambda v: v > 0.5), ("up to half", lambda v: 0.0 < v <= 0.5),
+                 ("none", lambda v: v == 0.0))
+        for label, test in bands:
+            group = {cell for cell in every if test(share[cell])}
+            print(f"    {label}: {len(group)} windows, {len(group & covered)} covered")
+        print()
+        print("not covered, with the macro share of each:")
+        text = " ".join(f"{c}/{r}:{share[(c, r)]:.0%}" for c, r in sorted(every - covered))
+        print(textwrap.fill(text, 70, initial_indent="    ", subsequent_indent="    "))
 
 
 if __name__ == "__main__":
