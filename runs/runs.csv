@@ -18,3 +18,4 @@ route_gates_3,2026-12-25,e1a0883,GDS,0.0,0.0,7.4,1,0,105966,23151.5,every signal
 signoff_gates_3,2026-12-25,e1a0883,sign-off,0.0,0.0,3.3,1,0,105966,22981.7,whole sign-off run with --record on route_gates_3: 28 checks pass, rtl could not run (arrays written from several clocks); power 61.0 mW; SIGNOFF FAIL
 route_gates_4,2026-12-25,56c8253,GDS,0.0,0.0,7.2,0,0,105246,23080.8,arrays written from several group clocks held in registers of one clock each so the sign-off rtl check reads them; 8060 hold buffers
 signoff_gates_4,2026-12-25,56c8253,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,whole sign-off run with --record on route_gates_4: SIGNOFF PASS, 28 checks pass; power 61.5 mW; rtl passes on the one-clock arrays
+release_1_1,2026-12-25,7bc48ae,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,sign-off run with the release bars on route_gates_4: SIGNOFF PASS, 30 checks pass, nothing open, record 19 of 19; clean-checkout make signoff with the release bars gives the same layout and verdict

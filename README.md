@@ -13,21 +13,24 @@ one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
 ## Status
 
-**Release 1.0 is signed off; release 1.1 is not yet.** Release 1.0 is
-commit 091e0bc. Release 1.1 keeps its function, interfaces, memories,
-outline, pins, M7 bands and bump points and every limit, and recovers power
-and cell area with register-group clock gates (specification, sections
-2.11 and 4). On its layout route_gates_4 the whole sign-off run with
-`--record`, signoff_gates_4, gave SIGNOFF PASS (28 checks, runs/signoff.csv
-written) and the own checks passed; the run with the release bars and the
-clean-checkout `make signoff` are still to be made. The figures of this
-README come from commit 79d4d09 and the runs named below.
+**Release 1.1 is signed off at commit 7bc48ae.** Release 1.0 stays signed
+off at commit 091e0bc. Release 1.1 keeps 1.0's function, interfaces,
+memories, outline, pins, M7 bands and bump points and every limit, and
+recovers power and cell area with register-group clock gates
+(specification, sections 2.11 and 4). On its layout route_gates_4 the
+sign-off command with the release bars gave SIGNOFF PASS, 30 checks passed,
+nothing open, record 19 of 19 (run record release_1_1). A fresh clone of
+commit 7bc48ae with an empty build folder and an empty HOME rebuilt the
+same layout and ran `make signoff SIGNOFF_FLAGS=--release` end to end with
+the same verdict, and the own checks passed (release_1_1, section 5). The
+figures of this README come from commit 7bc48ae and the runs named below.
 
 The main figures of the two releases are given below.
 
-| Figure | Release 1.0 (release_1_0) | Release 1.1 (signoff_gates_4) |
+| Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with --record; release bars not yet run |
+| Commit | 091e0bc | 7bc48ae |
+| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
 | Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW |
 | Synthesized cells | 113,388 | 90,850 |
 | Placed cells | 132,053 | 105,246 |
@@ -38,54 +41,52 @@ The main figures of the two releases are given below.
 | Static IR drop, worst rail | 0.86% | 1.00% |
 | Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
-An earlier whole run on route_gates_3, signoff_gates_3, failed only
-because its rtl check could not read six arrays that the RTL wrote from
-several group clocks. Each gate's share of them is now a register of its
-own (specification, section 6.1), with the function unchanged, and
-route_gates_4 is the layout of that RTL.
-
 ### Release 1.1 targets
 
 The release's targets are given below with the run of each figure.
 
 | Target | 1.0 | 1.1 target | 1.1 measured | Run |
 |---|---|---|---|---|
-| Power at TT, sustained, macro views of 1.0 | 75.3 mW (macros 25.5) | at most 64.0 mW | 61.5 mW (macros 25.5) | signoff_gates_4, power |
-| Placed cells | 132,053 | at most 122,000 | 105,246 | signoff_gates_4, placement |
-| Outline, pins, M7 bands, bump points | 261.198 x 174.960 um | unchanged | unchanged; every signal pin on the layer and track of 1.0; utilisation 51.6% | route_gates_4, floorplan and views checks; signoff_gates_4 |
-| Every limit of 1.0, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with --record; release bars not yet run | signoff_gates_4 |
+| Power at TT, sustained, macro views of 1.0 | 75.3 mW (macros 25.5) | at most 64.0 mW | 61.5 mW (macros 25.5) | release_1_1, power |
+| Placed cells | 132,053 | at most 122,000 | 105,246 | release_1_1, placement |
+| Outline, pins, M7 bands, bump points | 261.198 x 174.960 um | unchanged | unchanged; every signal pin on the layer and track of 1.0; utilisation 51.6% | route_gates_4, floorplan and views checks; release_1_1 |
+| Every limit of 1.0, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 30 checks, nothing open, record 19 of 19 | release_1_1 |
 | SLVT share | 3.0% | at most 32% | 3.5% | route_gates_4, size script |
-| Throughput | 24 cycles per block | 24 | 24 | signoff_gates_4, goals |
+| Throughput | 24 cycles per block | 24 | 24 | release_1_1, goals |
 
 The trial synthesis before the layout gave 90,860 cells, proved equal to
 its RTL (run record synth_1_1). The register polarity change was tried and
 dropped, because synthesis keeps register polarity under the settings that
-let the checks pair registers by name (run record synth_polarity).
+let the checks pair registers by name (run record synth_polarity). The
+hold buffers of 1.1 are split by path class at FF beside 1.0's in run
+record hold_gates_4 (design review, V1).
 
 ### Open
 
 These items stand, and are stated by the sign-off command or by the run
 records. signoff/pending holds no row.
 
-- Release 1.1 has no run with the release bars and no clean-checkout
-  `make signoff`, so it is not signed off.
-- The hold buffers of release 1.1 are not yet counted by path class on its
-  layout (design review V1).
-- Most of the 1.1 hold buffers sit on direct copies between two group
-  gates (design review V1); the copies keep their inverter, and no other
-  fix was tried (run record route_gates_2).
-- The DRC deck samples windows. route_gates_4 has had the whole run's
-  draw and one more, 170 of 486 windows, all clean; release 1.0's eleven
-  draws covered 403 of them (run record drc_seeds). Not every window has
-  been checked on a 1.1 layout.
-- The loop-margin note and the integration notes quote route_gates_3, the
-  layout before the arrays were split, not route_gates_4.
+- Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
+  between registers on two group gates, where 1.0 had 221. By estimate
+  only 51 of them are needed at zero slack, so the flow's 10 ps repair
+  margin buys the rest; no other fix was tried (run records hold_gates_4
+  and route_gates_2).
+- The DRC deck samples windows. Seven draws on route_gates_4, all clean,
+  cover 332 of its 486 windows (run record drc_seeds); more draws are
+  running. Windows mostly under a macro are rarely drawn: of the 45
+  that are over half under a macro, 4 were drawn.
+- The aggregation loop's thinnest margin is the write port hold at FF,
+  +11.4 ps in bank 2, below 1.0's +12.6 ps, and it rests on the
+  typical-only macro view. Synthesis joins the four per-field copies of
+  each bank's halving decision into one net of about 70 loads, so the
+  copies that the RTL keeps do not reach the netlist (loop-margin note,
+  sections 3 to 5).
 - Every macro slack, and the macros' share of power and IR drop, rests on
   typical-only macro views and is an estimate.
 - The rtl check leaves 1,291 of 89,121 compare points to 20,000 random
   cycles, and the rtl and equiv checks compare with scan_en = 0 only
-  (signoff_gates_4). Scan shift
-  is checked by the project's own flush of all nine chains.
+  (release_1_1). Scan shift is checked by the project's own flush of all
+  nine chains.
 - The kit has no LVS deck, so LVS traces metal to the cells' pins only.
 - The locked cell plan (104,000 cells, of which the size check allows up
   to 1.5 times) is about twice the requirements' 52,000; release 1.1
@@ -185,8 +186,9 @@ tools/README.rst.
 command and then the project's own checks; `make signoff-check-faults` runs
 each own check on a bad input that it must refuse. `make signoff
 SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars,
-as release_1_0 did (that run called the command directly, with its own
-output folder).
+as the clean-checkout runs of release_1_0 and release_1_1 did (their
+working-checkout runs called the command directly, with their own output
+folders).
 
 The test command is `make ci`. It runs the sign-off command's function
 checks (lock, design, bench, coverage, mutants), the model's self-check, the
