@@ -14,7 +14,8 @@
 # Usage: drc_windows.py --die W H --grid COLUMNS ROWS [--def DEF --lef LEF --lef LEF ...] NAME=FOLDER ...
 #   FOLDER is a drc folder of a sign-off run (the one holding windowN.gds).
 #   With --def and the macros' LEF files, each window that no draw covered
-#   is listed with the share of its area under a macro.
+#   is listed with the share of its area under a macro and the number of
+#   standard cells whose origin lies in it.
 #
 # It needs KLayout's Python module (klayout.db).
 
@@ -24,6 +25,7 @@ import os
 import re
 import sys
 import textwrap
+from collections import Counter
 
 try:
     import klayout.db as kdb
@@ -70,7 +72,8 @@ def draw_cells(folder, pitch_x, pitch_y):
 
 
 def macro_outlines(def_path, lef_paths):
-    """Outlines (x0, y0, x1, y1) in um of the placed macros of a DEF."""
+    """Outlines (x0, y0, x1, y1) in um of the placed macros of a DEF, and
+    the macros' names."""
     sizes = {}
     for path in lef_paths:
         text = open(path).read()
@@ -97,7 +100,22 @@ def macro_outlines(def_path, lef_paths):
         outlines.append((x0, y0, x0 + width, y0 + height))
     if not outlines:
         sys.exit(f"drc_windows: no macro of the LEF files is placed in {def_path}")
-    return outlines
+    return outlines, set(sizes)
+
+
+def standard_cells(def_path, pitch_x, pitch_y, macros):
+    """Placed standard cells of a DEF by the grid cell of their origin."""
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    counts = Counter()
+    pattern = r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    for master, x, y in re.findall(pattern, text):
+        if master in macros:
+            continue
+        counts[(int(int(x) / scale // pitch_x), int(int(y) / scale // pitch_y))] += 1
+    if not counts:
+        sys.exit(f"drc_windows: no placed standard cell in {def_path}")
+    return counts
 
 
 def macro_share(cell, pitch_x, pitch_y, outlines):
@@ -151,8 +169,9 @@ def main():
     print(listing(every - covered))
 
     if args.def_path:
-        outlines = macro_outlines(args.def_path, args.lef)
+        outlines, macros = macro_outlines(args.def_path, args.lef)
         share = {cell: macro_share(cell, pitch_x, pitch_y, outlines) for cell in every}
+        cells = standard_cells(args.def_path, pitch_x, pitch_y, macros)
         print()
         print("windows by the share of their area under a macro:")
         bands = (("over half", lambda v: v > 0.5), ("up to half", lambda v: 0.0 < v <= 0.5),
@@ -161,8 +180,15 @@ def main():
             group = {cell for cell in every if test(share[cell])}
             print(f"    {label}: {len(group)} windows, {len(group & covered)} covered")
         print()
-        print("not covered, with the macro share of each:")
-        text = " ".join(f"{c}/{r}:{share[(c, r)]:.0%}" for c, r in sorted(every - covered))
+        print("windows by the standard cells placed in them:")
+        for low, high in ((0, 0), (1, 20), (21, 100), (101, 200), (201, None)):
+            group = {cell for cell in every
+                     if cells[cell] >= low and (high is None or cells[cell] <= high)}
+            label = "none" if high == 0 else f"{low} or more" if high is None else f"{low} to {high}"
+            print(f"    {label}: {len(group)} windows, {len(group & covered)} covered")
+        print()
+        print("not covered, with the macro share and the standard cells of each:")
+        text = " ".join(f"{c}/{r}:{share[(c, r)]:.0%},{cells[(c, r)]}" for c, r in sorted(every - covered))
         print(textwrap.fill(text, 70, initial_indent="    ", subsequent_indent="    "))
 
 
