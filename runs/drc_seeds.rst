@@ -308,17 +308,99 @@ checked.
 Release 1.1 layouts
 ===================
 
-The DRC draws of release 1.1 so far are the whole runs' own draws and one
-draw with seed 2 on each of two layouts, all with 0 violations. The
-windows were counted with ``scripts/drc_windows.py`` as above.
+On route_gates_3 the draws were the whole run's own and one with seed 2,
+168 of 486 windows, all clean. The final layout route_gates_4 was drawn
+29 times: the whole runs' own draw (the default seed, which drew the same
+windows in record_gates_4, release_1_1 and the clean-checkout run of
+release_1_1) and the drc check alone with
+seeds 2 to 10, 21 to 27, 31 to 36 and 41 to 46, each with its own output
+folder, at four threads, two to four at a time beside the release runs:
 
-=============  ===================================  =====  ==================
-Layout         Draws                                Clean  Windows covered
-=============  ===================================  =====  ==================
-route_gates_3  record_gates_3, drc_gates_seed2      yes    168 of 486
-route_gates_4  record_gates_4, drc_gates4_seed2     yes    170 of 486
-=============  ===================================  =====  ==================
+::
 
-A draw takes about 31 minutes on four threads, and a layout of release 1.1
-needs many draws before every window has been checked once. That has not
-been done, so 316 windows of route_gates_4 are unchecked by the deck.
+    signoff run signoff/kamacite_dnr.toml --only drc --seed N -j 4 --out build/signoff/drc_gates4_seedN
+
+Each took 27 to 38 minutes and at most 3.9 GB. Three more draws (seeds
+11, 28 and 37) were stopped unfinished at the end of the session's time
+for draws and are not counted. Every counted draw passed its three items
+with no marker outside the stock rule classes.
+
+==========  ===========  ====================  ==============  =================
+Draw        Violations   Stock-class markers   Stock classes   Wall time
+==========  ===========  ====================  ==============  =================
+default     0            60,812                14              in the whole runs
+2           0            62,592                14              30 min 28 s
+3           0            60,734                14              28 min 35 s
+4           0            63,021                13              29 min 21 s
+5           0            60,491                13              30 min 49 s
+6           0            62,205                14              27 min 7 s
+7           0            60,314                13              29 min 33 s
+8           0            61,554                14              37 min 41 s
+9           0            62,171                14              33 min 7 s
+10          0            60,318                14              35 min 31 s
+21          0            63,226                13              30 min 15 s
+22          0            62,585                14              30 min 54 s
+23          0            63,129                14              27 min 14 s
+24          0            61,448                13              31 min 9 s
+25          0            62,849                13              38 min 9 s
+26          0            63,555                14              32 min 31 s
+27          0            60,416                14              35 min 4 s
+31          0            63,283                13              31 min 12 s
+32          0            62,861                13              27 min 3 s
+33          0            61,737                14              29 min 46 s
+34          0            60,651                14              36 min 41 s
+35          0            63,493                13              34 min 32 s
+36          0            63,114                13              35 min 10 s
+41          0            63,983                14              30 min 0 s
+42          0            63,655                13              27 min 34 s
+43          0            63,563                14              32 min 9 s
+44          0            59,620                13              36 min 35 s
+45          0            61,016                13              33 min 1 s
+46          0            60,570                14              36 min 37 s
+==========  ===========  ====================  ==============  =================
+
+The windows were counted with ``scripts/drc_windows.py``, which now also
+reads the routed DEF and the macros' LEF files and gives each window's
+share of macro area and the standard cells placed in it (by cell origin):
+
+::
+
+    $PYTHON_EXE scripts/drc_windows.py --die 261.198 174.960 --grid 27 18 \
+        --def build/flow/final/kamacite_dnr.def --lef LEF ... default=FOLDER seed2=FOLDER ...
+
+The 29 draws cover 419 of the 486 windows. Counted by the standard cells
+in each window, they are these.
+
+====================  =======  =======  ===================================
+Standard cells        Windows  Covered  Release 1.0, eleven draws (covered)
+====================  =======  =======  ===================================
+None                  65       15       51 (6)
+1 to 20               30       19       11 (4)
+21 to 100             34       29       20 (11)
+101 to 200            80       79       56 (48)
+201 or more           277      277      348 (334)
+====================  =======  =======  ===================================
+
+The fewer cells a window holds, the less often a draw reaches it.
+Every window with more than 200 cells was checked, and all but one with
+more than 100. Of the 67 windows that no draw reached, 50 hold no
+standard cell: 32 lie over half inside a macro, which the deck takes as a
+black box, 2 more partly under one, and 16 are core area where no cell
+was placed at 51.6% utilisation (8 of them in rows 16 and 17 of columns
+16 to 21 on the north edge, the others single windows). The other 17 hold 1 to 135 cells, and 8 of them lie on the
+die's edges. The 67 windows, as column/row from the south-west corner,
+are these.
+
+::
+
+    0/0 0/1 0/2 0/10 0/11 0/16 0/17 1/1 1/16 2/14 3/0 3/1 3/16 3/17
+    4/1 4/8 4/9 5/0 5/8 8/0 11/0 12/0 12/1 12/2 12/3 12/4 13/0 13/1
+    13/2 13/3 13/4 14/0 14/1 14/2 14/3 14/4 14/9 14/10 14/12 15/17
+    16/17 17/16 17/17 18/16 19/16 19/17 20/16 20/17 21/0 21/7 21/10
+    21/11 21/12 21/13 21/14 21/15 21/16 22/0 23/0 23/5 24/0 25/0 25/13
+    25/14 26/0 26/11 26/14
+
+How the sign-off command draws its windows was not looked into; the
+figures above are only what the draws show. The release 1.0 column is the
+same count on the eleven draws of route_full_7 above, which shows the same
+pattern.

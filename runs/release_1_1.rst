@@ -21,7 +21,7 @@ The layout is the one that the recorded run signoff_gates_4 judged: the
 run's input list gives the same SHA-256 for the final DEF (2a0b5086...)
 and the synthesized netlist (3c0b9ede...). The run took 1 h 30 min 54 s
 of wall time, beside the clean-checkout run of section 5 and, for its
-last 55 minutes, one or two DRC draws of four threads (run record
+last 55 minutes, one to three DRC draws of four threads (run record
 drc_seeds). Its largest process held 14.9 GB.
 
 2. Verdict
@@ -152,9 +152,10 @@ stay open in the README.
   cycles, and the equiv and rtl checks compare with scan_en = 0 only and
   leave the nine scan outputs out. Scan shift is checked by the project's
   own flush of every chain (make signoff-checks).
-- The DRC deck ran on 98 of the 486 windows. The further draws of the drc
-  check alone on this layout are in run record drc_seeds. The macros are
-  black boxes.
+- The DRC deck ran on 98 of the 486 windows. With 28 further draws of the
+  drc check alone, all clean, 419 windows of this layout have been
+  checked, and the 67 others hold no more than 135 standard cells each,
+  50 of them none (run record drc_seeds). The macros are black boxes.
 - The kit has no LVS deck, so the GDS's metal and vias were traced to the
   cells' pins and no device was extracted.
 - Power activity comes from a simulation without cell delays, so glitch

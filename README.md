@@ -71,10 +71,12 @@ records. signoff/pending holds no row.
   only 51 of them are needed at zero slack, so the flow's 10 ps repair
   margin buys the rest; no other fix was tried (run records hold_gates_4
   and route_gates_2).
-- The DRC deck samples windows. Seven draws on route_gates_4, all clean,
-  cover 332 of its 486 windows (run record drc_seeds); more draws are
-  running. Windows mostly under a macro are rarely drawn: of the 45
-  that are over half under a macro, 4 were drawn.
+- The DRC deck samples windows. 29 draws on route_gates_4, all clean,
+  cover 419 of its 486 windows; every window with more than 200 standard
+  cells was checked. Of the 67 never drawn, 50 hold no standard cell (34
+  of them inside or partly under a macro, which the deck takes as a black
+  box) and 17 hold 1 to 135 cells. The draw reaches windows with few cells
+  seldom; how it draws was not looked into (run record drc_seeds).
 - The aggregation loop's thinnest margin is the write port hold at FF,
   +11.4 ps in bank 2, below 1.0's +12.6 ps, and it rests on the
   typical-only macro view. Synthesis joins the four per-field copies of
