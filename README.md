@@ -23,7 +23,8 @@ nothing open, record 19 of 19 (run record release_1_1). A fresh clone of
 commit 7bc48ae with an empty build folder and an empty HOME rebuilt the
 same layout and ran `make signoff SIGNOFF_FLAGS=--release` end to end with
 the same verdict, and the own checks passed (release_1_1, section 5). The
-figures of this README come from commit 7bc48ae and the runs named below.
+figures of this README come from the layout built at commit 7bc48ae, in
+the runs named below.
 
 The main figures of the two releases are given below.
 
