@@ -21,6 +21,8 @@ include tb/bench.mk
 include formal/forwarding.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: help ci ci-function ci-early lock signoff signoff-checks signoff-check-faults
 

@@ -1,0 +1,1 @@
+include = "signoff/kamacite_dnr.limits.toml"
