@@ -5,8 +5,6 @@
 # Included after eco/eco.mk, whose patched copy these rules read. The
 # release's own synthesis script runs on the copy, as for the release.
 
-ECO_SYNTH_DIR     := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kamacite_dnr.synth.v
 ECO_SYNTH_SIZE    := $(ECO_SYNTH_DIR)/kamacite_dnr.size.txt
 
 .PHONY: eco-synth eco-synth-inputs eqcheck-eco-synth equiv-eco-synth
