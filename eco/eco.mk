@@ -17,6 +17,10 @@ ECO_FOLDERS  := rtl model tb tests/cases
 ECO_COPIED   := $(shell find $(ECO_FOLDERS) -type f -not -name "*.pyc" | sort)
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SYNTH_SOURCES))
 
+# synthesis of the copy, by the rules of tools/eco.mk
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kamacite_dnr.synth.v
+
 .PHONY: eco-src eco-src-inputs
 
 eco-src: $(ECO_SRC)/applied.sha256
@@ -62,3 +66,81 @@ eco-bench-xstate: eco-src
 
 $(addprefix eco-bench-,$(BENCH_RUNS)): eco-bench-%: eco-src
 	$(MAKE) --no-print-directory bench-$* $(ECO_BENCH_VARS)
+
+# ---------------------------------------------------------------------------
+# Changed registers and their cones
+# ---------------------------------------------------------------------------
+
+# The registers whose cones take a new register, and the new registers, with
+# the cells of those cones in the patched netlist.
+ECO_CONES        := $(ECO_DIR)/cones.tcl
+ECO_CONES_REPORT := $(ECO_DIR)/cones.txt
+
+.PHONY: eco-cones
+
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES) $(ECO_CONES_REPORT) &: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  --liberty $(SYNTH_LIBERTY) --tcl $(ECO_CONES) --report $(ECO_CONES_REPORT)
+
+# ---------------------------------------------------------------------------
+# ECO stage on the release's routed database
+# ---------------------------------------------------------------------------
+
+# The stock flow runs the ECO's sessions in a work folder of its own, on the
+# release's settings, at the release's eight threads.
+ECO_FLOW_WORK := $(ECO_DIR)/flow
+ECO_RESULTS   := $(ECO_FLOW_WORK)/results/asap7/kamacite_dnr/base
+ECO_REPORTS   := $(ECO_FLOW_WORK)/reports/asap7/kamacite_dnr/base
+ECO_FLOW_MAKE  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(ECO_FLOW_WORK)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(ROUTE_CORES)
+
+ECO_START_ODB := $(ECO_RESULTS)/eco_0_release.odb
+ECO_EDIT_ODB  := $(ECO_RESULTS)/eco_1_edit.odb
+ECO_ROUTE_ODB := $(ECO_RESULTS)/5_route.odb
+ECO_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+
+ECO_FINAL_DIR     := $(ECO_DIR)/final
+ECO_FINAL_DEF     := $(ECO_FINAL_DIR)/kamacite_dnr.def
+ECO_FINAL_GDS     := $(ECO_FINAL_DIR)/kamacite_dnr.gds
+ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/kamacite_dnr.v
+
+STAMP_INPUTS_eco_edit   := eco/eco_edit.tcl eco/eco_common.tcl
+STAMP_INPUTS_eco_repair := eco/eco_repair.tcl eco/eco_common.tcl
+
+.PHONY: eco-edit eco-layout eco-final
+
+# The release's routed database and its constraints, as make rebuilds them
+$(ECO_START_ODB): $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_ODB) $@
+	cp $(FLOW_RESULTS)/6_final.sdc $(@:.odb=.sdc)
+
+# Cones copied in, dead gates swept, new cells placed and routed
+eco-edit: $(ECO_EDIT_ODB)
+
+$(ECO_EDIT_ODB): $(ECO_START_ODB) $(ECO_CONES) $(call stamp,eco_edit)
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco_edit.tcl) RUN_LOG_NAME_STEM=eco_1_edit \
+	  ECO_START=$(abspath $(ECO_START_ODB)) ECO_CONES=$(abspath $(ECO_CONES)) ECO_OUTPUT=$(abspath $@)
+
+# Repair of the whole block in rounds, then fill
+eco-layout: $(ECO_ROUTE_ODB)
+
+$(ECO_ROUTE_ODB): $(ECO_EDIT_ODB) $(call stamp,eco_repair)
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
+	  ECO_INPUT=$(abspath $(ECO_EDIT_ODB)) ECO_OUTPUT=$(abspath $@)
+
+# The release's final steps, on the ECO's work folder
+eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) &: $(ECO_ROUTE_ODB) $(call stamp,final)
+	$(ECO_FLOW_MAKE) do-finish
+	$(ECO_FLOW_MAKE) do-gds
+	@mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
+	python3 flow/gds_pin_metal.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) --top kamacite_dnr
