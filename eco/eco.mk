@@ -110,7 +110,7 @@ ECO_FINAL_GDS     := $(ECO_FINAL_DIR)/kamacite_dnr.gds
 ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/kamacite_dnr.v
 
 STAMP_INPUTS_eco_edit   := eco/eco_edit.tcl eco/eco_common.tcl
-STAMP_INPUTS_eco_repair := eco/eco_repair.tcl eco/eco_common.tcl
+STAMP_INPUTS_eco_repair := eco/eco_repair.sh eco/eco_repair.tcl eco/eco_judge.tcl eco/eco_fill.tcl eco/eco_common.tcl
 
 .PHONY: eco-edit eco-layout eco-final
 
@@ -126,13 +126,29 @@ eco-edit: $(ECO_EDIT_ODB)
 $(ECO_EDIT_ODB): $(ECO_START_ODB) $(ECO_CONES) $(call stamp,eco_edit)
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco_edit.tcl) RUN_LOG_NAME_STEM=eco_1_edit \
 	  ECO_START=$(abspath $(ECO_START_ODB)) ECO_CONES=$(abspath $(ECO_CONES)) ECO_OUTPUT=$(abspath $@)
+	cp $(ECO_START_ODB:.odb=.sdc) $(@:.odb=.sdc)
 
-# Repair of the whole block in rounds, then fill
+# Judge and repair of the whole block in rounds, each view in a session of
+# its own, then fill
+ECO_REPAIR_ODB  := $(ECO_RESULTS)/eco_2_repair.odb
+ECO_REPAIR_WORK := $(ECO_FLOW_WORK)/repair
+ECO_RUN          = $(ECO_FLOW_MAKE) run
+
+# the release's hold repair margin in ps, read from the flow's settings
+ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+
 eco-layout: $(ECO_ROUTE_ODB)
 
-$(ECO_ROUTE_ODB): $(ECO_EDIT_ODB) $(call stamp,eco_repair)
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
-	  ECO_INPUT=$(abspath $(ECO_EDIT_ODB)) ECO_OUTPUT=$(abspath $@)
+$(ECO_REPAIR_ODB): $(ECO_EDIT_ODB) $(call stamp,eco_repair)
+	rm -rf $(ECO_REPAIR_WORK)
+	ECO_RUN="$(ECO_RUN)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  eco/eco_repair.sh $(abspath $(ECO_EDIT_ODB)) $(abspath $@) $(abspath $(ECO_REPAIR_WORK)) \
+	  $(abspath $(ECO_START_ODB))
+
+$(ECO_ROUTE_ODB): $(ECO_REPAIR_ODB)
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco_fill.tcl) RUN_LOG_NAME_STEM=eco_3_fill \
+	  ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $@)
+	cp $(ECO_EDIT_ODB:.odb=.sdc) $(@:.odb=.sdc)
 
 # The release's final steps, on the ECO's work folder
 eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST)
@@ -144,3 +160,36 @@ $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) &: $(ECO_ROUTE_ODB) $(cal
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
 	python3 flow/gds_pin_metal.py $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) --top kamacite_dnr
+
+# ---------------------------------------------------------------------------
+# Endpoint slack beside the release
+# ---------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast corner of every endpoint, in
+# each mode, on both layouts with their hand-off parasitics, compared by
+# path class (finding E1 of the review). Eight sessions run side by side on
+# two threads each.
+ECO_SLACK_WORK := build/checks/eco_slack
+ECO_VIEW_SPEF_slow := $(ECO_DIR)/views/kamacite_dnr_ss.spef
+ECO_VIEW_SPEF_fast := $(ECO_DIR)/views/kamacite_dnr_ff.spef
+
+# $(call eco_slack_session,LAYOUT,DEF,SPEF_SLOW,SPEF_FAST,CORNER,MODE)
+eco_slack_session = CHECK_CORNER=$(5) CHECK_MODE=$(6) CHECK_WORK=$(ECO_SLACK_WORK)/$(1) CHECK_DEF=$(2) \
+  CHECK_SPEF=$(if $(filter slow,$(5)),$(3),$(4)) CHECK_SDC=$(CHECK_SDC_$(6)) CHECK_LEF="$(strip $(CHECK_LEF))" \
+  CHECK_LIBERTY="$(strip $(CHECK_LIBERTY_$(5)))" \
+  timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_slack.tcl \
+  > $(ECO_SLACK_WORK)/$(1)/$(5)_$(6).log 2>&1
+
+.PHONY: eco-slack-compare
+
+eco-slack-compare: $(FINAL_DEF) $(VIEW_SS_RC) $(VIEW_FF_RC) $(ECO_FINAL_DEF) $(ECO_VIEW_SPEF_slow) $(ECO_VIEW_SPEF_fast)
+	@rm -rf $(ECO_SLACK_WORK)
+	@mkdir -p $(ECO_SLACK_WORK)/release $(ECO_SLACK_WORK)/eco
+	@failed=0; pids=""; \
+	$(foreach corner,slow fast,$(foreach mode,func shift, \
+	  ( $(call eco_slack_session,release,$(FINAL_DEF),$(VIEW_SS_RC),$(VIEW_FF_RC),$(corner),$(mode)) ) & pids="$$pids $$!"; \
+	  ( $(call eco_slack_session,eco,$(ECO_FINAL_DEF),$(ECO_VIEW_SPEF_slow),$(ECO_VIEW_SPEF_fast),$(corner),$(mode)) ) & pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "eco-slack-compare: FAIL, a timing session failed, see $(ECO_SLACK_WORK)"; exit 1; fi
+	python3 scripts/eco_slack_compare.py --before $(ECO_SLACK_WORK)/release --after $(ECO_SLACK_WORK)/eco \
+	  | tee $(ECO_SLACK_WORK)/compare.txt
