@@ -100,6 +100,68 @@ names  = ["in_data[41]", "in_data[42]", "in_data[43]", "in_data[44]", "in_data[4
 reason = "in_data[63:41] are reserved and ignored, as the interface specification states"
 
 # ---------------------------------------------------------------------------
+# Release 1.1 layout kept
+# ---------------------------------------------------------------------------
+
+# The ECO edits the routed release 1.1 database. The M7 bands, keep-outs
+# and routing layers are routing blockages and settings, which this table
+# does not compare; the project's floorplan and views checks hold them.
+[frozen]
+start  = "build/flow/final/kamacite_dnr.def"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the dead gates are the release logic that only the changed registers read, swept by the ECO stage; the new flip-flops are new clock sinks on leaves of their own clock gates' trees"
+except = [
+  # new clock sinks: the six new flip-flops
+  "u_input.port_config[26]$_DFF_P_",
+  "u_input.table_output_range[0]$_DFF_P_",
+  "u_input.table_output_range[1]$_DFF_P_",
+  "u_ring.config_output_range$_DFF_P_",
+  "u_ring.output_range$_DFF_P_",
+  "u_ring.transfer_data[27]$_DFF_P_",
+  # dead gates swept by the ECO stage
+  "u_ring._437_",
+  "u_ring._436_",
+  "u_normalize._0896_",
+  "u_normalize._1131_",
+  "u_normalize._1130_",
+  "u_normalize._1193_",
+  "u_normalize._1192_",
+  "u_normalize._0904_",
+  "u_normalize._1134_",
+  "u_normalize._1133_",
+  "u_normalize._1132_",
+  "u_normalize._1200_",
+  "u_normalize._1199_",
+  "u_normalize._1198_",
+  "u_normalize._1191_",
+  "u_normalize._0900_",
+  "u_normalize._1088_",
+  "u_normalize._1083_",
+  "u_normalize._1197_",
+  "u_normalize._1196_",
+  "u_normalize._1195_",
+  "u_normalize._1194_",
+  "u_normalize._1190_",
+]
+
+# ---------------------------------------------------------------------------
+# Targets of ECO 1
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# at TT on the sustained workload, which runs with OUTPUT_RANGE clear
+[[goal]]
+figure = "power_mw"
+max    = 62.0
+
+# ---------------------------------------------------------------------------
 # Supply feed at the chip's bumps
 # ---------------------------------------------------------------------------
 
