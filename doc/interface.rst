@@ -12,6 +12,13 @@ registered at the block edge. This document gives what is seen at the ports,
 in the ring registers and in the register groups on clock gates of their
 own, completely enough to verify from.
 
+It describes release 1.2, which is release 1.1 with ECO 1. Releases 1.0
+and 1.1 behave alike at every port. ECO 1 adds one configuration field,
+OUTPUT_RANGE in ring bit 30 (3.2), which clamps the output pixels to
+narrow-range YCbCr. Text and table rows that name OUTPUT_RANGE apply to
+release 1.2 only. With OUTPUT_RANGE clear, release 1.2 is release 1.1 bit
+for bit at every port and in every captured bit.
+
 1. Ports
 ========
 
@@ -99,6 +106,27 @@ in raster order, exactly as the reference model computes them. Stripes
 leave in the order they arrived. The last rows of a stripe leave without
 waiting for further input.
 
+Each channel is a rounded quotient saturated to 10 bits (block
+specification, section 1.7). In release 1.2 a stripe that starts with
+OUTPUT_RANGE set has every channel of every output pixel clamped after that
+saturation to the 10-bit quantization levels of narrow-range YCbCr given in
+Recommendation ITU-R BT.709, part 2, section 6 (digital representation,
+quantization levels). A value below the lower bound leaves as the lower
+bound, and a value above the upper bound as the upper bound. The ranges are
+given below.
+
+=========  =================  =================
+Channel    OUTPUT_RANGE = 0   OUTPUT_RANGE = 1
+=========  =================  =================
+Y          0 to 1023          64 to 940
+Cb, Cr     0 to 1023          64 to 960
+=========  =================  =================
+
+A stripe takes OUTPUT_RANGE with its height at its first pixel (3.3), and
+every output pixel of the stripe uses that value, so a change never splits
+a stripe. The clamp changes neither FIRST and LAST nor the order, latency
+and flow control of the output stream.
+
 2.3 Flow control
 ----------------
 
@@ -160,8 +188,14 @@ Bits    Field           W    Reset    Function, and capture value
 29      CORE_READY           0        the core has applied a configuration since its
                                       last reset (stays high while a later update
                                       is in flight)
-31:30   reserved             0        capture: 0
+30      OUTPUT_RANGE    W    0        1 clamps the output pixels to narrow range
+                                      (2.2). Capture: the register. Release 1.2
+31      reserved             0        capture: 0
 ======  ==============  ===  =======  ===================================================
+
+In releases 1.0 and 1.1 bits 31:30 are both reserved. Update ignores bit 30
+there and capture gives 0 in it, so a ring master that writes bit 30 as 0
+sees the same behaviour in every release.
 
 A ring reset loads the segment with the reset values of HALF_HEIGHT and
 SIGMA2 and zero elsewhere. The status bits are read from the core through
@@ -171,18 +205,21 @@ two-flop synchronizers, so capture shows them as they were 2 to 3
 3.3 Configuration transfer
 --------------------------
 
-An update starts a transfer of HALF_HEIGHT, SIGMA2 and CLEAR_STATUS to the
-core with a request and acknowledge handshake. The ring holds the data
-stable from the request until the acknowledge has returned, and the core
-applies it when it sees the request. An update during a transfer is kept and
-sent once the transfer ends, so the core always ends with the last update.
-With no transfer in flight, the core applies an update about one
-``cfg_clk`` period plus 3 ``clk`` periods after the update edge, and the
-whole handshake takes about 5 ``cfg_clk`` periods. A ring master that waits
-10 ``cfg_clk`` periods after an update, or reads CORE_READY, can rely on it.
+An update starts a transfer of HALF_HEIGHT, SIGMA2, CLEAR_STATUS and, in
+release 1.2, OUTPUT_RANGE to the core with a request and acknowledge
+handshake. The ring holds the data stable from the request until the
+acknowledge has returned, and the core applies it when it sees the
+request. An update during a transfer is kept and sent once the transfer
+ends, so the core always ends with the last update. With no transfer in
+flight, the core applies an update about one ``cfg_clk`` period plus 3
+``clk`` periods after the update edge, and the whole handshake takes about
+5 ``cfg_clk`` periods. A ring master that waits 10 ``cfg_clk`` periods after
+an update, or reads CORE_READY, can rely on it.
 The applied configuration takes effect at the next stripe's first pixel
 (2.1). A transfer that completes in the cycle in which a first pixel is
-accepted is seen from the following stripe on.
+accepted is seen from the following stripe on. OUTPUT_RANGE takes effect
+in the same way, and each stripe keeps the value it started with to its
+last pixel (2.2).
 
 After a core reset the core raises a configuration-needed level, and the
 ring answers with a transfer of its current registers. CORE_READY rises once
@@ -212,6 +249,26 @@ cfg_rst_n    Returns the ring registers and the segment to their reset values
              answers once its reset ends, with its reset values.
 Both         As rst_n, with the ring registers at their reset values.
 ===========  ==============================================================
+
+OUTPUT_RANGE has a copy in each place that the configuration passes
+through. Each reset acts on the copies as listed below.
+
+=========================  =======  ==================================  ====================
+Copy                       Clock    rst_n                               cfg_rst_n
+=========================  =======  ==================================  ====================
+Segment bit 30             cfg_clk  kept                                0
+Ring register              cfg_clk  kept                                0
+Transfer data              cfg_clk  kept                                kept
+Applied configuration      clk      0, then the ring register's value   kept
+                                    from the transfer that follows
+Stripe-table entries       clk      0 (both entries)                    kept
+=========================  =======  ==================================  ====================
+
+After a core reset the applied copy holds the ring register's value before
+``in_ready`` rises, so the first stripe is clamped as the ring is set. After
+a ring reset alone the core keeps clamping with the value it applied last,
+while capture shows OUTPUT_RANGE = 0, until the next update is applied.
+HALF_HEIGHT and SIGMA2 behave the same way.
 
 The minimum lengths cover both synchronizers, the other domain's
 synchronizer of the reset, the handshake's clearing and the clock gate's
@@ -251,7 +308,9 @@ Gate                                                     Registers              
 =======================================================  ==============================  ====================  ====================
 u_input.g_table_entry[e].u_gate                          stripe-table entry e            cleared               not on the beat
                                                          (table_half_height,
-                                                         table_sigma2)
+                                                         table_sigma2 and, in
+                                                         release 1.2,
+                                                         table_output_range)
 u_input.u_consume_gate                                   consumer position (consume_*)   cleared               not on the beat
 u_input.u_guide_word_gate                                pending guide word with its     loaded                not on the beat
                                                          address and last flag
@@ -337,11 +396,13 @@ Gate                       Registers                   Loads when               
 u_normalize.u_stripe_gate  stripe_height,              a stack starts while no   loaded          not affected
                            last_reference_row,         stripe is active
                            last_row
-u_ring.u_update_gate       HALF_HEIGHT, SIGMA2 and     ring_update               not affected    reset values
-                           CLEAR_STATUS registers
+u_ring.u_update_gate       HALF_HEIGHT, SIGMA2,        ring_update               not affected    reset values
+                           CLEAR_STATUS and
+                           OUTPUT_RANGE registers
 u_ring.u_transfer_gate     transfer data               a transfer starts         kept            kept
-u_ring.u_apply_gate        applied configuration (H/2  the core applies a        540 and 1600    kept
-                           and sigma2)                 transfer
+u_ring.u_apply_gate        applied configuration       the core applies a        540, 1600       kept
+                           (H/2, sigma2 and            transfer                  and 0
+                           OUTPUT_RANGE)
 =========================  ==========================  ========================  ==============  ============
 
 The gates of the stripe geometry and the applied configuration are open at
@@ -374,6 +435,15 @@ ring_shift, ring_capture and ring_update in one cycle  As 3.1: capture wins over
 Configuration transfer against a stripe's first pixel  The stripe takes the configuration applied before
                                                        the edge that accepts its first pixel.
 Update during a transfer                               Kept and sent after it; the last update wins.
+OUTPUT_RANGE changed by an update during a transfer    The transfer in flight keeps its data, and the
+                                                       new value goes in the next transfer. A stripe
+                                                       that starts before that transfer is applied does
+                                                       not see the new value. The core ends with the
+                                                       last value written.
+OUTPUT_RANGE changed between two stripes in flight     Each output pixel is clamped by the entry of its
+                                                       own stripe. The older stripe keeps its value to
+                                                       its LAST pixel, and the newer one has its own
+                                                       from its FIRST pixel on.
 rst_n against traffic                                  As section 4; stripe framing restarts at FIRST.
 rst_n against a configuration transfer                 The transfer is abandoned on both sides and a fresh
                                                        one follows the reset.
