@@ -115,3 +115,38 @@ G5   A change from shift to functional mode leaves     serious   Both resets at 
      group gates and strobe flip-flops unknown                   gate and clear every strobe flip-flop            unknown data; planted fault
                                                                                                                   group_gate_reset fails it
 ===  ================================================  ========  ===============================================  ==========================================
+
+4. ECO 1 review
+===============
+
+The plan for ECO 1, the output range field of release 1.2 (specification,
+section 8), was reviewed from the requirements and the whole plan, hunting
+faults of the change in ordinary operation, at resets and mode changes, and
+against the budgets and the sign-off of an ECO database. The function was
+worked through a core reset alone, a ring reset alone, both together, an
+update during a transfer, two stripes in flight with different settings,
+and a scan shift and back. No failing case was found there, because each
+output pixel reads its own stripe's table entry and an entry is freed only
+after its stripe's last pixel has left. The findings concern the layout
+and its sign-off. The runs named for E1 and E2 are of the ECO layout, which
+had not been built when these rows were written.
+
+===  ================================================  ========  ===============================================  ==========================================
+#    Failing case                                      Severity  Fix                                              Covered by
+===  ================================================  ========  ===============================================  ==========================================
+E1   A new flip-flop on an existing leaf of 26 or 27   serious   After the ECO route, parasitics at each corner   run record eco1_route: hold at FF and
+     flip-flops delays that leaf, so a hold-repaired             and repair of the whole block in rounds (hold    setup at SS by path class beside
+     path into one of them fails at FF although its              at FF, setup at SS, slew, antennas, detailed     route_gates_4, the clock-pin slew
+     data net is untouched, and a repair of touched              route) with unchanged cells locked, until        report, and the count of endpoints whose
+     nets never sees it; the router also moves                   every endpoint meets the release's margins and   slack moved by more than 2 ps (not yet
+     neighbouring wires and clock trunks                         the clock pins' slew meets its limit             run)
+E2   ``[frozen]`` compares cells, nets, clock tree,    minor     ``[frozen]`` keeps ports, pins, pin order and    the project's floorplan and views checks
+     placement, pins, outline and wires on listed                outline; the M7 bands, keep-outs and routing     on the ECO layout, run by make signoff
+     layers, not blockages, so it cannot hold the M7             layers are held by the project's floorplan and   (not yet run)
+     bands, and listing M7 fails on any legal M7                 views checks on the ECO database
+     wire that the ECO moves
+E3   The ECO's targets (cells added, cells moved,      minor     None to the plan. A late change's targets are    none to the plan; the targets stand in
+     power) stand in its own configuration, outside              its own and stay in its configuration; its       the ECO configuration and the README
+     the lock                                                    locked limits hold the block's limits
+                                                                 unchanged
+===  ================================================  ========  ===============================================  ==========================================
