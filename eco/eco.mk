@@ -193,3 +193,18 @@ eco-slack-compare: $(FINAL_DEF) $(VIEW_SS_RC) $(VIEW_FF_RC) $(ECO_FINAL_DEF) $(E
 	if [ $$failed -ne 0 ]; then echo "eco-slack-compare: FAIL, a timing session failed, see $(ECO_SLACK_WORK)"; exit 1; fi
 	python3 scripts/eco_slack_compare.py --before $(ECO_SLACK_WORK)/release --after $(ECO_SLACK_WORK)/eco \
 	  | tee $(ECO_SLACK_WORK)/compare.txt
+
+# ---------------------------------------------------------------------------
+# Picture of the ECO
+# ---------------------------------------------------------------------------
+
+ECO_IMAGE := $(ECO_FLOW_WORK)/kamacite_dnr.eco.png
+
+.PHONY: eco-image
+
+eco-image: $(ECO_IMAGE)
+
+$(ECO_IMAGE): $(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_CONES) scripts/eco_image.py scripts/floorplan_image.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set"; exit 1; }
+	$(PYTHON_EXE) scripts/eco_image.py --release $(FINAL_DEF) --eco $(ECO_FINAL_DEF) --cones $(ECO_CONES) \
+	  --lef $(CHECK_LEF) --output $@

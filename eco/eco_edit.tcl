@@ -201,17 +201,6 @@ puts "ECO: $swept dead cells swept"
 # Placement of the new cells
 # ---------------------------------------------------------------------------
 
-place_near_neighbours $block [concat $new_cells $new_registers]
-puts "ECO: [clear_fill_near $block [concat $new_cells $new_registers]] fill cells taken out"
-set statuses [lock_release_cells $block $release]
-detailed_placement
-unlock_release_cells $block $statuses
-check_placement -verbose
-
-# ---------------------------------------------------------------------------
-# Clock, scan enable and chain of the new flip-flops
-# ---------------------------------------------------------------------------
-
 # A new flip-flop takes the leaf of its own clock gate's tree whose driver
 # lies nearest, so it shares that leaf's arrival with its neighbours.
 proc clock_leaves {gate} {
@@ -258,6 +247,52 @@ proc nearest_net {nets inst} {
   }
   return $best
 }
+
+# A new flip-flop first goes where its data pulls it, which picks its leaf.
+# It then moves to the middle of that leaf's flip-flops, so that its clock
+# wire stays as short as theirs, and its cone cells are placed after it.
+place_near_neighbours $block [concat $new_cells $new_registers]
+set leaf_of [dict create]
+foreach entry $eco_registers {
+  lassign $entry name cell_name cell status gate_name clock data_net output_net
+  if {$status ne "new"} {
+    continue
+  }
+  set inst [dict get $register_of $name]
+  set gate [$block findInst [database_name $gate_name]]
+  if {$gate eq "NULL"} {
+    utl::error FLW 975 "Clock gate $gate_name of $name is not in the database."
+  }
+  set leaf [nearest_net [clock_leaves $gate] $inst]
+  dict set leaf_of $name $leaf
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lassign [centre_of [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+                    [expr {$sum_y / $count - [$master getHeight] / 2}]
+}
+foreach inst $new_cells {
+  $inst setPlacementStatus NONE
+}
+place_near_neighbours $block $new_cells
+puts "ECO: [clear_fill_near $block [concat $new_cells $new_registers]] fill cells taken out"
+set statuses [lock_release_cells $block $release]
+detailed_placement
+unlock_release_cells $block $statuses
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Clock, scan enable and chain of the new flip-flops
+# ---------------------------------------------------------------------------
 
 # The scan enable tree ends in buffers named scan_enable_leaf.
 set enable_leaves {}
@@ -319,12 +354,7 @@ foreach entry $eco_registers {
     continue
   }
   set inst [dict get $register_of $name]
-  set gate [$block findInst [database_name $gate_name]]
-  if {$gate eq "NULL"} {
-    utl::error FLW 975 "Clock gate $gate_name of $name is not in the database."
-  }
-
-  set leaf [nearest_net [clock_leaves $gate] $inst]
+  set leaf [dict get $leaf_of $name]
   [$inst findITerm CLK] connect $leaf
   touch $leaf
 
