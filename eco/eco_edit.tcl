@@ -71,7 +71,21 @@ foreach entry $eco_leaves {
       }
     }
     port {
+      # Inputs meet a buffer first, so the cone reads the port's buffered
+      # net, as the release's own logic does.
       set net [[$block findBTerm $name] getNet]
+      set buffered ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set buffered [[$inst findITerm Y] getNet]
+          break
+        }
+      }
+      if {$buffered eq ""} {
+        utl::error FLW 978 "Input port $name has no buffer to read the cone from."
+      }
+      set net $buffered
     }
     macro {
       set net [[[$block findInst [database_name $name]] findITerm $pin] getNet]
