@@ -100,6 +100,42 @@ names  = ["in_data[41]", "in_data[42]", "in_data[43]", "in_data[44]", "in_data[4
 reason = "in_data[63:41] are reserved and ignored, as the interface specification states"
 
 # ---------------------------------------------------------------------------
+# Planted faults of ECO 1
+# ---------------------------------------------------------------------------
+
+# Output checks of the patched bench on the patched copy
+[[fault]]
+patch   = "eco/faults/range_luma_bound.patch"
+command = "make eco-bench-config"
+says    = "out_data 3ae113ad, expected 3ae113ac"
+needs   = ["build/eco/src/rtl/dnr_normalize.sv"]
+
+[[fault]]
+patch   = "eco/faults/range_other_entry.patch"
+command = "make eco-bench-config"
+says    = "out_data 1178bfac, expected 1178bfba"
+needs   = ["build/eco/src/rtl/dnr_normalize.sv"]
+
+[[fault]]
+patch   = "eco/faults/range_transfer_dropped.patch"
+command = "make eco-bench-config"
+says    = "out_data 42de5c2d, expected 440e5c40"
+needs   = ["build/eco/src/rtl/dnr_ring.sv"]
+
+# Ring captures of the patched bench
+[[fault]]
+patch   = "eco/faults/range_capture_bit.patch"
+command = "make eco-bench-config"
+says    = "OUTPUT_RANGE 0 reserved 0, expected HALF_HEIGHT 4 SIGMA2 64 OUTPUT_RANGE 1"
+needs   = ["build/eco/src/rtl/dnr_ring.sv"]
+
+[[fault]]
+patch   = "eco/faults/range_ring_reset.patch"
+command = "make eco-bench-reset_ring"
+says    = "OUTPUT_RANGE 1 reserved 0, expected HALF_HEIGHT 540 SIGMA2 1600 OUTPUT_RANGE 0"
+needs   = ["build/eco/src/rtl/dnr_ring.sv"]
+
+# ---------------------------------------------------------------------------
 # Supply feed at the chip's bumps
 # ---------------------------------------------------------------------------
 
