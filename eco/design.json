@@ -61,18 +61,18 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=sustained",
-      "+test=dense",
-      "+test=overflow",
-      "+test=stripes",
-      "+test=frame",
-      "+test=illegal",
-      "+test=backpressure +seed=1",
-      "+test=config",
-      "+test=stall",
-      "+test=reset_core +verilator+rand+reset+2",
-      "+test=reset_ring +verilator+rand+reset+2",
-      "+test=reset_both +verilator+rand+reset+2"
+      "+test=sustained +case_dir=build/eco/src/tests/cases",
+      "+test=dense +case_dir=build/eco/src/tests/cases",
+      "+test=overflow +case_dir=build/eco/src/tests/cases",
+      "+test=stripes +case_dir=build/eco/src/tests/cases",
+      "+test=frame +case_dir=build/eco/src/tests/cases",
+      "+test=illegal +case_dir=build/eco/src/tests/cases",
+      "+test=backpressure +seed=1 +case_dir=build/eco/src/tests/cases",
+      "+test=config +case_dir=build/eco/src/tests/cases",
+      "+test=stall +case_dir=build/eco/src/tests/cases",
+      "+test=reset_core +verilator+rand+reset+2 +case_dir=build/eco/src/tests/cases",
+      "+test=reset_ring +verilator+rand+reset+2 +case_dir=build/eco/src/tests/cases",
+      "+test=reset_both +verilator+rand+reset+2 +case_dir=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
