@@ -160,6 +160,8 @@ max    = 0
 [[goal]]
 figure = "power_mw"
 max    = 62.0
+
+# ---------------------------------------------------------------------------
 # Planted faults of ECO 1
 # ---------------------------------------------------------------------------
 
