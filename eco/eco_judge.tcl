@@ -41,11 +41,15 @@ foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -end
 }
 close $failing_pins
 
+# Slew and load limits of the libraries and the SDC, clock pins included
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
 set report [open $::env(ECO_VERDICT) w]
-puts $report [format "%s %s %s worst %.1f failing %d below %.1f" $corner $mode $kind $worst $failing $threshold]
+puts $report [format "%s %s %s worst %.1f failing %d below %.1f electrical %d" \
+                $corner $mode $kind $worst $failing $threshold $electrical]
 close $report
-puts [format "ECO judge: %s corner, %s mode, %s worst %.1f ps, %d below %.1f ps" \
-        $corner $mode $kind $worst $failing $threshold]
+puts [format "ECO judge: %s corner, %s mode, %s worst %.1f ps, %d below %.1f ps, %d slew or load violations" \
+        $corner $mode $kind $worst $failing $threshold $electrical]
 
 report_checks -path_delay $check -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay $check -digits 1 -fields {fanout cap slew}

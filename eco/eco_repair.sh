@@ -52,6 +52,11 @@ judge() {
 # The release's worst hold slack in each view lowers the hold threshold
 # below the margin, so that no endpoint ends worse than the release's worst.
 judge release "$release"
+declare -A release_electrical
+for view in slow_func slow_shift fast_func fast_shift; do
+  read -r _ _ _ _ _ _ _ _ _ _ violations < "$work/judge_release_$view.txt"
+  release_electrical[$view]=$violations
+done
 for view in fast_func fast_shift; do
   read -r _ _ _ _ worst _ < "$work/judge_release_$view.txt"
   threshold[$view]=$(awk -v worst="$worst" -v margin="${threshold[$view]}" \
@@ -62,13 +67,19 @@ current=$input
 for round in $(seq 1 "$rounds"); do
   judge "$round" "$current"
 
+  # Setup, and slew and load beyond the release's own count, are judged but
+  # not repaired here, so a miss stops the stage.
   setup_failing=0
-  for mode in func shift; do
-    read -r _ _ _ _ _ _ count _ < "$work/judge_${round}_slow_$mode.txt"
-    setup_failing=$((setup_failing + count))
+  electrical=0
+  for view in slow_func slow_shift fast_func fast_shift; do
+    read -r _ _ _ _ _ _ count _ _ _ violations < "$work/judge_${round}_$view.txt"
+    electrical=$((electrical + violations - release_electrical[$view]))
+    if [ "${view%%_*}" = slow ]; then
+      setup_failing=$((setup_failing + count))
+    fi
   done
-  if [ "$setup_failing" -ne 0 ]; then
-    echo "eco_repair: FAIL, $setup_failing setup endpoints fail in round $round, which this stage does not repair"
+  if [ "$setup_failing" -ne 0 ] || [ "$electrical" -gt 0 ]; then
+    echo "eco_repair: FAIL, round $round has $setup_failing failing setup endpoints and $electrical slew or load violations more than the release, which this stage does not repair"
     exit 1
   fi
 
