@@ -23,6 +23,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include tools/eco.mk
+include eco/signoff.mk
 
 .PHONY: help ci ci-function ci-early lock signoff signoff-checks signoff-check-faults
 
