@@ -25,7 +25,7 @@ include eco/eco.mk
 include tools/eco.mk
 include eco/signoff.mk
 
-.PHONY: help ci ci-function ci-early lock signoff signoff-checks signoff-check-faults
+.PHONY: help ci ci-function ci-early lock signoff signoff-run signoff-checks signoff-check-faults
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -34,7 +34,8 @@ help:
 	@echo "make formal      forwarding and loop adder proofs"
 	@echo "make synth       synthesis and the size table"
 	@echo "make place       floorplan, scan and placement"
-	@echo "make signoff     the whole layout and the full sign-off"
+	@echo "make signoff     both layouts, release 1.1 and ECO 1, and the full sign-off"
+	@echo "make eco-signoff-checks  the own checks on the ECO 1 layout"
 	@echo "make signoff-check-faults  the own checks, each on a bad input"
 
 # ---------------------------------------------------------------------------
@@ -140,10 +141,14 @@ signoff-check-faults: final views
 	$(MAKE) --no-print-directory checks-faults CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF_slow=$(VIEW_SS_RC) CHECK_SPEF_fast=$(VIEW_FF_RC)
 
-# every level from a clean checkout to GDS and the hand-off views, the
-# sign-off command, then the own checks; both run even if one fails
-signoff: final views macro-views
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	exit $$status
+# Both layouts are built from a clean checkout to GDS and the hand-off
+# views, and each is judged by the sign-off command and the own checks,
+# release 1.1 first and then ECO 1 on it. A make of its own takes the goals
+# with -k, so each runs even if another fails, and make -n stays a dry run.
+SIGNOFF_GOALS := signoff-run signoff-checks eco-signoff-run eco-signoff-checks
+
+signoff:
+	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_GOALS)
+
+signoff-run: final views macro-views
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)

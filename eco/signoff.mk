@@ -6,6 +6,9 @@
 # on the ECO's final database, and every output lands under build/eco or a
 # folder of its own, so the release's outputs stay as they are.
 
+ECO_SIGNOFF_CFG := signoff/kamacite_dnr_eco1.toml
+ECO_SIGNOFF_OUT := build/signoff/kamacite_dnr_eco1
+
 # The stock flow's sessions in the ECO's work folder, on the threads of the
 # release's view and report sessions
 ECO_VIEW_MAKE = $(ECO_FLOW_MAKE) NUM_CORES=$(NUM_CORES)
@@ -180,3 +183,12 @@ eco-check-size:
 	@test -f $(ECO_FINAL_NETLIST) || { echo "eco-check-size: FAIL, $(ECO_FINAL_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(ECO_CHECK_BUILD)
 	python3 scripts/cell_count.py $(ECO_FINAL_NETLIST) --liberty $(SYNTH_LIBERTY) | tee $(ECO_CHECK_BUILD)/size.txt
+
+# ---------------------------------------------------------------------------
+# Sign-off runs
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-signoff-run
+
+eco-signoff-run: eco-src eco-synth eco-final eco-views macro-views
+	$(SIGNOFF) run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
