@@ -68,7 +68,7 @@ CI_WORK  := build/ci
 CI_LANES := layout function formal
 
 CI_GOALS_layout   := xcheck place check-floorplan equiv-place ci-early
-CI_GOALS_function := ci-function
+CI_GOALS_function := ci-function eco-src ci-function-eco
 CI_GOALS_formal   := model-check formal formal-fault
 
 # Threads are pinned so that the lanes hold eight cores together: layout 4,

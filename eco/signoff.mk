@@ -188,7 +188,12 @@ eco-check-size:
 # Sign-off runs
 # ---------------------------------------------------------------------------
 
-.PHONY: eco-signoff-run
+.PHONY: eco-signoff-run ci-function-eco
 
 eco-signoff-run: eco-src eco-synth eco-final eco-views macro-views
 	$(SIGNOFF) run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+# function checks of the sign-off command on the patched copy
+ci-function-eco: eco-src macro-views
+	$(SIGNOFF) run $(ECO_SIGNOFF_CFG) --only lock,design,bench \
+	  -j $(CI_FUNCTION_CORES) --out build/signoff/ci-function-eco1
