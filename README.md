@@ -178,12 +178,16 @@ tools/README.rst.
 
 ## Use
 
-    make ci              # the checks run on every landing (CI calls this)
-    make bench           # every testbench run
-    make signoff         # the whole layout and the full sign-off
-    make views           # hand-off views in build/views
-    make check-views     # the views against the routed block
-    make floorplan-image # the floorplan picture of the final layout
+    make ci                 # the checks run on every landing (CI calls this)
+    make bench              # every testbench run
+    make signoff            # both layouts, release 1.1 and ECO 1, and the full sign-off
+    make views              # hand-off views in build/views
+    make check-views        # the views against the routed block
+    make floorplan-image    # the floorplan picture of the final layout
+    make eco-final          # the ECO 1 layout, made on the release 1.1 database
+    make eco-views          # hand-off views of ECO 1 in build/eco/views
+    make eco-route-report   # timing, slew and cells of the ECO 1 layout
+    make eco-signoff-checks # the own checks on the ECO 1 layout
 
 `make signoff` builds every level from a clean checkout, runs the sign-off
 command and then the project's own checks; `make signoff-check-faults` runs
