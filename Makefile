@@ -145,10 +145,13 @@ signoff-check-faults: final views
 # views, and each is judged by the sign-off command and the own checks,
 # release 1.1 first and then ECO 1 on it. A make of its own takes the goals
 # with -k, so each runs even if another fails, and make -n stays a dry run.
-SIGNOFF_GOALS := signoff-run signoff-checks eco-signoff-run eco-signoff-checks
+# SIGNOFF_JOBS=2 runs the two sign-off runs side by side, each on
+# SIGNOFF_J threads and about 15 GB, and the own checks after them.
+SIGNOFF_GOALS := signoff-run eco-signoff-run signoff-checks eco-signoff-checks
+SIGNOFF_JOBS  ?= 1
 
 signoff:
-	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_GOALS)
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_GOALS)
 
 signoff-run: final views macro-views
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)

@@ -128,21 +128,23 @@ update during a transfer, two stripes in flight with different settings,
 and a scan shift and back. No failing case was found there, because each
 output pixel reads its own stripe's table entry and an entry is freed only
 after its stripe's last pixel has left. The findings concern the layout
-and its sign-off. The runs named for E1 and E2 are of the ECO layout, which
-had not been built when these rows were written.
+and its sign-off.
 
 ===  ================================================  ========  ===============================================  ==========================================
 #    Failing case                                      Severity  Fix                                              Covered by
 ===  ================================================  ========  ===============================================  ==========================================
-E1   A new flip-flop on an existing leaf of 26 or 27   serious   After the ECO route, parasitics at each corner   run record eco1_route: hold at FF and
-     flip-flops delays that leaf, so a hold-repaired             and repair of the whole block in rounds (hold    setup at SS by path class beside
-     path into one of them fails at FF although its              at FF, setup at SS, slew, antennas, detailed     route_gates_4, the clock-pin slew
-     data net is untouched, and a repair of touched              route) with unchanged cells locked, until        report, and the count of endpoints whose
-     nets never sees it; the router also moves                   every endpoint meets the release's margins and   slack moved by more than 2 ps (not yet
-     neighbouring wires and clock trunks                         the clock pins' slew meets its limit             run)
+E1   A new flip-flop on an existing leaf of 26 or 27   serious   After the ECO route, every endpoint is judged    run record eco1_route_1: every endpoint at
+     flip-flops delays that leaf, so a hold-repaired             at SS (setup) and FF (hold) in each mode, one    SS and FF in both modes beside
+     path into one of them fails at FF although its              corner and mode a session, with extracted        route_gates_4 by path class (worst of
+     data net is untouched, and a repair of touched              parasitics. Endpoints below zero setup or the    each class unchanged, none failing,
+     nets never sees it; the router also moves                   release's worst hold slack get hold buffers at   852 / 229 endpoints moved by more than
+     neighbouring wires and clock trunks                         the release's 10 ps margin, with every release   2 ps in setup / hold), clock report of
+                                                                 cell locked, then detailed route and antennas,   the ECO layout (worst register clock pin
+                                                                 in rounds until none fails; slew and load        33.7 ps at SS, as released), slew and
+                                                                 beyond the release's count stop the stage        load count of every view
 E2   ``[frozen]`` compares cells, nets, clock tree,    minor     ``[frozen]`` keeps ports, pins, pin order and    the project's floorplan and views checks
      placement, pins, outline and wires on listed                outline; the M7 bands, keep-outs and routing     on the ECO layout, run by make signoff
-     layers, not blockages, so it cannot hold the M7             layers are held by the project's floorplan and   (not yet run)
+     layers, not blockages, so it cannot hold the M7             layers are held by the project's floorplan and   (run record eco1_signoff)
      bands, and listing M7 fails on any legal M7                 views checks on the ECO database
      wire that the ECO moves
 E3   The ECO's targets (cells added, cells moved,      minor     None to the plan. A late change's targets are    none to the plan; the targets stand in
