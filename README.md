@@ -13,34 +13,99 @@ one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
 ## Status
 
-**Release 1.1 is signed off at commit 7bc48ae.** Release 1.0 stays signed
-off at commit 091e0bc. Release 1.1 keeps 1.0's function, interfaces,
-memories, outline, pins, M7 bands and bump points and every limit, and
-recovers power and cell area with register-group clock gates
-(specification, sections 2.11 and 4). On its layout route_gates_4 the
-sign-off command with the release bars gave SIGNOFF PASS, 30 checks passed,
-nothing open, record 19 of 19 (run record release_1_1). A fresh clone of
-commit 7bc48ae with an empty build folder and an empty HOME rebuilt the
-same layout and ran `make signoff SIGNOFF_FLAGS=--release` end to end with
-the same verdict, and the own checks passed (release_1_1, section 5). The
-figures of this README come from the layout built at commit 7bc48ae, in
-the runs named below.
+**Release 1.2 (ECO 1) is in sign-off; release 1.1 stays signed off at
+commit 7bc48ae and release 1.0 at commit 091e0bc.** Release 1.2 adds one
+configuration field, OUTPUT_RANGE in ring bit 30, which clamps every output
+pixel to narrow-range YCbCr (Y 64 to 940, Cb and Cr 64 to 960; interface
+specification, sections 2.2 and 3.2). With the field clear, release 1.2 is
+release 1.1 bit for bit. It is made as an ECO on the routed release 1.1
+database (specification, section 8): the release's RTL, tests and scripts
+are unchanged, the RTL, model and bench changes are patches in eco/ that
+make applies to a copy, and a make stage edits the release's routed
+database. `make` still rebuilds release 1.1 unchanged (same final DEF
+SHA-256 2a0b5086... as route_gates_4).
 
-The main figures of the two releases are given below.
+The ECO layout (run record eco1_route_1) adds 78 cells, removes 23 and
+moves or resizes no release cell. The whole sign-off run of the ECO
+configuration with --record is run record eco1_signoff. The figures of
+this README come from the layouts built at commit {COMMIT}, in the runs
+named below.
 
-| Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) |
-|---|---|---|
-| Commit | 091e0bc | 7bc48ae |
-| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
-| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW |
-| Synthesized cells | 113,388 | 90,850 |
-| Placed cells | 132,053 | 105,246 |
-| Hold buffers | 11,454 | 8,060 |
-| Utilisation of the same outline | 57.3% | 51.6% |
-| Setup at SS, func | +33.3 ps | +44.8 ps |
-| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps |
-| Static IR drop, worst rail | 0.86% | 1.00% |
-| Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+The main figures of the three releases are given below.
+
+| Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (eco1_signoff) |
+|---|---|---|---|
+| Commit | 091e0bc | 7bc48ae | {COMMIT} |
+| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | {VERDICT} |
+| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW | {POWER} |
+| Synthesized cells | 113,388 | 90,850 | 90,873 (trial; the layout takes only the ECO's cones) |
+| Placed cells | 132,053 | 105,246 | 105,301 |
+| Hold buffers | 11,454 | 8,060 | 8,063 |
+| Utilisation of the same outline | 57.3% | 51.6% | 51.6% |
+| Setup at SS, func | +33.3 ps | +44.8 ps | {SETUP} |
+| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps | {HOLD} |
+| Static IR drop, worst rail | 0.86% | 1.00% | {IR} |
+| Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | {MUTANTS} |
+
+### ECO 1 targets
+
+The ECO's targets stand as goals in its own sign-off configuration
+(signoff/kamacite_dnr_eco1.toml), beside the block's locked limits, which it
+includes unchanged. Each is given below with its figure and run.
+
+| Target | Release 1.1 | ECO 1 target | ECO 1 measured | Run |
+|---|---|---|---|---|
+| Cells added | - | at most 1,000 | 78 (69 cone cells, 6 flip-flops, 3 hold buffers) | eco1_signoff, frozen |
+| Release cells moved | - | 0 | 0 (none resized, 23 removed) | eco1_signoff, frozen |
+| Ports, pins, pin order, outline | route_gates_4 | unchanged | unchanged, and the clock tree but for the 6 new sinks | eco1_signoff, frozen |
+| M7 bands, keep-outs, routing layers | route_gates_4 | unchanged | {FLOORPLAN} | make eco-signoff-checks, floorplan and views checks |
+| Power at TT, sustained, OUTPUT_RANGE clear | 61.5 mW | at most 62.0 mW | {POWER} | eco1_signoff, power |
+| Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | {RELEASE} | {RELEASE_RUN} |
+| Aggregation loop, no exception | +227.4 ps SS | slack >= 0 | {LOOP} | make eco-signoff-checks, loop slack |
+| Throughput | 24 cycles per block | 24 | 24 | eco1_signoff, goals |
+| SLVT share | 3.5% | at most 32% | {SLVT} | make eco-signoff-checks, size script |
+
+The trial synthesis of the patched RTL gave 90,873 cells, proved equal to
+the patched RTL, with 169 changed and 6 new registers whose cones hold 69
+cells (run record eco1_trial). The ECO judged every endpoint of the block
+at SS and FF in both modes after its route, and the worst slack of every
+path class equals the release's (run record eco1_route_1, section 4;
+design review, E1).
+
+### Open
+
+These items stand, and are stated by the sign-off command or by the run
+records. signoff/pending holds no row.
+
+{ECO_OPEN}- Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
+  between registers on two group gates, where 1.0 had 221. By estimate
+  only 51 of them are needed at zero slack, so the flow's 10 ps repair
+  margin buys the rest; no other fix was tried (run records hold_gates_4
+  and route_gates_2).
+- The DRC deck samples windows. 29 draws on route_gates_4, all clean,
+  cover 419 of its 486 windows; every window with more than 200 standard
+  cells was checked. Of the 67 never drawn, 50 hold no standard cell (34
+  of them inside or partly under a macro, which the deck takes as a black
+  box) and 17 hold 1 to 135 cells. The draw reaches windows with few cells
+  seldom; how it draws was not looked into (run record drc_seeds).
+- The aggregation loop's thinnest margin is the write port hold at FF,
+  +11.4 ps in bank 2, below 1.0's +12.6 ps, and it rests on the
+  typical-only macro view. Synthesis joins the four per-field copies of
+  each bank's halving decision into one net of about 70 loads, so the
+  copies that the RTL keeps do not reach the netlist (loop-margin note,
+  sections 3 to 5).
+- Every macro slack, and the macros' share of power and IR drop, rests on
+  typical-only macro views and is an estimate.
+- The rtl check leaves about 1,300 of 89,000 compare points to 20,000
+  random cycles (1,291 of 89,121 in release_1_1, 1,304 of 89,139 in
+  eco1_signoff), and the rtl and equiv checks compare with scan_en = 0
+  only. Scan shift is checked by the project's own flush of all nine
+  chains.
+- The kit has no LVS deck, so LVS traces metal to the cells' pins only.
+- The locked cell plan (104,000 cells, of which the size check allows up
+  to 1.5 times) is about twice the requirements' 52,000; release 1.1
+  synthesizes to 90,850 cells by the size check. The specification
+  (section 7) gives the reasons; the plan is left as locked.
 
 ### Release 1.1 targets
 
@@ -61,40 +126,6 @@ dropped, because synthesis keeps register polarity under the settings that
 let the checks pair registers by name (run record synth_polarity). The
 hold buffers of 1.1 are split by path class at FF beside 1.0's in run
 record hold_gates_4 (design review, V1).
-
-### Open
-
-These items stand, and are stated by the sign-off command or by the run
-records. signoff/pending holds no row.
-
-- Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
-  between registers on two group gates, where 1.0 had 221. By estimate
-  only 51 of them are needed at zero slack, so the flow's 10 ps repair
-  margin buys the rest; no other fix was tried (run records hold_gates_4
-  and route_gates_2).
-- The DRC deck samples windows. 29 draws on route_gates_4, all clean,
-  cover 419 of its 486 windows; every window with more than 200 standard
-  cells was checked. Of the 67 never drawn, 50 hold no standard cell (34
-  of them inside or partly under a macro, which the deck takes as a black
-  box) and 17 hold 1 to 135 cells. The draw reaches windows with few cells
-  seldom; how it draws was not looked into (run record drc_seeds).
-- The aggregation loop's thinnest margin is the write port hold at FF,
-  +11.4 ps in bank 2, below 1.0's +12.6 ps, and it rests on the
-  typical-only macro view. Synthesis joins the four per-field copies of
-  each bank's halving decision into one net of about 70 loads, so the
-  copies that the RTL keeps do not reach the netlist (loop-margin note,
-  sections 3 to 5).
-- Every macro slack, and the macros' share of power and IR drop, rests on
-  typical-only macro views and is an estimate.
-- The rtl check leaves 1,291 of 89,121 compare points to 20,000 random
-  cycles, and the rtl and equiv checks compare with scan_en = 0 only
-  (release_1_1). Scan shift is checked by the project's own flush of all
-  nine chains.
-- The kit has no LVS deck, so LVS traces metal to the cells' pins only.
-- The locked cell plan (104,000 cells, of which the size check allows up
-  to 1.5 times) is about twice the requirements' 52,000; release 1.1
-  synthesizes to 90,850 cells by the size check. The specification
-  (section 7) gives the reasons; the plan is left as locked.
 
 ### Release 1.0
 
