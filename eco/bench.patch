@@ -478,16 +478,17 @@ diff -ruN a/tb/kamacite_dnr_tb.sv b/tb/kamacite_dnr_tb.sv
        ring_update_now();
        ring_idle();
        poll_core_ready(value, {when, ", after a ring reset"}, captured);
-@@ -1207,6 +1344,85 @@
+@@ -1207,6 +1344,84 @@
      sweep_index++;
    endtask
  
 +  // Scan shift in mid-stripe, then functional mode again through both
-+  // resets at their minimum length, with scan_en falling inside them. The
-+  // RTL has no chains, so the ring controls take random values during the
-+  // shift instead, which leaves the ring and any transfer in some state that
-+  // the resets must clear. Output words taken during the shift are not
-+  // checked.
++  // resets at their minimum length. scan_en falls before the resets start,
++  // because in the laid-out netlist every flip-flop shifts instead of
++  // resetting while it is high. The RTL has no chains, so the ring controls
++  // take random values during the shift instead, which leaves the ring and
++  // any transfer in some state that the resets must clear. Output words
++  // taken during the shift are not checked.
 +  task automatic scan_and_return(input int seq);
 +    logic [31:0] value;
 +    logic [31:0] captured;
@@ -520,17 +521,15 @@ diff -ruN a/tb/kamacite_dnr_tb.sv b/tb/kamacite_dnr_tb.sv
 +      ring_step(bits[0], bits[1], bits[2], bits[3], bit_out);
 +    end
 +    ring_idle();
++    @(negedge clk);
++    scan_en = 1'b0;
 +
-+    // both resets, scan_en falling in the middle while clk is high
++    // both resets, in functional mode
 +    start = nudge($realtime + CFG_PERIOD);
 +    fork
 +      reset_pulse(start, RESET_BOTH);
 +    join_none
 +    wait (rst_n === 1'b0 && cfg_rst_n === 1'b0);
-+    #(reset_length / 2.0);
-+    @(posedge clk);
-+    #(clk_period / 4.0);
-+    scan_en = 1'b0;
 +    core_resets++;
 +    ring_resets++;
 +    if (mid)
@@ -564,7 +563,7 @@ diff -ruN a/tb/kamacite_dnr_tb.sv b/tb/kamacite_dnr_tb.sv
    // The core has waited through the longer ring reset, so the first
    // capture shows the reset values with CORE_READY still low.
    task automatic check_core_waiting();
-@@ -1215,7 +1431,7 @@
+@@ -1215,7 +1430,7 @@
  
      when = $sformatf("first capture after a ring reset %0.1f ns longer than the core reset", ring_hold);
      ring_read(config_value(0), captured);
@@ -573,7 +572,7 @@ diff -ruN a/tb/kamacite_dnr_tb.sv b/tb/kamacite_dnr_tb.sv
      if (captured[CORE_READY_BIT] !== 1'b0)
        bench_error($sformatf("%s: CORE_READY high before the ring has sent a configuration", when));
      else
-@@ -1233,7 +1449,9 @@
+@@ -1233,7 +1448,9 @@
      while (seq < playlist_length) begin
        while (first_sent_seq < seq - 1)
          @(negedge clk);
@@ -584,7 +583,7 @@ diff -ruN a/tb/kamacite_dnr_tb.sv b/tb/kamacite_dnr_tb.sv
            (reset_kind == RESET_RING || sweep_index == 0 || checked_since_reset >= 1)) begin
          reset_during_transfer(seq);
          if (sweep_index == sweep_points)
-@@ -1305,6 +1523,25 @@
+@@ -1305,6 +1522,25 @@
        $display("CHECKED status cleared by CLEAR_STATUS");
    endtask
  
@@ -610,7 +609,7 @@ diff -ruN a/tb/kamacite_dnr_tb.sv b/tb/kamacite_dnr_tb.sv
    task automatic check_holds();
      $display("CHECKED output held %0d times, %0d of them backing the input up for %0d cycles",
               holds, holds_backed_up, BACKUP_CYCLES);
-@@ -1396,6 +1633,7 @@
+@@ -1396,6 +1632,7 @@
        bench_error("sustained stripe never completed");
      if (stall_test)
        check_holds();
