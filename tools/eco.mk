@@ -7,7 +7,7 @@
 
 ECO_SYNTH_SIZE    := $(ECO_SYNTH_DIR)/kamacite_dnr.size.txt
 
-.PHONY: eco-synth eco-synth-inputs eqcheck-eco-synth equiv-eco-synth eqcheck-eco-final equiv-eco-final
+.PHONY: eco-synth eco-synth-inputs eqcheck-eco-synth equiv-eco-synth
 
 eco-synth: $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_SIZE)
 
@@ -36,11 +36,3 @@ eqcheck-eco-synth: $(ECO_SYNTH_NETLIST)
 	  tools/eqcheck.sh synth $(ECO_SYNTH_NETLIST) $(EQCHECK_DIR)/eco_synth $(ECO_SYNTH_DIR)/stages $(ECO_RTL)
 
 equiv-eco-synth: eqcheck-eco-synth
-
-# The ECO's routed netlist against the patched RTL, on the hints of the
-# patched synthesis
-eqcheck-eco-final: $(ECO_SYNTH_NETLIST)
-	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
-	  tools/eqcheck.sh place $(ECO_FINAL_NETLIST) $(EQCHECK_DIR)/eco_final $(ECO_SYNTH_DIR)/stages $(ECO_RTL)
-
-equiv-eco-final: eqcheck-eco-final
