@@ -145,7 +145,7 @@ eco-signoff-checks: eco-final eco-views $(VIEW_LEF) $(ECO_BANDS_DEF) $(ECO_SYNTH
 	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-check-pins || status=1; \
-	$(MAKE) --no-print-directory equiv-eco-final || status=1; \
+	$(MAKE) --no-print-directory equiv-eco-synth || status=1; \
 	$(MAKE) --no-print-directory eco-check-size || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco-signoff-checks: FAIL, see the lines above"; exit 1; fi; \
 	echo "eco-signoff-checks: PASS"
