@@ -116,9 +116,10 @@ of the block carries the field from the ring to the input unit.
 4. Endpoint slack beside the release
 ====================================
 
-Every endpoint was timed on both layouts, each with its own extraction, at
-SS for setup and FF for hold in both modes (``scripts/endpoint_slack.tcl``,
-compared by ``scripts/eco_slack_compare.py``). The worst slack of every
+Every endpoint was timed on both layouts, each with its hand-off SPEF, at
+SS for setup and FF for hold in both modes (``make eco-slack-compare``,
+which runs ``scripts/endpoint_slack.tcl`` in one session per layout, corner
+and mode and compares by ``scripts/eco_slack_compare.py``). The worst slack of every
 path class is that of the release, and no endpoint fails.
 
 ==========================  =========  =========  ==========  =========
