@@ -19,5 +19,5 @@ signoff_gates_3,2026-12-25,e1a0883,sign-off,0.0,0.0,3.3,1,0,105966,22981.7,whole
 route_gates_4,2026-12-25,56c8253,GDS,0.0,0.0,7.2,0,0,105246,23080.8,arrays written from several group clocks held in registers of one clock each so the sign-off rtl check reads them; 8060 hold buffers
 signoff_gates_4,2026-12-25,56c8253,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,whole sign-off run with --record on route_gates_4: SIGNOFF PASS, 28 checks pass; power 61.5 mW; rtl passes on the one-clock arrays
 release_1_1,2026-12-25,7bc48ae,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,sign-off run with the release bars on route_gates_4: SIGNOFF PASS, 30 checks pass, nothing open, record 19 of 19; clean-checkout make signoff with the release bars gives the same layout and verdict
-eco1_route_1,2026-12-25,14e42c2,GDS,0.0,0.0,7.2,0,0,105301,18432.6,ECO 1 on the routed release 1.1 database: 78 cells added, 23 removed, none moved; judge of every endpoint per corner and mode, one hold endpoint mended by 3 buffers; worst slack of every path class as released
-eco1_signoff_1,2026-12-25,90f4659,sign-off,0.0,0.0,3.8,0,0,105301,18432.6,whole sign-off run of the ECO configuration with --record: SIGNOFF FAIL on gatesim alone (reset_both of the patched bench held scan_en high into the resets); power 61.506 mW; frozen and goals pass
+eco1_route_1,2026-12-25,14e42c2,GDS,0.0,0.0,7.2,0,0,105301,22918.0,ECO 1 on the routed release 1.1 database: 78 cells added, 23 removed, none moved; judge of every endpoint per corner and mode, one hold endpoint mended by 3 buffers; worst slack of every path class as released
+eco1_signoff_1,2026-12-25,90f4659,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,whole sign-off run of the ECO configuration with --record: SIGNOFF FAIL on gatesim alone (reset_both of the patched bench held scan_en high into the resets); power 61.506 mW; frozen and goals pass

@@ -13,8 +13,8 @@ one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
 ## Status
 
-**Release 1.2 (ECO 1) is in sign-off; release 1.1 stays signed off at
-commit 7bc48ae and release 1.0 at commit 091e0bc.** Release 1.2 adds one
+**Release 1.2 (ECO 1) is not signed off yet; release 1.1 stays signed off
+at commit 7bc48ae and release 1.0 at commit 091e0bc.** Release 1.2 adds one
 configuration field, OUTPUT_RANGE in ring bit 30, which clamps every output
 pixel to narrow-range YCbCr (Y 64 to 940, Cb and Cr 64 to 960; interface
 specification, sections 2.2 and 3.2). With the field clear, release 1.2 is
@@ -26,26 +26,30 @@ database. `make` still rebuilds release 1.1 unchanged (same final DEF
 SHA-256 2a0b5086... as route_gates_4).
 
 The ECO layout (run record eco1_route_1) adds 78 cells, removes 23 and
-moves or resizes no release cell. The whole sign-off run of the ECO
-configuration with --record is run record eco1_signoff. The figures of
-this README come from the layouts built at commit {COMMIT}, in the runs
-named below.
+moves or resizes no release cell. The whole sign-off runs of the ECO
+configuration with --record are run record eco1_signoff: the first failed
+only its gate simulation, on a fault of the patched bench's scan step,
+which was mended; {RUN2}. The run with the release bars, the clean-checkout
+`make signoff` over both layouts, and the synchronizer order in the scan
+chains (see Open) are still to do, so release 1.2 is not signed off. The
+figures of this README come from the layouts built at commit {COMMIT}, in
+the runs named below.
 
 The main figures of the three releases are given below.
 
 | Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (eco1_signoff) |
 |---|---|---|---|
-| Commit | 091e0bc | 7bc48ae | {COMMIT} |
+| Commit | 091e0bc | 7bc48ae | {COMMIT} (layout of eco1_route_1) |
 | Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | {VERDICT} |
-| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW | {POWER} |
+| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW | 61.5 mW (61.506), macros 25.5 mW |
 | Synthesized cells | 113,388 | 90,850 | 90,873 (trial; the layout takes only the ECO's cones) |
 | Placed cells | 132,053 | 105,246 | 105,301 |
-| Hold buffers | 11,454 | 8,060 | 8,063 |
+| Hold buffers | 11,454 | 8,060 | 8,060 and 3 more from the ECO |
 | Utilisation of the same outline | 57.3% | 51.6% | 51.6% |
-| Setup at SS, func | +33.3 ps | +44.8 ps | {SETUP} |
-| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps | {HOLD} |
-| Static IR drop, worst rail | 0.86% | 1.00% | {IR} |
-| Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | {MUTANTS} |
+| Setup at SS, func | +33.3 ps | +44.8 ps | +44.8 ps |
+| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps | +3.8 / +4.6 ps |
+| Static IR drop, worst rail | 0.86% | 1.00% | 1.00% |
+| Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
 ### ECO 1 targets
 
@@ -58,10 +62,10 @@ includes unchanged. Each is given below with its figure and run.
 | Cells added | - | at most 1,000 | 78 (69 cone cells, 6 flip-flops, 3 hold buffers) | eco1_signoff, frozen |
 | Release cells moved | - | 0 | 0 (none resized, 23 removed) | eco1_signoff, frozen |
 | Ports, pins, pin order, outline | route_gates_4 | unchanged | unchanged, and the clock tree but for the 6 new sinks | eco1_signoff, frozen |
-| M7 bands, keep-outs, routing layers | route_gates_4 | unchanged | {FLOORPLAN} | make eco-signoff-checks, floorplan and views checks |
-| Power at TT, sustained, OUTPUT_RANGE clear | 61.5 mW | at most 62.0 mW | {POWER} | eco1_signoff, power |
-| Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | {RELEASE} | {RELEASE_RUN} |
-| Aggregation loop, no exception | +227.4 ps SS | slack >= 0 | {LOOP} | make eco-signoff-checks, loop slack |
+| M7 bands, keep-outs, routing layers | route_gates_4 | unchanged | unchanged; the same floorplan check fails on the synchronizer order, as on release 1.1's final layout (Open) | make eco-signoff-checks, floorplan and views checks |
+| Power at TT, sustained, OUTPUT_RANGE clear | 61.5 mW | at most 62.0 mW | 61.506 mW (macros 25.5) | eco1_signoff, power and goals |
+| Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | not run yet; {RUN2_SHORT} | eco1_signoff |
+| Aggregation loop, no exception | +261.7 / +39.6 ps SS, +590.4 / +13.3 ps FF (setup / hold) | slack >= 0 | the same | make eco-signoff-checks, loop slack |
 | Throughput | 24 cycles per block | 24 | 24 | eco1_signoff, goals |
 | SLVT share | 3.5% | at most 32% | {SLVT} | make eco-signoff-checks, size script |
 
@@ -77,7 +81,20 @@ design review, E1).
 These items stand, and are stated by the sign-off command or by the run
 records. signoff/pending holds no row.
 
-{ECO_OPEN}- Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
+- The project's floorplan check, run on the ECO layout (finding E2),
+  fails one item: four synchronizer first stages (u_rst_n_sync,
+  u_cfg_rst_n_sync, u_ring.u_request_sync, u_ring.u_ring_reset_sync) are
+  followed in their scan chains by another flip-flop instead of their
+  second stage, so each first stage drives one more scan input. The
+  release 1.1 final layout has the same four links, made by the chain
+  restitch of its clock tree step; the release's floorplan check ran on the
+  placed layout only and did not see them. The ECO keeps them as released.
+  The fix planned is a relink of these four chain positions in the ECO
+  stage, followed by new sign-off runs (signoff/pending,
+  eco_floorplan_synchronizers).
+- Release 1.2 still needs the sign-off run with the release bars and the
+  clean-checkout `make signoff` over both layouts, which were not run.
+- Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
   between registers on two group gates, where 1.0 had 221. By estimate
   only 51 of them are needed at zero slack, so the flow's 10 ps repair
   margin buys the rest; no other fix was tried (run records hold_gates_4
@@ -195,7 +212,8 @@ loop-margin note are in doc/.
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts |
 | scripts/ | the project's own checks (size and Vt share, floorplan, scan shift, four-state reset, loop slack, clock tree, hand-off views), bump feed points, the macro power views of the sign-off, the pin table and the floorplan picture |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| eco/ | ECO 1: the RTL, model and bench patches, the range cases, planted faults, the patched copy's design description, and the ECO stage's make rules and layout scripts |
+| signoff/ | sign-off configurations of release 1.1 and ECO 1, locked limits and the pending list |
 | runs/ | run table and run records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
