@@ -1030,19 +1030,28 @@ and saves the result as a database of its own. Its steps are:
    new ones, are found by comparing it with the netlist of release 1.1.
 2. The fan-in cones of those registers are copied from the new netlist
    into the routed database, and gates left without a load are swept.
-3. The new cells are placed with every unchanged cell locked.
-4. Each new flip-flop is a scan flip-flop, stitched into the chain of its
-   own clock domain next to where it lands. The ``cfg_clk`` flip-flops join
-   chain 8 and the ``clk`` flip-flops one of chains 0 to 7.
-5. Each new flip-flop is clocked from the nearest leaf of its own clock
-   gate's tree.
+3. The new cells are placed with every unchanged cell locked. Fill cells
+   are taken out only around the new cells, and the gaps are filled again
+   at the end.
+4. Each new flip-flop is clocked from the leaf of its own clock gate's
+   tree nearest to where its data pull it, and then moves among that
+   leaf's flip-flops, so that its clock wire is as short as theirs.
+5. Each new flip-flop is a scan flip-flop, stitched into the chain of its
+   own clock domain ahead of the nearest flip-flop of that chain. The
+   ``cfg_clk`` flip-flops join chain 8 and the ``clk`` flip-flops one of
+   chains 0 to 7. A cone reads an input port through the port's buffer.
 6. Global routing runs incrementally, with the wires of the touched nets
-   removed and routed again.
-7. Parasitics are extracted at each corner, and the whole block is
-   repaired in rounds (hold at FF, setup at SS, slew, antennas, detailed
-   routing), with unchanged cells locked and new buffers placed in the
-   gaps, until every endpoint meets the release's margins and the slew at
-   every clock pin meets its limit at the slow corner.
+   removed and routed again, and detailed routing follows.
+7. The whole block is judged at SS (setup) and FF (hold) in each mode, one
+   corner and mode a session with extracted parasitics, as the routed
+   reports and sign-off time it. An endpoint fails below zero setup slack,
+   or below the release's worst hold slack of that view or the release's
+   10 ps repair margin, whichever is lower, and slew and load violations
+   beyond the release's count stop the stage. Failing endpoints get hold
+   buffers at the release's margin, with every release cell locked and
+   only the nets into those endpoints open to buffering, then detailed
+   routing and antenna repair, and the block is judged again, in rounds
+   until none fails.
 8. Fill, GDS and the hand-off views close the stage.
 
 Repair is judged on the whole block, not on the touched nets. A new
