@@ -130,5 +130,23 @@ proved by the sign-off's equiv and rtl checks.
 4. Second run
 =============
 
-The second whole run with --record, at commit dc24ea5 on the same layout,
-was started at 15:06 (output folder build/signoff/eco1_record_2).
+The second whole run with --record, at commit dc24ea5 on the same layout
+(final DEF SHA-256 44357eb4...), took 2 h 15 min beside the own checks
+and CI runs:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 7265 s
+    PASS  drc          3 of 3 items passed, 7554 s
+    PASS  mutants      2 of 2 items passed, 7684 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 359 s
+    SIGNOFF PASS kamacite_dnr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every figure of section 2 came out the same (power 61.506 mW, setup
++44.8 / +568.7 ps, hold +3.8 / +4.6 ps, 78 cells added, 0 moved). The run
+wrote the configuration's 17 recorded figures to runs/signoff.csv.
+
+Not run yet: the sign-off run with the release bars, which compares the
+recorded figures, and the clean-checkout ``make signoff`` over both
+layouts. The synchronizer order of section 3 stays open.

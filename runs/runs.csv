@@ -21,3 +21,4 @@ signoff_gates_4,2026-12-25,56c8253,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,whole
 release_1_1,2026-12-25,7bc48ae,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,sign-off run with the release bars on route_gates_4: SIGNOFF PASS, 30 checks pass, nothing open, record 19 of 19; clean-checkout make signoff with the release bars gives the same layout and verdict
 eco1_route_1,2026-12-25,14e42c2,GDS,0.0,0.0,7.2,0,0,105301,22918.0,ECO 1 on the routed release 1.1 database: 78 cells added, 23 removed, none moved; judge of every endpoint per corner and mode, one hold endpoint mended by 3 buffers; worst slack of every path class as released
 eco1_signoff_1,2026-12-25,90f4659,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,whole sign-off run of the ECO configuration with --record: SIGNOFF FAIL on gatesim alone (reset_both of the patched bench held scan_en high into the resets); power 61.506 mW; frozen and goals pass
+eco1_signoff_2,2026-12-25,dc24ea5,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,second whole sign-off run of the ECO configuration with --record after the bench's scan step was mended: SIGNOFF PASS, 30 checks; power 61.506 mW; 78 cells added, 0 moved

@@ -29,18 +29,18 @@ The ECO layout (run record eco1_route_1) adds 78 cells, removes 23 and
 moves or resizes no release cell. The whole sign-off runs of the ECO
 configuration with --record are run record eco1_signoff: the first failed
 only its gate simulation, on a fault of the patched bench's scan step,
-which was mended; {RUN2}. The run with the release bars, the clean-checkout
+which was mended; the second, after the mend, gave SIGNOFF PASS with 30 checks passed (eco1_signoff, section 4). The run with the release bars, the clean-checkout
 `make signoff` over both layouts, and the synchronizer order in the scan
 chains (see Open) are still to do, so release 1.2 is not signed off. The
-figures of this README come from the layouts built at commit {COMMIT}, in
+figures of this README come from the layouts built at commit f9a6d45, in
 the runs named below.
 
 The main figures of the three releases are given below.
 
 | Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (eco1_signoff) |
 |---|---|---|---|
-| Commit | 091e0bc | 7bc48ae | {COMMIT} (layout of eco1_route_1) |
-| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | {VERDICT} |
+| Commit | 091e0bc | 7bc48ae | f9a6d45 (layout of eco1_route_1) |
+| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with --record (not yet with the release bars) |
 | Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW | 61.5 mW (61.506), macros 25.5 mW |
 | Synthesized cells | 113,388 | 90,850 | 90,873 (trial; the layout takes only the ECO's cones) |
 | Placed cells | 132,053 | 105,246 | 105,301 |
@@ -64,10 +64,10 @@ includes unchanged. Each is given below with its figure and run.
 | Ports, pins, pin order, outline | route_gates_4 | unchanged | unchanged, and the clock tree but for the 6 new sinks | eco1_signoff, frozen |
 | M7 bands, keep-outs, routing layers | route_gates_4 | unchanged | unchanged; the same floorplan check fails on the synchronizer order, as on release 1.1's final layout (Open) | make eco-signoff-checks, floorplan and views checks |
 | Power at TT, sustained, OUTPUT_RANGE clear | 61.5 mW | at most 62.0 mW | 61.506 mW (macros 25.5) | eco1_signoff, power and goals |
-| Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | not run yet; {RUN2_SHORT} | eco1_signoff |
+| Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | not run yet; SIGNOFF PASS of every check with --record | eco1_signoff |
 | Aggregation loop, no exception | +261.7 / +39.6 ps SS, +590.4 / +13.3 ps FF (setup / hold) | slack >= 0 | the same | make eco-signoff-checks, loop slack |
 | Throughput | 24 cycles per block | 24 | 24 | eco1_signoff, goals |
-| SLVT share | 3.5% | at most 32% | {SLVT} | make eco-signoff-checks, size script |
+| SLVT share | 3.5% | at most 32% | 3.5% (3,668 of 105,301 cells) | make eco-signoff-checks, size script |
 
 The trial synthesis of the patched RTL gave 90,873 cells, proved equal to
 the patched RTL, with 169 changed and 6 new registers whose cones hold 69
@@ -250,8 +250,9 @@ The test command is `make ci`. It runs the sign-off command's function
 checks (lock, design, bench, coverage, mutants), the model's self-check, the
 proofs and their planted faults, synthesis and the flow through placement
 with the floorplan check, equivalence of the placed netlist with the RTL,
-the sign-off command's early check on the placed layout, and the four-state
-reset check.
+the sign-off command's early check on the placed layout, the four-state
+reset check, and the lock, design and bench checks of the ECO 1
+configuration on the patched copy.
 
 `make ci` runs these checks in three lanes side by side. Each lane is a
 make of its own that takes its goals in order, and only the layout lane
@@ -261,7 +262,7 @@ pinned so that the lanes together hold 8 of the machine's 15 cores:
 | Lane | Goals in order | Threads |
 |---|---|---|
 | layout | four-state reset check, synthesis, floorplan and placement, floorplan check, equivalence, early sign-off | 4 |
-| function | sign-off function checks | 3 |
+| function | sign-off function checks, then the ECO's patched copy and its lock, design and bench checks | 3 |
 | formal | model self-check, proofs, planted faults | 1 |
 
 Each lane writes its output to build/ci/LANE.log. When every lane has
@@ -303,4 +304,9 @@ the total.
 
 A fresh clone of commit 9a62075 with an empty HOME passed `.ci/run` in
 16 min 32 s (layout lane 990 s, function 725 s, formal 662 s) while a
-whole sign-off run held four other cores and 20 GB.
+whole sign-off run held four other cores and 20 GB. With ECO 1, the
+function lane also builds the ECO's patched copy and runs the sign-off
+command's lock, design and bench checks on it; a fresh clone of commit
+3442a09 with an empty HOME passed `.ci/run` in 13 min 22 s (layout lane
+801 s, function 768 s, formal 557 s) beside a whole sign-off run of four
+threads.
