@@ -109,7 +109,7 @@ ECO_FINAL_DEF     := $(ECO_FINAL_DIR)/kamacite_dnr.def
 ECO_FINAL_GDS     := $(ECO_FINAL_DIR)/kamacite_dnr.gds
 ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/kamacite_dnr.v
 
-STAMP_INPUTS_eco_edit   := eco/eco_edit.tcl eco/eco_common.tcl
+STAMP_INPUTS_eco_edit   := eco/eco_edit.tcl eco/eco_chains.tcl eco/eco_common.tcl
 STAMP_INPUTS_eco_repair := eco/eco_repair.sh eco/eco_repair.tcl eco/eco_judge.tcl eco/eco_fill.tcl eco/eco_common.tcl
 
 .PHONY: eco-edit eco-layout eco-final

@@ -400,6 +400,8 @@ foreach entry $eco_registers {
 }
 close $report
 
+source [file join [file dirname [info script]] eco_chains.tcl]
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -155,7 +155,7 @@ eco-check-views:
 
 # The netlist that the ECO placed is the patched synthesis, whose cells
 # give the utilization.
-eco-check-floorplan:
+eco-check-floorplan: $(ECO_BANDS_DEF)
 	python3 scripts/check_floorplan.py --def $(ECO_BANDS_DEF) --config flow/config.mk \
 	  --netlist $(ECO_SYNTH_NETLIST)
 
