@@ -1040,6 +1040,11 @@ and saves the result as a database of its own. Its steps are:
    own clock domain ahead of the nearest flip-flop of that chain. The
    ``cfg_clk`` flip-flops join chain 8 and the ``clk`` flip-flops one of
    chains 0 to 7. A cone reads an input port through the port's buffer.
+   Each synchronizer's second stage is then linked into its chain right
+   behind its first stage, so that a first stage drives only its second
+   stage. The chain restitch of the release's clock tree step had put
+   another flip-flop behind some first stages; the stage moves those
+   second stages back and reports each one it moves.
 6. Global routing runs incrementally, with the wires of the touched nets
    removed and routed again, and detailed routing follows.
 7. The whole block is judged at SS (setup) and FF (hold) in each mode, one

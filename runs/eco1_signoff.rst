@@ -147,6 +147,81 @@ Every figure of section 2 came out the same (power 61.506 mW, setup
 +44.8 / +568.7 ps, hold +3.8 / +4.6 ps, 78 cells added, 0 moved). The run
 wrote the configuration's 17 recorded figures to runs/signoff.csv.
 
-Not run yet: the sign-off run with the release bars, which compares the
-recorded figures, and the clean-checkout ``make signoff`` over both
-layouts. The synchronizer order of section 3 stays open.
+The synchronizer order of section 3 was then mended in the ECO stage,
+which made a new layout (run record eco1_route_2), so the runs below
+replace this one.
+
+5. Own checks on the layout of eco1_route_2
+===========================================
+
+The ECO stage now links each synchronizer's second stage right behind its
+first stage in its chain. It moved seven, not four: the floorplan check
+names at most four broken links in its line, and section 3 and the pending
+row took those as all of them. ``make eco-views eco-signoff-checks`` at
+commit 7b7206c (final DEF SHA-256 d11ed000...) then passed every check,
+the floorplan check with its synchronizer item, in 24 min:
+
+::
+
+    xcheck: PASS on build/eco/src/rtl
+    scan-shift: PASS on build/eco/final/kamacite_dnr.v
+    loop-slack: PASS on build/eco/final/kamacite_dnr.def
+    clock-report: PASS on build/eco/final/kamacite_dnr.def
+    xcheck: PASS on build/eco/final/kamacite_dnr.v
+    PASS  synchronizers              every first stage followed by its second stage
+    floorplan check passed
+    eco-check-pins: PASS, 128 signal pins on the release's edges, layers and tracks
+    SLVT share 3.5% of 105303 standard cells, limit 32%: PASS
+    eco-signoff-checks: PASS
+
+The loop slack is release 1.1's (+261.7 / +39.6 ps at SS, +590.4 /
++13.3 ps at FF, setup / hold). The pending row eco_floorplan_synchronizers
+was dropped.
+
+6. Third run, on the layout of eco1_route_2
+===========================================
+
+The third whole run with --record, at commit 7b7206c on the layout of
+eco1_route_2, took 1 h 5 min on eight threads (814% of a core, 17.1 GB at
+most), beside the own checks of section 5:
+
+::
+
+    signoff run signoff/kamacite_dnr_eco1.toml --record -j 8 --out build/signoff/eco1_record_3
+
+    PASS  frozen       7 of 7 items passed, 590 s
+            note: clock_tree: frozen.except allows 6 changes
+            note: placement: frozen.except allows 23 changes
+    PASS  gatesim      24 of 24 items passed, 3580 s
+    PASS  drc          3 of 3 items passed, 3623 s
+    PASS  mutants      2 of 2 items passed, 3653 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 200 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kamacite_dnr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its figures from report.json, beside the second run's:
+
+================================  ===================  ===================
+Figure                            ECO 1, second run    ECO 1, third run
+================================  ===================  ===================
+Layout                            eco1_route_1         eco1_route_2
+Setup slack, SS, func / shift     +44.8 / +568.7 ps    +44.8 / +569.2 ps
+Hold slack, FF, func / shift      +3.8 / +4.6 ps       +5.8 / +4.6 ps
+Clock-pin slew, TT                22.9 ps              22.9 ps
+Port skew, clk, SS                29.3 ps              29.3 ps
+Static IR drop, worst rail        1.00%                1.00%
+Power, TT (macros)                61.506 mW (25.5)     61.506 mW (25.5)
+Line / branch coverage            100% / 100%          100% / 100%
+Mutants / control mutants         100% / 100%          100% / 100%
+DRC beyond stock classes          0 (98 windows)       0 (98 windows)
+Cells placed                      105,301              105,303
+Cells added / removed / moved     78 / 23 / 0          80 / 23 / 0
+Cells resized / nets rerouted     0 / 169              0 / 187
+================================  ===================  ===================
+
+The run wrote the configuration's 17 recorded figures to runs/signoff.csv
+(cell area 18,432.8 um2, hold 4.585 ps, power 61.5062 mW, setup 44.754 ps,
+wire length 634,292 um changed). The sign-off run with the release bars,
+which compares them, is the clean-checkout ``make signoff`` of run record
+release_1_2.

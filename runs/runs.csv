@@ -22,3 +22,5 @@ release_1_1,2026-12-25,7bc48ae,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,sign-off 
 eco1_route_1,2026-12-25,14e42c2,GDS,0.0,0.0,7.2,0,0,105301,22918.0,ECO 1 on the routed release 1.1 database: 78 cells added, 23 removed, none moved; judge of every endpoint per corner and mode, one hold endpoint mended by 3 buffers; worst slack of every path class as released
 eco1_signoff_1,2026-12-25,90f4659,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,whole sign-off run of the ECO configuration with --record: SIGNOFF FAIL on gatesim alone (reset_both of the patched bench held scan_en high into the resets); power 61.506 mW; frozen and goals pass
 eco1_signoff_2,2026-12-25,dc24ea5,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,second whole sign-off run of the ECO configuration with --record after the bench's scan step was mended: SIGNOFF PASS, 30 checks; power 61.506 mW; 78 cells added, 0 moved
+eco1_route_2,2026-12-25,7b7206c,GDS,0.0,0.0,7.6,0,0,105303,22918.2,ECO 1 with each synchronizer's second stage relinked behind its first in the scan chains (7 moved); 80 cells added (5 hold buffers); 23 removed; none moved; no endpoint fails
+eco1_signoff_3,2026-12-25,7b7206c,sign-off,0.0,0.0,4.6,0,0,105303,22918.2,third whole sign-off run of the ECO configuration with --record on eco1_route_2: SIGNOFF PASS with 30 checks; power 61.506 mW; 80 cells added and 0 moved; own checks all pass

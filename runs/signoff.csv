@@ -19,17 +19,17 @@ kamacite_dnr,wire_length_um,633108
 kamacite_dnr_eco1,bench_cycles,16737
 kamacite_dnr_eco1,bench_sustained_blocks,256
 kamacite_dnr_eco1,bench_sustained_cycles,6144
-kamacite_dnr_eco1,cell_area_um2,18432.6
+kamacite_dnr_eco1,cell_area_um2,18432.8
 kamacite_dnr_eco1,core_area_um2,44761.8
 kamacite_dnr_eco1,cycles_per_block,24
 kamacite_dnr_eco1,die_area_um2,45699.2
 kamacite_dnr_eco1,excepted_endpoints,424
 kamacite_dnr_eco1,exceptions,15
-kamacite_dnr_eco1,hold_slack_ns,0.003799
+kamacite_dnr_eco1,hold_slack_ns,0.004585
 kamacite_dnr_eco1,max_delays_ns,5.5
 kamacite_dnr_eco1,period_ns,1
-kamacite_dnr_eco1,power_mw,61.5064
-kamacite_dnr_eco1,setup_slack_ns,0.044762
+kamacite_dnr_eco1,power_mw,61.5062
+kamacite_dnr_eco1,setup_slack_ns,0.044754
 kamacite_dnr_eco1,synth_cells,90873
 kamacite_dnr_eco1,timed_endpoints,118876
-kamacite_dnr_eco1,wire_length_um,634297
+kamacite_dnr_eco1,wire_length_um,634292
