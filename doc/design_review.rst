@@ -62,7 +62,7 @@ The second review worked through the arithmetic and the reset behaviour.
 ===  ================================================  ========  ===============================================  ==========================================
 #    Failing case                                      Severity  Fix                                              Covered by
 ===  ================================================  ========  ===============================================  ==========================================
-S1   Grey Cb = Cr = 512 with a dim guide is shrunk     serious   512 subtracted from Cb and Cr before the          model self-check (grey stays 512); every
+S1   Grey Cb = Cr = 512 with a dim guide is shrunk     serious   512 subtracted from Cb and Cr before the         model self-check (grey stays 512); every
      towards 0, a green cast                                     forward transform and added back before the      bench run compares chroma bit-exactly
                                                                  clamp
 S2   After a core reset in mid-stripe every later      serious   After a core reset, pixels are discarded until    bench reset_core (source keeps running
@@ -133,18 +133,19 @@ and its sign-off.
 ===  ================================================  ========  ===============================================  ==========================================
 #    Failing case                                      Severity  Fix                                              Covered by
 ===  ================================================  ========  ===============================================  ==========================================
-E1   A new flip-flop on an existing leaf of 26 or 27   serious   After the ECO route, every endpoint is judged    run record eco1_route_1: every endpoint at
-     flip-flops delays that leaf, so a hold-repaired             at SS (setup) and FF (hold) in each mode, one    SS and FF in both modes beside
-     path into one of them fails at FF although its              corner and mode a session, with extracted        route_gates_4 by path class (worst of
-     data net is untouched, and a repair of touched              parasitics. Endpoints below zero setup or the    each class unchanged, none failing,
-     nets never sees it; the router also moves                   release's worst hold slack get hold buffers at   852 / 229 endpoints moved by more than
-     neighbouring wires and clock trunks                         the release's 10 ps margin, with every release   2 ps in setup / hold), clock report of
-                                                                 cell locked, then detailed route and antennas,   the ECO layout (worst register clock pin
-                                                                 in rounds until none fails; slew and load        33.7 ps at SS, as released), slew and
-                                                                 beyond the release's count stop the stage        load count of every view
+E1   A new flip-flop on an existing leaf of 26 or 27   serious   After the ECO route, every endpoint is judged    run record eco1_route_2, section 4: every
+     flip-flops delays that leaf, so a hold-repaired             at SS (setup) and FF (hold) in each mode, one    endpoint at SS and FF in both modes
+     path into one of them fails at FF although its              corner and mode a session, with extracted        beside route_gates_4 by path class (none
+     data net is untouched, and a repair of touched              parasitics. Endpoints below zero setup or the    failing; worst of each view as released
+     nets never sees it; the router also moves                   release's worst hold slack get hold buffers at   or better, three class worsts lower and
+     neighbouring wires and clock trunks                         the release's 10 ps margin, with every release   named there; 875 / 233 endpoints moved by
+                                                                 cell locked, then detailed route and antennas,   more than 2 ps in setup / hold at func),
+                                                                 in rounds until none fails; slew and load        clock report and clock-pin slew of the
+                                                                 beyond the release's count stop the stage        ECO layout (section 5); the first ECO
+                                                                                                                  layout in run record eco1_route_1
 E2   ``[frozen]`` compares cells, nets, clock tree,    minor     ``[frozen]`` keeps ports, pins, pin order and    the project's floorplan and views checks
      placement, pins, outline and wires on listed                outline; the M7 bands, keep-outs and routing     on the ECO layout, run by make signoff
-     layers, not blockages, so it cannot hold the M7             layers are held by the project's floorplan and   (run record eco1_signoff)
+     layers, not blockages, so it cannot hold the M7             layers are held by the project's floorplan and   (run record eco1_signoff, sections 3 and 5)
      bands, and listing M7 fails on any legal M7                 views checks on the ECO database
      wire that the ECO moves
 E3   The ECO's targets (cells added, cells moved,      minor     None to the plan. A late change's targets are    none to the plan; the targets stand in

@@ -24,3 +24,4 @@ eco1_signoff_1,2026-12-25,90f4659,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,whole 
 eco1_signoff_2,2026-12-25,dc24ea5,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,second whole sign-off run of the ECO configuration with --record after the bench's scan step was mended: SIGNOFF PASS, 30 checks; power 61.506 mW; 78 cells added, 0 moved
 eco1_route_2,2026-12-25,7b7206c,GDS,0.0,0.0,7.6,0,0,105303,22918.2,ECO 1 with each synchronizer's second stage relinked behind its first in the scan chains (7 moved); 80 cells added (5 hold buffers); 23 removed; none moved; no endpoint fails
 eco1_signoff_3,2026-12-25,7b7206c,sign-off,0.0,0.0,4.6,0,0,105303,22918.2,third whole sign-off run of the ECO configuration with --record on eco1_route_2: SIGNOFF PASS with 30 checks; power 61.506 mW; 80 cells added and 0 moved; own checks all pass
+release_1_2,2026-12-25,1e89e75,sign-off,0.0,0.0,4.6,0,0,105303,22918.2,clean-checkout make signoff with the release bars over both layouts: release 1.1 SIGNOFF PASS (30 checks; record 19 of 19) and ECO 1 SIGNOFF PASS (31 checks; record 19 of 19); same final DEFs as route_gates_4 and eco1_route_2; own checks pass on both

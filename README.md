@@ -13,41 +13,42 @@ one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
 
 ## Status
 
-**Release 1.2 (ECO 1) is not signed off yet; release 1.1 stays signed off
-at commit 7bc48ae and release 1.0 at commit 091e0bc.** Release 1.2 adds one
-configuration field, OUTPUT_RANGE in ring bit 30, which clamps every output
-pixel to narrow-range YCbCr (Y 64 to 940, Cb and Cr 64 to 960; interface
-specification, sections 2.2 and 3.2). With the field clear, release 1.2 is
-release 1.1 bit for bit. It is made as an ECO on the routed release 1.1
-database (specification, section 8): the release's RTL, tests and scripts
-are unchanged, the RTL, model and bench changes are patches in eco/ that
-make applies to a copy, and a make stage edits the release's routed
-database. `make` still rebuilds release 1.1 unchanged (same final DEF
-SHA-256 2a0b5086... as route_gates_4).
+**Release 1.2 (ECO 1) is signed off at commit 1e89e75: SIGNOFF PASS with
+the release bars on both configurations, release 1.1 and ECO 1, in a
+clean-checkout `make signoff` (run record release_1_2). Release 1.1 stays
+signed off at commit 7bc48ae and release 1.0 at commit 091e0bc.** Release
+1.2 adds one configuration field, OUTPUT_RANGE in ring bit 30, which clamps
+every output pixel to narrow-range YCbCr (Y 64 to 940, Cb and Cr 64 to 960;
+interface specification, sections 2.2 and 3.2). With the field clear,
+release 1.2 is release 1.1 bit for bit. It is made as an ECO on the routed
+release 1.1 database (specification, section 8): the release's RTL, tests
+and scripts are unchanged, the RTL, model and bench changes are patches in
+eco/ that make applies to a copy, and a make stage edits the release's
+routed database. `make` still rebuilds release 1.1 unchanged (same final
+DEF SHA-256 2a0b5086... as route_gates_4).
 
-The ECO layout (run record eco1_route_1) adds 78 cells, removes 23 and
-moves or resizes no release cell. The whole sign-off runs of the ECO
-configuration with --record are run record eco1_signoff: the first failed
-only its gate simulation, on a fault of the patched bench's scan step,
-which was mended; the second, after the mend, gave SIGNOFF PASS with 30 checks passed (eco1_signoff, section 4). The run with the release bars, the clean-checkout
-`make signoff` over both layouts, and the synchronizer order in the scan
-chains (see Open) are still to do, so release 1.2 is not signed off. The
-figures of this README come from the layouts built at commit f9a6d45, in
-the runs named below.
+The ECO layout (run record eco1_route_2, final DEF SHA-256 d11ed000...)
+adds 80 cells, removes 23 and moves or resizes no release cell. Its whole
+sign-off run with --record gave SIGNOFF PASS with 30 checks (run record
+eco1_signoff, section 6), and the project's own checks passed on it
+(section 5). The clean-checkout `make signoff` with the release bars
+rebuilt both layouts from commit 1e89e75, with the same final DEFs, and
+passed on both (run record release_1_2). The figures of this README come
+from the layout built at commit 7b7206c and the runs named below.
 
 The main figures of the three releases are given below.
 
-| Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (eco1_signoff) |
+| Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (release_1_2) |
 |---|---|---|---|
-| Commit | 091e0bc | 7bc48ae | f9a6d45 (layout of eco1_route_1) |
-| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with --record (not yet with the release bars) |
+| Commit | 091e0bc | 7bc48ae | 1e89e75 (layout of eco1_route_2) |
+| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
 | Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW | 61.5 mW (61.506), macros 25.5 mW |
 | Synthesized cells | 113,388 | 90,850 | 90,873 (trial; the layout takes only the ECO's cones) |
-| Placed cells | 132,053 | 105,246 | 105,301 |
-| Hold buffers | 11,454 | 8,060 | 8,060 and 3 more from the ECO |
+| Placed cells | 132,053 | 105,246 | 105,303 |
+| Hold buffers | 11,454 | 8,060 | 8,060 and 5 more from the ECO |
 | Utilisation of the same outline | 57.3% | 51.6% | 51.6% |
 | Setup at SS, func | +33.3 ps | +44.8 ps | +44.8 ps |
-| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps | +3.8 / +4.6 ps |
+| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps | +5.8 / +4.6 ps |
 | Static IR drop, worst rail | 0.86% | 1.00% | 1.00% |
 | Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
@@ -59,41 +60,36 @@ includes unchanged. Each is given below with its figure and run.
 
 | Target | Release 1.1 | ECO 1 target | ECO 1 measured | Run |
 |---|---|---|---|---|
-| Cells added | - | at most 1,000 | 78 (69 cone cells, 6 flip-flops, 3 hold buffers) | eco1_signoff, frozen |
-| Release cells moved | - | 0 | 0 (none resized, 23 removed) | eco1_signoff, frozen |
-| Ports, pins, pin order, outline | route_gates_4 | unchanged | unchanged, and the clock tree but for the 6 new sinks | eco1_signoff, frozen |
-| M7 bands, keep-outs, routing layers | route_gates_4 | unchanged | unchanged; the same floorplan check fails on the synchronizer order, as on release 1.1's final layout (Open) | make eco-signoff-checks, floorplan and views checks |
-| Power at TT, sustained, OUTPUT_RANGE clear | 61.5 mW | at most 62.0 mW | 61.506 mW (macros 25.5) | eco1_signoff, power and goals |
-| Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | not run yet; SIGNOFF PASS of every check with --record | eco1_signoff |
-| Aggregation loop, no exception | +261.7 / +39.6 ps SS, +590.4 / +13.3 ps FF (setup / hold) | slack >= 0 | the same | make eco-signoff-checks, loop slack |
-| Throughput | 24 cycles per block | 24 | 24 | eco1_signoff, goals |
-| SLVT share | 3.5% | at most 32% | 3.5% (3,668 of 105,301 cells) | make eco-signoff-checks, size script |
+| Cells added | - | at most 1,000 | 80 (69 cone cells, 6 flip-flops, 5 hold buffers) | eco1_signoff section 6, frozen and goals |
+| Release cells moved | - | 0 | 0 (none resized, 23 removed) | eco1_signoff section 6, frozen and goals |
+| Ports, pins, pin order, outline | route_gates_4 | unchanged | unchanged, and the clock tree but for the 6 new sinks | eco1_signoff section 6, frozen |
+| M7 bands, keep-outs, routing layers | route_gates_4 | unchanged | unchanged; floorplan and views checks pass | eco1_signoff section 5, make eco-signoff-checks |
+| Power at TT, sustained, OUTPUT_RANGE clear | 61.5 mW | at most 62.0 mW | 61.506 mW (macros 25.5) | eco1_signoff section 6, power and goals |
+| Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 31 checks, nothing open, record 19 of 19 | release_1_2 |
+| Aggregation loop, no exception | +261.7 / +39.6 ps SS, +590.4 / +13.3 ps FF (setup / hold) | slack >= 0 | the same | eco1_signoff section 5, loop slack |
+| Throughput | 24 cycles per block | 24 | 24 | eco1_signoff section 6, goals |
+| SLVT share | 3.5% | at most 32% | 3.5% (of 105,303 cells) | eco1_signoff section 5, size script |
 
 The trial synthesis of the patched RTL gave 90,873 cells, proved equal to
 the patched RTL, with 169 changed and 6 new registers whose cones hold 69
 cells (run record eco1_trial). The ECO judged every endpoint of the block
-at SS and FF in both modes after its route, and the worst slack of every
-path class equals the release's (run record eco1_route_1, section 4;
-design review, E1).
+at SS and FF in both modes after its route: none fails, and the worst
+slack of each view is the release's or better (run record eco1_route_2,
+section 4; design review, E1).
 
 ### Open
 
 These items stand, and are stated by the sign-off command or by the run
 records. signoff/pending holds no row.
 
-- The project's floorplan check, run on the ECO layout (finding E2),
-  fails one item: four synchronizer first stages (u_rst_n_sync,
-  u_cfg_rst_n_sync, u_ring.u_request_sync, u_ring.u_ring_reset_sync) are
-  followed in their scan chains by another flip-flop instead of their
-  second stage, so each first stage drives one more scan input. The
-  release 1.1 final layout has the same four links, made by the chain
-  restitch of its clock tree step; the release's floorplan check ran on the
-  placed layout only and did not see them. The ECO keeps them as released.
-  The fix planned is a relink of these four chain positions in the ECO
-  stage, followed by new sign-off runs (signoff/pending,
-  eco_floorplan_synchronizers).
-- Release 1.2 still needs the sign-off run with the release bars and the
-  clean-checkout `make signoff` over both layouts, which were not run.
+- Release 1.1's final layout has seven synchronizer first stages followed
+  in their scan chains by another flip-flop instead of their second stage
+  (the chain restitch of its clock tree step), so each drives one more
+  scan input; its floorplan check read the placed layout and did not see
+  it. Release 1.1 is frozen and keeps them; the ECO stage relinks all
+  seven, and the ECO layout passes the check (run record eco1_route_2).
+  The check's line names at most four such links, and the earlier record
+  of this item named four.
 - Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
   between registers on two group gates, where 1.0 had 221. By estimate
   only 51 of them are needed at zero slack, so the flow's 10 ps repair
@@ -104,7 +100,8 @@ records. signoff/pending holds no row.
   cells was checked. Of the 67 never drawn, 50 hold no standard cell (34
   of them inside or partly under a macro, which the deck takes as a black
   box) and 17 hold 1 to 135 cells. The draw reaches windows with few cells
-  seldom; how it draws was not looked into (run record drc_seeds).
+  seldom; how it draws was not looked into (run record drc_seeds). The ECO
+  layout was checked on the 98 windows of the sign-off's draw only.
 - The aggregation loop's thinnest margin is the write port hold at FF,
   +11.4 ps in bank 2, below 1.0's +12.6 ps, and it rests on the
   typical-only macro view. Synthesis joins the four per-field copies of
@@ -114,10 +111,10 @@ records. signoff/pending holds no row.
 - Every macro slack, and the macros' share of power and IR drop, rests on
   typical-only macro views and is an estimate.
 - The rtl check leaves about 1,300 of 89,000 compare points to 20,000
-  random cycles (1,291 of 89,121 in release_1_1, 1,304 of 89,139 in
-  eco1_signoff), and the rtl and equiv checks compare with scan_en = 0
-  only. Scan shift is checked by the project's own flush of all nine
-  chains.
+  random cycles (1,291 of 89,121 in release_1_1, 1,305 of 89,139 in
+  eco1_signoff section 6), and the rtl and equiv checks compare with
+  scan_en = 0 only. Scan shift is checked by the project's own flush of
+  all nine chains.
 - The kit has no LVS deck, so LVS traces metal to the cells' pins only.
 - The locked cell plan (104,000 cells, of which the size check allows up
   to 1.5 times) is about twice the requirements' 52,000; release 1.1
@@ -242,7 +239,7 @@ tools/README.rst.
 command and then the project's own checks; `make signoff-check-faults` runs
 each own check on a bad input that it must refuse. `make signoff
 SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars,
-as the clean-checkout runs of release_1_0 and release_1_1 did (their
+as the clean-checkout runs of release_1_0, release_1_1 and release_1_2 did (their
 working-checkout runs called the command directly, with their own output
 folders).
 
