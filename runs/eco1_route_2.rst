@@ -124,6 +124,23 @@ to +8.0 ps at u_ring.segment[30] SI, which now follows
 u_ring.u_status_sync.stage2[0] in chain 8; that is above the judge's floor
 of 7.2 ps and the block's worst hold slack.
 
+The worst endpoints of each view are these (project timing, hand-off
+SPEF):
+
+===============  =====================================================  ========
+View             Endpoint (class)                                       Slack ps
+===============  =====================================================  ========
+Setup, SS func   u_shrink.g_scale_member[1].g_scale_lane[1].            +38.8
+                 partial_high[18] D (register to register)
+Setup, SS shift  u_rst_n_sync.stage1 D (from input port rst_n)          +566.9
+Hold, FF func    u_input.port_pixel[40] D (from input port)             +7.5
+Hold, FF shift   u_cfg_rst_n_sync.stage1 SI (scan input)                +5.4
+===============  =====================================================  ========
+
+None of them lies in the ECO's cones, and each is also the release's worst
+endpoint of its view, with the same slack in setup and +7.2 and +5.3 ps
+in hold.
+
 The relinked chain positions account for most of the hold moves in shift
 mode: u_cfg_rst_n_sync.stage2 SI went from 16.4 to 45.4 ps, and
 u_ring.u_acknowledge_sync.stage1 SI from 22.7 to 9.2 ps, the largest loss.
