@@ -5,7 +5,8 @@
 """Bit-exact reference model of the kamacite-dnr denoiser.
 
 Written from the kamacite-dnr block specification (sections 1 and 2.8 to
-2.10) and the kamacite-dnr interface specification (sections 2 and 3).
+2.10) and the kamacite-dnr interface specification (sections 2 and 3),
+including the output range of release 1.2.
 Every step is integer arithmetic, and Python's >> is the arithmetic shift
 (>>>) of the specification.
 """
@@ -28,6 +29,11 @@ SUM_LIMIT         = 1 << 16
 HALF_HEIGHT_MIN   = 4
 HALF_HEIGHT_MAX   = 1023
 SIGMA2_MAX        = (1 << 16) - 1
+
+# narrow-range quantization levels, Recommendation ITU-R BT.709, part 2, section 6
+OUTPUT_RANGE_BIT  = 30
+LEGAL_LOW         = 64
+LEGAL_HIGH        = (940, 960, 960)
 
 # candidate offsets in raster index order, n = 8 (dy + 4) + (dx + 4)
 SEARCH_OFFSETS = [(dx, dy) for dy in range(-4, 4) for dx in range(-4, 4)]
@@ -298,6 +304,12 @@ def normalize(numerator, weight_sum):
     return min(PIXEL_MAX, (32 * numerator + weight_sum) // (2 * weight_sum))
 
 
+def legal_range(pixel):
+    """(Y, Cb, Cr) clamped to narrow range: Y to 64..940, Cb and Cr to 64..960."""
+    return tuple(min(high, max(LEGAL_LOW, value))
+                 for value, high in zip(pixel, LEGAL_HIGH))
+
+
 def quad_order():
     """Block pixel indices in issue order: 2x2 quads in raster order."""
     order = []
@@ -431,15 +443,19 @@ def run_stripes(pixels, stripes):
     """The whole block on an input stream, returns (outputs, status).
 
     pixels is the list of 64-bit in_data words, stripes the (half_height,
-    sigma2) that each stripe takes, as written to the ring. outputs is the
-    list of 32-bit out_data words and status is (frame_error, sum_halved).
+    sigma2) or (half_height, sigma2, output_range) that each stripe takes, as
+    written to the ring. A stripe without output_range takes it clear.
+    outputs is the list of 32-bit out_data words and status is (frame_error,
+    sum_halved).
     """
-    heights = [2 * clamp_half_height(half_height) for half_height, _ in stripes]
+    heights = [2 * clamp_half_height(stripe[0]) for stripe in stripes]
     framed, frame_error = frame_stream(pixels, heights)
 
     outputs = []
     sum_halved = False
-    for rows, (_, sigma2) in zip(framed, stripes):
+    for rows, stripe in zip(framed, stripes):
+        sigma2 = stripe[1]
+        output_range = len(stripe) > 2 and bool(stripe[2])
         filtered, halved = filter_stripe(rows, sigma2 & SIGMA2_MAX)
         sum_halved = sum_halved or halved
         height = len(filtered)
@@ -447,5 +463,8 @@ def run_stripes(pixels, stripes):
             for column in range(OUTPUT_WIDTH):
                 first = row == 0 and column == 0
                 last = row == height - 1 and column == OUTPUT_WIDTH - 1
-                outputs.append(pack_output(filtered[row][column], first, last))
+                pixel = filtered[row][column]
+                if output_range:
+                    pixel = legal_range(pixel)
+                outputs.append(pack_output(pixel, first, last))
     return outputs, (int(frame_error), int(sum_halved))

@@ -365,6 +365,69 @@ def framing_rules():
 
 
 # ---------------------------------------------------------------------------
+# Output range
+# ---------------------------------------------------------------------------
+
+@check
+def legal_range_bounds():
+    for value, luma, chroma in ((0, 64, 64), (63, 64, 64), (64, 64, 64), (65, 65, 65),
+                                (512, 512, 512), (939, 939, 939), (940, 940, 940),
+                                (941, 940, 941), (959, 940, 959), (960, 940, 960),
+                                (961, 940, 960), (1023, 940, 960)):
+        expect(model.legal_range((value, value, value)), (luma, chroma, chroma),
+               f"narrow range of {value}")
+    expect(model.legal_range((20, 1000, 700)), (64, 960, 700), "channels clamped apart")
+
+
+@check
+def output_range_flat_stripe():
+    words = flat_stream(8, (20, 1000, 990, 200))
+    plain, plain_status = model.run_stripes(words, [(4, 64)])
+    clear, clear_status = model.run_stripes(words, [(4, 64, 0)])
+    expect((clear, clear_status), (plain, plain_status), "OUTPUT_RANGE clear as release 1.1")
+
+    # Y stays under 64 and both chroma channels over 960 unclamped
+    codes = {tuple((word >> (10 * channel)) & 0x3FF for channel in range(3)) for word in plain}
+    for code in codes:
+        if not (code[0] < 64 and code[1] > 960 and code[2] > 960):
+            raise AssertionError(f"unclamped code {code} inside the range")
+
+    narrow, narrow_status = model.run_stripes(words, [(4, 64, 1)])
+    expect(narrow_status, plain_status, "status with OUTPUT_RANGE set")
+    legal = 64 | 960 << 10 | 960 << 20
+    expect(narrow[0], legal | 1 << 30, "first output word, FIRST kept")
+    expect(narrow[-1], legal | 1 << 31, "last output word, LAST kept")
+    expect(set(narrow[1:-1]), {legal}, "other output words")
+
+
+@check
+def output_range_per_stripe():
+    rng = random.Random(18)
+    words = []
+    for _ in range(3):
+        pixels = [tuple(rng.randrange(1024) for _ in range(4))
+                  for _ in range(model.STRIPE_WIDTH * 8)]
+        words.extend(model.pack_input(*pixel, first=index == 0)
+                     for index, pixel in enumerate(pixels))
+    plain, _ = model.run_stripes(words, [(4, 16 * 4)] * 3)
+    mixed, _ = model.run_stripes(words, [(4, 16 * 4, 1), (4, 16 * 4, 0), (4, 16 * 4, 1)])
+
+    # stripes 0 and 2 clamped, stripe 1 as it was
+    count = model.OUTPUT_WIDTH * 8
+    changed = 0
+    for index, (word, plain_word) in enumerate(zip(mixed, plain)):
+        if index // count == 1:
+            expect(word, plain_word, f"word {index} of the stripe with OUTPUT_RANGE clear")
+            continue
+        pixel = tuple((plain_word >> (10 * channel)) & 0x3FF for channel in range(3))
+        wanted = model.pack_output(model.legal_range(pixel), plain_word >> 30 & 1, plain_word >> 31)
+        expect(word, wanted, f"word {index} of a stripe with OUTPUT_RANGE set")
+        changed += word != plain_word
+    if changed == 0:
+        raise AssertionError("no word changed by the clamp")
+
+
+# ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------
 

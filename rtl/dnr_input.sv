@@ -16,6 +16,7 @@ module dnr_input (
 
   input  logic [9:0]   config_half_height,
   input  logic [15:0]  config_sigma2,
+  input  logic         config_output_range,
   input  logic         config_valid,
   input  logic         sweep_done,
   input  logic         status_clear,
@@ -23,6 +24,7 @@ module dnr_input (
 
   output logic [19:0]  table_half_height,
   output logic [31:0]  table_sigma2,
+  output logic [1:0]   table_output_range,
   input  logic         stripe_release,
   input  logic         stripe_release_tag,
 
@@ -67,7 +69,7 @@ module dnr_input (
 
   logic        port_valid;
   logic [40:0] port_pixel;
-  logic [25:0] port_config;
+  logic [26:0] port_config;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -80,7 +82,7 @@ module dnr_input (
   // the one applied before the edge that accepted it.
   always_ff @(posedge gated_clk) begin
     port_pixel  <= in_data[40:0];
-    port_config <= {config_half_height, config_sigma2};
+    port_config <= {config_output_range, config_half_height, config_sigma2};
   end
 
   // =========================================================================
@@ -201,9 +203,11 @@ module dnr_input (
       if (reset) begin
         table_half_height[10 * entry +: 10] <= '0;
         table_sigma2[16 * entry +: 16]      <= '0;
+        table_output_range[entry]           <= 1'b0;
       end else begin
         table_half_height[10 * entry +: 10] <= port_config[25:16];
         table_sigma2[16 * entry +: 16]      <= port_config[15:0];
+        table_output_range[entry]           <= port_config[26];
       end
     end
   end

@@ -7,6 +7,7 @@ module dnr_normalize (
   input  logic        reset,
   input  logic        scan_en,
   input  logic [19:0] table_half_height,
+  input  logic [1:0]  table_output_range,
 
   input  logic        stack_start,
   input  logic        stack_start_tag,
@@ -34,6 +35,11 @@ module dnr_normalize (
   localparam int          QUEUE_DEPTH = 8;
   localparam logic [3:0]  QUEUE_FULL  = 4'(QUEUE_DEPTH);
   localparam logic [10:0] FIRST_FINAL = 11'd4;
+
+  // narrow-range levels of BT.709 for 10 bits
+  localparam logic [9:0]  RANGE_LOW     = 10'd64;
+  localparam logic [9:0]  LUMA_HIGH     = 10'd940;
+  localparam logic [9:0]  CHROMA_HIGH   = 10'd960;
 
   logic       gated_clk;
   logic [3:0] outstanding;
@@ -164,6 +170,34 @@ module dnr_normalize (
   );
 
   // =========================================================================
+  // Output range
+  // =========================================================================
+
+  // The divider's tag picks the stripe-table entry, which stays valid until
+  // the stripe's last pixel has left the output register.
+  logic        range_clamp;
+  logic [29:0] ranged_pixel;
+
+  assign range_clamp = table_output_range[divided_flags[2]];
+
+  for (genvar c = 0; c < 3; c++) begin : g_range
+    localparam logic [9:0] HIGH = (c == 0) ? LUMA_HIGH : CHROMA_HIGH;
+
+    logic [9:0] value;
+
+    assign value = divided_pixel[10*c +: 10];
+
+    always_comb begin
+      if (range_clamp && value < RANGE_LOW)
+        ranged_pixel[10*c +: 10] = RANGE_LOW;
+      else if (range_clamp && value > HIGH)
+        ranged_pixel[10*c +: 10] = HIGH;
+      else
+        ranged_pixel[10*c +: 10] = value;
+    end
+  end
+
+  // =========================================================================
   // Result queue
   // =========================================================================
 
@@ -199,7 +233,7 @@ module dnr_normalize (
     logic [32:0] entry;
 
     always_ff @(posedge slot_clk) begin
-      entry <= {divided_flags, divided_pixel};
+      entry <= {divided_flags, ranged_pixel};
     end
 
     assign queue[slot] = entry;

@@ -18,6 +18,7 @@ module dnr_ring (
   input  logic        reset,
   output logic [9:0]  config_half_height,
   output logic [15:0] config_sigma2,
+  output logic        config_output_range,
   output logic        config_valid,
   output logic        status_clear,
   input  logic        frame_error,
@@ -42,12 +43,13 @@ module dnr_ring (
   logic [9:0]  half_height;
   logic [15:0] sigma2;
   logic        clear_status;
+  logic        output_range;
   logic [9:0]  half_height_clamped;
   logic [31:0] capture_value;
   logic        request;
   logic        pending;
   logic        transfer_start;
-  logic [26:0] transfer_data;
+  logic [27:0] transfer_data;
   logic        acknowledge_ring;
   logic        needed_ring;
   logic        core_reset_ring;
@@ -85,7 +87,8 @@ module dnr_ring (
   );
 
   // segment
-  assign capture_value = {2'b00,
+  assign capture_value = {1'b0,
+                          output_range,
                           core_ready_ring,
                           sum_halved_ring,
                           frame_error_ring,
@@ -121,10 +124,12 @@ module dnr_ring (
       half_height  <= HALF_HEIGHT_RESET;
       sigma2       <= SIGMA2_RESET;
       clear_status <= 1'b0;
+      output_range <= 1'b0;
     end else begin
       half_height  <= half_height_clamped;
       sigma2       <= segment[25:10];
       clear_status <= segment[26];
+      output_range <= segment[30];
     end
   end
 
@@ -185,7 +190,7 @@ module dnr_ring (
   );
 
   always_ff @(posedge transfer_clk) begin
-    transfer_data <= {clear_status, sigma2, half_height};
+    transfer_data <= {output_range, clear_status, sigma2, half_height};
   end
 
   // ========================================================================
@@ -230,11 +235,13 @@ module dnr_ring (
 
   always_ff @(posedge apply_clk) begin
     if (reset) begin
-      config_half_height <= HALF_HEIGHT_RESET;
-      config_sigma2      <= SIGMA2_RESET;
+      config_half_height  <= HALF_HEIGHT_RESET;
+      config_sigma2       <= SIGMA2_RESET;
+      config_output_range <= 1'b0;
     end else begin
-      config_half_height <= transfer_data[9:0];
-      config_sigma2      <= transfer_data[25:10];
+      config_half_height  <= transfer_data[9:0];
+      config_sigma2       <= transfer_data[25:10];
+      config_output_range <= transfer_data[27];
     end
   end
 

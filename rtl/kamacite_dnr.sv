@@ -73,6 +73,7 @@ module kamacite_dnr #(
 
   logic [9:0]  config_half_height;
   logic [15:0] config_sigma2;
+  logic        config_output_range;
   logic        config_valid;
   logic        status_clear;
   logic        frame_error;
@@ -81,6 +82,7 @@ module kamacite_dnr #(
 
   logic [19:0] table_half_height;
   logic [31:0] table_sigma2;
+  logic [1:0]  table_output_range;
   logic        stripe_release;
   logic        stripe_release_tag;
 
@@ -108,6 +110,7 @@ module kamacite_dnr #(
     .reset              (reset),
     .config_half_height (config_half_height),
     .config_sigma2      (config_sigma2),
+    .config_output_range(config_output_range),
     .config_valid       (config_valid),
     .status_clear       (status_clear),
     .frame_error        (frame_error),
@@ -163,12 +166,14 @@ module kamacite_dnr #(
     .in_data            (in_data),
     .config_half_height (config_half_height),
     .config_sigma2      (config_sigma2),
+    .config_output_range(config_output_range),
     .config_valid       (config_valid),
     .sweep_done         (sweep_done),
     .status_clear       (status_clear),
     .frame_error        (frame_error),
     .table_half_height  (table_half_height),
     .table_sigma2       (table_sigma2),
+    .table_output_range (table_output_range),
     .stripe_release     (stripe_release),
     .stripe_release_tag (stripe_release_tag),
     .written_tag        (written_tag),
@@ -395,6 +400,7 @@ module kamacite_dnr #(
     .reset              (reset),
     .scan_en            (scan_en),
     .table_half_height  (table_half_height),
+    .table_output_range (table_output_range),
     .stack_start        (stack_start),
     .stack_start_tag    (stack_start_tag),
     .row_left           (row_left),
