@@ -210,11 +210,33 @@ release 1.2, OUTPUT_RANGE to the core with a request and acknowledge
 handshake. The ring holds the data stable from the request until the
 acknowledge has returned, and the core applies it when it sees the
 request. An update during a transfer is kept and sent once the transfer
-ends, so the core always ends with the last update. With no transfer in
-flight, the core applies an update about one ``cfg_clk`` period plus 3
-``clk`` periods after the update edge, and the whole handshake takes about
-5 ``cfg_clk`` periods. A ring master that waits 10 ``cfg_clk`` periods after
-an update, or reads CORE_READY, can rely on it.
+ends, so the core always ends with the last update. A ring master that
+waits 10 ``cfg_clk`` periods after an update, or reads CORE_READY, can rely
+on it.
+
+With no transfer in flight, the handshake takes the edges below. The update
+edge is the ``cfg_clk`` edge that samples ``ring_update``, and core edges are
+counted from the first ``clk`` edge after the request rises, which is the
+request's first synchronizer edge.
+
+=====================================  ===========================================
+Edge                                   Event
+=====================================  ===========================================
+update edge                            ring registers load, a transfer is pending
+next ``cfg_clk`` edge                  data held, request rises
+core edge 0                            first synchronizer stage takes the request
+core edge 1                            synchronized request high
+core edge 2 (apply edge)               configuration applied, acknowledge rises
+core edge 3                            first edge with the acknowledge high
+2nd ``cfg_clk`` edge after edge 2      ring's synchronized acknowledge high
+next ``cfg_clk`` edge                  request falls
+3rd core edge after that               acknowledge falls
+2nd ``cfg_clk`` edge after that        ring's synchronized acknowledge low, done
+=====================================  ===========================================
+
+The apply edge therefore falls one ``cfg_clk`` period plus 2 to 3 ``clk``
+periods after the update edge, and the whole handshake takes about 6
+``cfg_clk`` periods.
 The applied configuration takes effect at the next stripe's first pixel
 (2.1). A transfer that completes in the cycle in which a first pixel is
 accepted is seen from the following stripe on. OUTPUT_RANGE takes effect
@@ -249,6 +271,27 @@ cfg_rst_n    Returns the ring registers and the segment to their reset values
              answers once its reset ends, with its reset values.
 Both         As rst_n, with the ring registers at their reset values.
 ===========  ==============================================================
+
+Each reset acts first on the third edge of its own clock after its pin
+falls, because the first two edges pass the synchronizer. The other domain
+sees it through a second two-flop synchronizer, as listed below.
+
+===========  =================================  ===========================================
+Reset        Own domain acts on                 Other domain acts on
+===========  =================================  ===========================================
+rst_n        3rd ``clk`` edge after the pin     3rd ``cfg_clk`` edge after the core's
+             falls                              synchronized reset rises (2nd ``clk`` edge)
+cfg_rst_n    3rd ``cfg_clk`` edge after the     3rd ``clk`` edge after the ring's
+             pin falls                          synchronized reset rises (2nd ``cfg_clk``
+                                                edge)
+===========  =================================  ===========================================
+
+The request and the ring's synchronized reset pass synchronizers of the
+same depth into the core, so a ring reset never acts on core edges 0 and 1
+of a transfer (3.3). Its earliest action on a transfer is at the apply
+edge, which it blocks, when its synchronized reset rises on the edge that
+raises the request. With ``cfg_rst_n`` falling after the update edge, it
+acts in the core one ``cfg_clk`` period later, after the apply edge.
 
 OUTPUT_RANGE has a copy in each place that the configuration passes
 through. Each reset acts on the copies as listed below.
