@@ -87,7 +87,7 @@ reason = "status levels, the configuration-needed level and the handshake's requ
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.transfer_data"]
-to     = ["u_ring.config_half_height", "u_ring.config_sigma2", "u_ring.status_clear"]
+to     = ["u_ring.config_half_height", "u_ring.config_output_range", "u_ring.config_sigma2", "u_ring.status_clear"]
 reason = "configuration held stable from request to acknowledge and taken on the core side only when the synchronized request says so"
 
 # ---------------------------------------------------------------------------
@@ -119,6 +119,33 @@ says    = "returned FAIL"
 patch   = "tests/faults/bank_adder_compare.patch"
 command = "make bench-dense || { grep 'never taken' build/tb/dense.log; exit 1; }"
 says    = "never taken"
+
+# Output checks of the configuration run
+[[fault]]
+patch   = "tests/faults/range_luma_bound.patch"
+command = "make bench-config"
+says    = "out_data 3ae113ad, expected 3ae113ac"
+
+[[fault]]
+patch   = "tests/faults/range_other_entry.patch"
+command = "make bench-config"
+says    = "out_data 1178bfac, expected 1178bfba"
+
+[[fault]]
+patch   = "tests/faults/range_transfer_dropped.patch"
+command = "make bench-config"
+says    = "out_data 42de5c2d, expected 440e5c40"
+
+# Ring captures of the configuration and ring reset runs
+[[fault]]
+patch   = "tests/faults/range_capture_bit.patch"
+command = "make bench-config"
+says    = "OUTPUT_RANGE 0 reserved 0, expected HALF_HEIGHT 4 SIGMA2 64 OUTPUT_RANGE 1"
+
+[[fault]]
+patch   = "tests/faults/range_ring_reset.patch"
+command = "make bench-reset_ring"
+says    = "OUTPUT_RANGE 1 reserved 0, expected HALF_HEIGHT 540 SIGMA2 1600 OUTPUT_RANGE 0"
 
 # Four-state reset of the RTL
 [[fault]]
