@@ -21,9 +21,6 @@ include tb/bench.mk
 include formal/forwarding.mk
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
-include tools/eco.mk
-include eco/signoff.mk
 
 .PHONY: help ci ci-function ci-early lock signoff signoff-run signoff-checks signoff-check-faults
 
@@ -34,8 +31,7 @@ help:
 	@echo "make formal      forwarding and loop adder proofs"
 	@echo "make synth       synthesis and the size table"
 	@echo "make place       floorplan, scan and placement"
-	@echo "make signoff     both layouts, release 1.1 and ECO 1, and the full sign-off"
-	@echo "make eco-signoff-checks  the own checks on the ECO 1 layout"
+	@echo "make signoff     the layout from a clean checkout, and the full sign-off"
 	@echo "make signoff-check-faults  the own checks, each on a bad input"
 
 # ---------------------------------------------------------------------------
@@ -68,7 +64,7 @@ CI_WORK  := build/ci
 CI_LANES := layout function formal
 
 CI_GOALS_layout   := xcheck place check-floorplan equiv-place ci-early
-CI_GOALS_function := ci-function eco-src ci-function-eco
+CI_GOALS_function := ci-function
 CI_GOALS_formal   := model-check formal formal-fault
 
 # Threads are pinned so that the lanes hold eight cores together: layout 4,
@@ -141,13 +137,12 @@ signoff-check-faults: final views
 	$(MAKE) --no-print-directory checks-faults CHECK_STAGE=route CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF_slow=$(VIEW_SS_RC) CHECK_SPEF_fast=$(VIEW_FF_RC)
 
-# Both layouts are built from a clean checkout to GDS and the hand-off
-# views, and each is judged by the sign-off command and the own checks,
-# release 1.1 first and then ECO 1 on it. A make of its own takes the goals
-# with -k, so each runs even if another fails, and make -n stays a dry run.
-# SIGNOFF_JOBS=2 runs the two sign-off runs side by side, each on
-# SIGNOFF_J threads and about 15 GB, and the own checks after them.
-SIGNOFF_GOALS := signoff-run eco-signoff-run signoff-checks eco-signoff-checks
+# The layout is built from a clean checkout to GDS and the hand-off views,
+# and judged by the sign-off command and the own checks. A make of its own
+# takes the goals with -k, so each runs even if the other fails, and make -n
+# stays a dry run. SIGNOFF_JOBS=2 runs the own checks beside the sign-off
+# run.
+SIGNOFF_GOALS := signoff-run signoff-checks
 SIGNOFF_JOBS  ?= 1
 
 signoff:
