@@ -12,12 +12,11 @@ registered at the block edge. This document gives what is seen at the ports,
 in the ring registers and in the register groups on clock gates of their
 own, completely enough to verify from.
 
-It describes release 1.2, which is release 1.1 with ECO 1. Releases 1.0
-and 1.1 behave alike at every port. ECO 1 adds one configuration field,
-OUTPUT_RANGE in ring bit 30 (3.2), which clamps the output pixels to
-narrow-range YCbCr. Text and table rows that name OUTPUT_RANGE apply to
-release 1.2 only. With OUTPUT_RANGE clear, release 1.2 is release 1.1 bit
-for bit at every port and in every captured bit.
+The configuration field OUTPUT_RANGE in ring bit 30 (3.2) clamps the
+output pixels to narrow-range YCbCr. With OUTPUT_RANGE clear, the block is
+release 1.1 bit for bit at every port and in every captured bit. Releases
+1.0 and 1.1 behave alike at every port and have no OUTPUT_RANGE, and
+release 1.2 is the first with it.
 
 1. Ports
 ========
@@ -107,9 +106,9 @@ leave in the order they arrived. The last rows of a stripe leave without
 waiting for further input.
 
 Each channel is a rounded quotient saturated to 10 bits (block
-specification, section 1.7). In release 1.2 a stripe that starts with
-OUTPUT_RANGE set has every channel of every output pixel clamped after that
-saturation to the 10-bit quantization levels of narrow-range YCbCr given in
+specification, section 1.7). A stripe that starts with OUTPUT_RANGE set
+has every channel of every output pixel clamped after that saturation to
+the 10-bit quantization levels of narrow-range YCbCr given in
 Recommendation ITU-R BT.709, part 2, section 6 (digital representation,
 quantization levels). A value below the lower bound leaves as the lower
 bound, and a value above the upper bound as the upper bound. The ranges are
@@ -189,13 +188,13 @@ Bits    Field           W    Reset    Function, and capture value
                                       last reset (stays high while a later update
                                       is in flight)
 30      OUTPUT_RANGE    W    0        1 clamps the output pixels to narrow range
-                                      (2.2). Capture: the register. Release 1.2
+                                      (2.2). Capture: the register
 31      reserved             0        capture: 0
 ======  ==============  ===  =======  ===================================================
 
-In releases 1.0 and 1.1 bits 31:30 are both reserved. Update ignores bit 30
-there and capture gives 0 in it, so a ring master that writes bit 30 as 0
-sees the same behaviour in every release.
+Releases 1.0 and 1.1 reserve bits 31:30. Update ignores bit 30 there and
+capture gives 0 in it, so a ring master that writes bit 30 as 0 sees the
+same behaviour in every release.
 
 A ring reset loads the segment with the reset values of HALF_HEIGHT and
 SIGMA2 and zero elsewhere. The status bits are read from the core through
@@ -205,11 +204,10 @@ two-flop synchronizers, so capture shows them as they were 2 to 3
 3.3 Configuration transfer
 --------------------------
 
-An update starts a transfer of HALF_HEIGHT, SIGMA2, CLEAR_STATUS and, in
-release 1.2, OUTPUT_RANGE to the core with a request and acknowledge
-handshake. The ring holds the data stable from the request until the
-acknowledge has returned, and the core applies it when it sees the
-request. An update during a transfer is kept and sent once the transfer
+An update starts a transfer of HALF_HEIGHT, SIGMA2, CLEAR_STATUS and
+OUTPUT_RANGE to the core with a request and acknowledge handshake. The ring
+holds the data stable from the request until the acknowledge has returned,
+and the core applies it when it sees the request. An update during a transfer is kept and sent once the transfer
 ends, so the core always ends with the last update. A ring master that
 waits 10 ``cfg_clk`` periods after an update, or reads CORE_READY, can rely
 on it.
@@ -351,8 +349,7 @@ Gate                                                     Registers              
 =======================================================  ==============================  ====================  ====================
 u_input.g_table_entry[e].u_gate                          stripe-table entry e            cleared               not on the beat
                                                          (table_half_height,
-                                                         table_sigma2 and, in
-                                                         release 1.2,
+                                                         table_sigma2 and
                                                          table_output_range)
 u_input.u_consume_gate                                   consumer position (consume_*)   cleared               not on the beat
 u_input.u_guide_word_gate                                pending guide word with its     loaded                not on the beat

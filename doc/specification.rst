@@ -19,10 +19,10 @@ visible at the block boundary are given in the interface specification
 the arithmetic that defines bit-exact results, the micro-architecture, the
 memories, the clocking and the floorplan.
 
-Release 1.2 is release 1.1 with ECO 1, which adds the configuration field
-OUTPUT_RANGE and clamps the output to narrow-range YCbCr when it is set. It
-is made as a change to the routed layout of release 1.1 (section 8). With
-the field clear, release 1.2 computes exactly what release 1.1 does.
+The ring field OUTPUT_RANGE clamps the output to narrow-range YCbCr when it
+is set. With the field clear, the block computes exactly what release 1.1
+did. The field first shipped in release 1.2 as an ECO on the routed layout
+of release 1.1, and its RTL has been part of the sources since.
 
 1. Function
 ===========
@@ -199,8 +199,8 @@ reference blocks, and the reference block always ranks first, so s is never
 zero. Reading an entry clears it to zero for the row that next uses its
 slot.
 
-In release 1.2, when the stripe's OUTPUT_RANGE is set, each channel is then
-clamped to narrow range,
+When the stripe's OUTPUT_RANGE is set, each channel is then clamped to
+narrow range,
 
     out' = min(high, max(64, out))
 
@@ -416,13 +416,12 @@ leaves aggregation, rows H-8 to H-1 become final at once and are drained
 without waiting for more input. After the last pixel of a stripe the
 normalizer frees the stripe's table entry.
 
-In release 1.2 the output range clamp sits between the divider and the
-result queue. Each divider result carries its stripe tag beside the FIRST
+The output range clamp sits between the divider and the result queue. Each divider result carries its stripe tag beside the FIRST
 and LAST flags, and the tag selects the stripe-table entry whose
 OUTPUT_RANGE bit enables the clamp. Three compare-and-select stages of 10
 bits, one for each channel, act on the result on its way into its queue
-entry. The queue, the output register, the flags and the output latency are
-those of release 1.1, and no register is added in the normalizer.
+entry. The clamp adds no register, so the queue, the output register, the
+flags and the output latency are those of the block without it.
 
 The clamp is placed there because the divider ends in registers, with only
 the saturating OR between them and the queue, so the path has slack. The
@@ -440,14 +439,14 @@ because the macros power up with random contents.
 2.10 Stripe table
 -----------------
 
-The input unit latches the applied configuration (H/2 and sigma2) at each
-stripe's first pixel into a two-entry stripe table, and each stack carries a
+The input unit latches the applied configuration (H/2, sigma2 and
+OUTPUT_RANGE) at each stripe's first pixel into a two-entry stripe table, and each stack carries a
 one-bit stripe tag. Each unit reads the entry of the stack that it holds,
-so two stripes with different H and sigma2 can be in flight at once. A
+so two stripes with different settings can be in flight at once. A
 third stripe waits at the input until the normalizer frees the older entry.
 
-In release 1.2 each entry has one more bit, ``table_output_range``, beside
-``table_half_height`` and ``table_sigma2``. The input unit registers the
+Each entry holds ``table_output_range`` beside ``table_half_height`` and
+``table_sigma2``. The input unit registers the
 applied OUTPUT_RANGE with the other fields at each accepted pixel (bit 26 of
 ``port_config``) and writes it into the entry at the stripe's first pixel,
 as it writes the height. The core reset clears it. The normalizer reads the
@@ -514,11 +513,10 @@ queue slot.
 =======================================================  ==========================  ========  ============================  ============
 Gate                                                     Registers                   Bits      strobe_next                   Qualifier
 =======================================================  ==========================  ========  ============================  ============
-u_input.g_table_entry[e].u_gate                          stripe-table entry e        2 x 26    ~reset                        stripe_start
+u_input.g_table_entry[e].u_gate                          stripe-table entry e        2 x 27    ~reset                        stripe_start
                                                          (table_half_height,                                                 and new_tag
-                                                         table_sigma2, and                                                   = e
-                                                         table_output_range in
-                                                         release 1.2)
+                                                         table_sigma2,                                                       = e
+                                                         table_output_range)
 u_input.u_consume_gate                                   consume_column, _row,       26        pop_next                      1
                                                          _phase, _word, _slot
 u_input.u_guide_word_gate                                guide_pending_data,         58        pop_next &                    1
@@ -581,11 +579,9 @@ u_normalize.g_queue[s].u_slot_gate                       queue entry s          
 =======================================================  ==========================  ========  ============================  ============
 
 Every ``strobe_next`` is low during the core reset. The phase of the inverse
-unit is ``beat_cycle`` mod 8. The 78 group gates clock 16,181 register bits,
-counted from the RTL: input 236, matcher 4,541, gather 5,556, forward 1,280,
-shrink 666, inverse 3,638 and normalizer 264. These counts are those of
-release 1.1. Release 1.2 adds one bit to each stripe-table entry (2 x 27),
-so its input groups hold 238 bits and its 78 group gates 16,183.
+unit is ``beat_cycle`` mod 8. The 78 group gates clock 16,183 register bits,
+counted from the RTL: input 238, matcher 4,541, gather 5,556, forward 1,280,
+shrink 666, inverse 3,638 and normalizer 264.
 
 Four register groups are clocked by a plain ``dnr_clock_gate`` whose enable
 is formed in the cycle itself, with no strobe flip-flop. They are listed
@@ -596,18 +592,12 @@ Gate                       Registers                             Bits   Enable
 =========================  ====================================  =====  ====================================
 u_normalize.u_stripe_gate  stripe_height, last_reference_row,    33     reset | (stack_start & ~stripe_active)
                            last_row
-u_ring.u_update_gate       half_height, sigma2, clear_status     27     ring_update | reset_ring
-                           (the ring registers), and
-                           output_range in release 1.2
-u_ring.u_transfer_gate     transfer_data                         27     transfer_start
-u_ring.u_apply_gate        config_half_height, config_sigma2,    26     reset | apply
-                           and config_output_range in
-                           release 1.2
+u_ring.u_update_gate       half_height, sigma2, clear_status,    28     ring_update | reset_ring
+                           output_range (the ring registers)
+u_ring.u_transfer_gate     transfer_data                         28     transfer_start
+u_ring.u_apply_gate        config_half_height, config_sigma2,    27     reset | apply
+                           config_output_range
 =========================  ====================================  =====  ====================================
-
-The widths are those of release 1.1. In release 1.2 the ring registers and
-``transfer_data`` hold 28 bits and the applied configuration 27, and no
-gate is added, so the block still has 91.
 
 The gates depart from a strobe formed a cycle early where the load cannot be
 known in time, or where a strobe flip-flop gains nothing:
@@ -702,11 +692,11 @@ asynchronous reset, and registers that hold only data have no reset. Each
 reset input passes a two-flop synchronizer in its own domain. Reset
 behaviour and minimum lengths are in the interface specification.
 
-Release 1.2 adds the registers of OUTPUT_RANGE listed below. Segment bit 30
-was already a flip-flop of the ring segment, cleared by the ring reset. The
-field reaches ``clk`` as bit 27 of the held transfer data, inside the
-qualified crossing above, and the core side takes it only on ``apply``, as
-it takes HALF_HEIGHT, so it needs no synchronizer of its own.
+The registers of OUTPUT_RANGE are listed below. Segment bit 30 is a
+flip-flop of the ring segment, cleared by the ring reset. The field reaches
+``clk`` as bit 27 of the held transfer data, inside the qualified crossing
+above, and the core side takes it only on ``apply``, as it takes
+HALF_HEIGHT, so it needs no synchronizer of its own.
 
 =========================  =======  =======  =========================  ==========================
 Register                   Unit     Clock    Gate                       Reset
@@ -897,9 +887,16 @@ RTL change after freeze (release 1.1)
 
 Release 1.2
     Release 1.2 keeps the outline, pins, macros, M7 bands and bump points
-    of release 1.1. Its one RTL change, ECO 1, is made on the routed
-    layout of release 1.1, and the frozen RTL of release 1.1 stays as it
-    is (section 8).
+    of release 1.1. Its one RTL change, the output range, was made as an
+    ECO on the routed layout of release 1.1 with the RTL change kept as a
+    patch, so that the frozen RTL of release 1.1 stayed as it was (run
+    records eco1_route_2, eco1_signoff and release_1_2).
+
+Output range joined
+    After release 1.2 the ECO's RTL, model and testbench changes were
+    applied to the sources, and its stage left the build. The sources
+    therefore carry the function of release 1.2, and no layout has been
+    built from them yet.
 
 6.2 Macros and pins
 -------------------
@@ -971,128 +968,3 @@ forward unit's chroma hold (1,280 bits), the inverse Haar store
 (1,152 bits) and the matcher's two guide windows. The per-unit figures stand
 in the run record of that synthesis. LANES stays at 8, because fewer lanes
 cannot meet 24 cycles per reference block.
-
-8. ECO 1: output range
-======================
-
-The video encoder that reads the block's output takes narrow-range YCbCr,
-so release 1.2 adds the ring field OUTPUT_RANGE, which clamps every output
-pixel to that range (section 1.7). The change is made as an ECO on the
-routed layout of release 1.1, route_gates_4.
-
-8.1 Change
-----------
-
-The field is carried as HALF_HEIGHT is. Update writes the ring register,
-the configuration transfer carries it as one more bit of the held data, the
-core applies it, and the input unit stores it in the stripe table at each
-stripe's first pixel (section 2.10). The normalizer clamps each result by
-its own stripe's entry on its way into the result queue (section 2.9). The
-RTL adds six flip-flops (section 4) and the clamp's three compare-and-select
-stages of 10 bits, estimated at 200 to 300 logic cells. No port, pin,
-macro, clock, clock gate or mode changes.
-
-8.2 Sources
------------
-
-The RTL, tests and scripts of release 1.1 stay exactly as they are, so
-that make still rebuilds route_gates_4 and the block's own sign-off
-configuration still signs off release 1.1. The change is a patch in
-``eco/`` that make applies to a copy. The make goals of the copy are listed
-below.
-
-=================  ==========================================================
-Goal               Result
-=================  ==========================================================
-eco-src            build/eco/src, a copy of rtl, model, tb and tests/cases
-                   with every patch in ``eco/`` applied in name order and
-                   the cases in ``eco/cases`` added to the copy's cases
-eco-bench          every testbench run on the copy, by the bench's own
-                   rules (eco-bench-RUN for one run)
-eco-bench-xstate   the testbench's four-state runs on the copy
-eco-synth          the copy's RTL synthesized with the release's own
-                   synthesis script, and its size report
-equiv-eco-synth    the equivalence proof of that netlist against the
-                   copy's RTL
-=================  ==========================================================
-
-The testbench of release 1.1 has twelve runs, the most that the bench
-allows, so the cases of the output range join existing runs.
-
-8.3 ECO database
-----------------
-
-A make stage edits the routed database of release 1.1 as make rebuilds it
-and saves the result as a database of its own. Its steps are:
-
-1. The new netlist is that of the patched copy (eco-synth). Registers keep
-   their names, so the registers whose next-state logic changed, and the
-   new ones, are found by comparing it with the netlist of release 1.1.
-2. The fan-in cones of those registers are copied from the new netlist
-   into the routed database, and gates left without a load are swept.
-3. The new cells are placed with every unchanged cell locked. Fill cells
-   are taken out only around the new cells, and the gaps are filled again
-   at the end.
-4. Each new flip-flop is clocked from the leaf of its own clock gate's
-   tree nearest to where its data pull it, and then moves among that
-   leaf's flip-flops, so that its clock wire is as short as theirs.
-5. Each new flip-flop is a scan flip-flop, stitched into the chain of its
-   own clock domain ahead of the nearest flip-flop of that chain. The
-   ``cfg_clk`` flip-flops join chain 8 and the ``clk`` flip-flops one of
-   chains 0 to 7. A cone reads an input port through the port's buffer.
-   Each synchronizer's second stage is then linked into its chain right
-   behind its first stage, so that a first stage drives only its second
-   stage. The chain restitch of the release's clock tree step had put
-   another flip-flop behind some first stages; the stage moves those
-   second stages back and reports each one it moves.
-6. Global routing runs incrementally, with the wires of the touched nets
-   removed and routed again, and detailed routing follows.
-7. The whole block is judged at SS (setup) and FF (hold) in each mode, one
-   corner and mode a session with extracted parasitics, as the routed
-   reports and sign-off time it. An endpoint fails below zero setup slack,
-   or below the release's worst hold slack of that view or the release's
-   10 ps repair margin, whichever is lower, and slew and load violations
-   beyond the release's count stop the stage. Failing endpoints get hold
-   buffers at the release's margin, with every release cell locked and
-   only the nets into those endpoints open to buffering, then detailed
-   routing and antenna repair, and the block is judged again, in rounds
-   until none fails.
-8. Fill, GDS and the hand-off views close the stage.
-
-Repair is judged on the whole block, not on the touched nets. A new
-flip-flop loads an existing leaf, so that leaf arrives later at every
-unchanged flip-flop it clocks, and a hold-repaired path into one of them
-can fail although its data net was never touched. The router also moves
-neighbouring wires and clock trunks (design review, section 4, E1).
-
-8.4 Sign-off
-------------
-
-The ECO has its own sign-off configuration, signoff/kamacite_dnr_eco1.toml.
-It includes its locked limits, which are the block's limits unchanged, and
-names the patched copy's design and bench. Its ``[frozen]`` table compares
-the ECO layout with route_gates_4. Ports, pins, pin order and outline are
-kept and no unchanged cell moves, and the removed cells and the new clock
-sinks are listed under ``except`` with their reason. The ``[frozen]`` table
-cannot compare routing blockages, so the M7 bands, keep-outs and routing
-layers are held by the project's floorplan and views checks, which
-``make signoff`` runs on the ECO database. ``make signoff`` runs the
-sign-off command on both configurations.
-
-The ECO's own targets stand in its configuration, beside every limit of
-release 1.1 (SIGNOFF PASS with the release bars, the aggregation loop with
-no exception, 24 cycles per block and SLVT at most 32%). They are listed
-below.
-
-=================================================  ================  ======================
-Figure                                             ECO 1 target      Compared with
-=================================================  ================  ======================
-Cells added                                        at most 1,000     route_gates_4
-Unchanged cells moved                              0                 route_gates_4
-Ports, pins, pin order, outline                    unchanged         route_gates_4
-M7 bands, keep-outs, routing layers                unchanged         route_gates_4
-Power at TT, sustained workload, OUTPUT_RANGE = 0  at most 62.0 mW   release 1.1, 61.5 mW
-=================================================  ================  ======================
-
-This document gives no figure of the ECO layout. Those figures belong in
-its run records and in the README.
