@@ -44,7 +44,8 @@ module kamacite_dnr_tb;
   localparam int          SETTLE_CYCLES      = 20;
   localparam int          POLL_LIMIT         = 40;
   localparam int          QUIET_CYCLES       = 1000;
-  localparam int          SWEEP_POINTS       = 20;
+  localparam int          SWEEP_EXTRA_EDGES  = 4;
+  localparam int          SWEEP_LATE_POINTS  = 8;
   localparam int          STRIPES_PER_POINT  = 4;
   localparam int          RING_HOLD_CYCLES   = 300;
   localparam int          HOLD_PERIOD        = 3000;
@@ -142,7 +143,10 @@ module kamacite_dnr_tb;
   string       case_dir            = "tests/cases";
   string       flow_name           = "";
   int          seed                = 1;
-  int          sweep_points        = SWEEP_POINTS;
+  int          sweep_points        = 0;
+  bit          sweep_given         = 1'b0;
+  int          edge_points         = 0;
+  int          full_sweep          = 0;
   int          stripe_limit        = 0;
   realtime     clk_period          = 1.0;
   realtime     cfg_phase           = 0.0;
@@ -1210,13 +1214,17 @@ module kamacite_dnr_tb;
       @(negedge clk);
   endtask
 
-  // Offsets from the update edge: every clk cycle of the first cfg_clk
-  // cycle, then one point in each later cfg_clk cycle of the transfer.
+  // Offsets from the update edge: every clk cycle from the update edge
+  // through the acknowledge, then one point in each later cfg_clk cycle of
+  // the transfer, at a phase that steps through tenths of that cycle.
   function automatic realtime sweep_offset(input int point);
-    if (point < 12)
+    int late;
+
+    late = point - edge_points;
+    if (late < 0)
       return point * clk_period + 0.3 * clk_period;
-    if (point < 20)
-      return (point - 10) * CFG_PERIOD + ((3 * point) % 10) * clk_period + 0.3 * clk_period;
+    if (late < SWEEP_LATE_POINTS)
+      return (late + 2) * CFG_PERIOD + ((3 * late + 6) % 10) * CFG_PERIOD / 10.0 + 0.3 * clk_period;
     return real'(next_random(data_state) % 100000) / 1000.0;
   endfunction
 
@@ -1560,7 +1568,7 @@ module kamacite_dnr_tb;
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("flow=%s", flow_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("sweep=%d", sweep_points));
+    sweep_given = $value$plusargs("sweep=%d", sweep_points);
     void'($value$plusargs("stripes=%d", stripe_limit));
     void'($value$plusargs("period_ns=%f", clk_period));
     if (!select_test()) begin
@@ -1573,6 +1581,13 @@ module kamacite_dnr_tb;
       finish_run();
       return;
     end
+
+    // reset sweep points
+    edge_points  = int'($ceil(CFG_PERIOD / clk_period)) + SWEEP_EXTRA_EDGES;
+    full_sweep   = edge_points + SWEEP_LATE_POINTS;
+    if (!sweep_given)
+      sweep_points = full_sweep;
+
     if (!load_case()) begin
       bench_error($sformatf("case %s in %s cannot be used", case_name, case_dir));
       finish_run();
