@@ -261,6 +261,18 @@ module kamacite_dnr_tb;
   bit          flip_taken          = 1'b0;
   int          frame_errors_seen   = 0;
 
+  // reset sweep edges
+  longint      clk_edges           = 0;
+  longint      cfg_edges           = 0;
+  longint      update_edge         = 0;
+  longint      core_edge_zero      = 0;
+  longint      core_action         = 0;
+  longint      ring_action         = 0;
+  int          ack_high_edge       = 0;
+  int          ack_low_edge        = 0;
+  bit          transfer_followed   = 1'b0;
+  bit          reset_followed      = 1'b0;
+
   // output range
   int          range_starts_beside = 0;
   longint      range_words_beside  = 0;
@@ -698,6 +710,14 @@ module kamacite_dnr_tb;
     end
   end
 
+  // The counts change in the nonblocking region, so a process woken by an
+  // edge reads that edge's own number.
+  always @(posedge clk)
+    clk_edges <= clk_edges + 1;
+
+  always @(posedge cfg_clk)
+    cfg_edges <= cfg_edges + 1;
+
   // Reset edges are kept clear of both clocks' edges, so that the edge
   // counts of the reset checks do not depend on event order.
   function automatic bit clear_of_edges(input realtime moment);
@@ -1070,6 +1090,7 @@ module kamacite_dnr_tb;
     ring_step(1'b0, 1'b0, 1'b1, 1'b0, bit_out);
     @(posedge cfg_clk);
     update_time     = $realtime;
+    update_edge     = cfg_edges;
     registers_value = segment_value;
     updates++;
   endtask
@@ -1228,6 +1249,104 @@ module kamacite_dnr_tb;
     return real'(next_random(data_state) % 100000) / 1000.0;
   endfunction
 
+  // An edge at the same instant as the call is not counted, so the first
+  // clk edge after a cfg_clk edge is found the same way when the two
+  // clocks meet.
+  task automatic wait_clk_edges(input int count);
+    realtime now;
+    int      seen;
+
+    now  = $realtime;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge clk);
+      if ($realtime > now)
+        seen++;
+    end
+  endtask
+
+  task automatic wait_cfg_edges(input int count);
+    realtime now;
+    int      seen;
+
+    now  = $realtime;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge cfg_clk);
+      if ($realtime > now)
+        seen++;
+    end
+  endtask
+
+  // Edges of a transfer that no reset cuts. Ring edges are numbered from
+  // the update edge, ring edge 0, so the request rises on ring edge 1.
+  task automatic follow_transfer(input longint update_number);
+    // request, then core edge 0
+    wait_cfg_edges(1);
+    wait_clk_edges(1);
+    core_edge_zero = clk_edges;
+
+    // apply edge, then the ring's acknowledge
+    wait_clk_edges(2);
+    wait_cfg_edges(2);
+    ack_high_edge = int'(cfg_edges - update_number);
+
+    // request and acknowledge fall
+    wait_cfg_edges(1);
+    wait_clk_edges(3);
+    wait_cfg_edges(2);
+    ack_low_edge      = int'(cfg_edges - update_number);
+    transfer_followed = 1'b1;
+  endtask
+
+  // Edges on which a reset first acts, counted from its pin's fall. A ring
+  // reset reaches the core through a second synchronizer that starts on
+  // the edge where the ring's own synchronized reset rises.
+  task automatic follow_reset(input int kind);
+    wait (rst_n === 1'b0 || cfg_rst_n === 1'b0);
+    if (kind == RESET_RING) begin
+      wait_cfg_edges(2);
+      fork
+        begin
+          wait_cfg_edges(1);
+          ring_action = cfg_edges;
+        end
+        begin
+          wait_clk_edges(3);
+          core_action = clk_edges;
+        end
+      join
+    end else begin
+      wait_clk_edges(3);
+      core_action = clk_edges;
+    end
+    reset_followed = 1'b1;
+  endtask
+
+  function automatic string core_edge_name(input int number);
+    case (number)
+      0:       return " (first synchronizer edge)";
+      1:       return " (synchronized request)";
+      2:       return " (apply edge)";
+      3:       return " (first edge with the acknowledge high)";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string ring_edge_name(input int number);
+    if (number == 0)
+      return " (update edge)";
+    if (number == 1)
+      return " (request rises)";
+    if (number == ack_high_edge)
+      return " (synchronized acknowledge high)";
+    if (number == ack_high_edge + 1)
+      return " (request falls)";
+    if (number == ack_low_edge)
+      return " (synchronized acknowledge low)";
+    return "";
+  endfunction
+
   task automatic reset_pulse(input realtime start, input int kind, input realtime ring_extra = 0.0);
     #(start - $realtime);
     if (kind != RESET_RING)
@@ -1253,8 +1372,12 @@ module kamacite_dnr_tb;
     bit          boundary;
     bit          mid;
     realtime     start;
+    longint      point_update;
+    int          core_edge;
+    int          ring_edge;
     string       place;
     string       when;
+    string       edges;
 
     value    = config_value(seq);
     boundary = (sweep_index % 2) == 1;
@@ -1291,10 +1414,18 @@ module kamacite_dnr_tb;
     else
       place = "stripe boundary";
 
+    // reset against the update
+    transfer_followed = 1'b0;
+    reset_followed    = 1'b0;
     ring_update_now();
     start = nudge(update_time + sweep_offset(sweep_index));
     fork
       reset_pulse(start, reset_kind);
+      follow_reset(reset_kind);
+    join_none
+    point_update = update_edge;
+    fork
+      follow_transfer(point_update);
     join_none
     ring_idle();
     when = $sformatf("sweep point %0d (%0.3f ns after the update, %s, OUTPUT_RANGE %b in flight and %b in the update)",
@@ -1347,7 +1478,23 @@ module kamacite_dnr_tb;
     if (reset_kind != RESET_RING && (status[0] !== 1'b0 || (status[1] !== 1'b0 && (mid || !status_expected[1]))))
       bench_error($sformatf("%s: FRAME_ERROR %b SUM_HALVED %b after a core reset", when, status[0], status[1]));
 
+    // edges on which the reset acted
+    edges = "";
+    if (!transfer_followed || !reset_followed) begin
+      bench_error($sformatf("%s: edge count unfinished", when));
+    end else begin
+      core_edge = int'(core_action - core_edge_zero);
+      edges = $sformatf("%s reset acts on core edge %0d%s", (reset_kind == RESET_RING) ? "ring" : "core",
+                        core_edge, core_edge_name(core_edge));
+      if (reset_kind == RESET_RING) begin
+        ring_edge = int'(ring_action - point_update);
+        edges = {edges, $sformatf(" and on ring edge %0d%s", ring_edge, ring_edge_name(ring_edge))};
+      end
+    end
+
     $display("CHECKED %s", when);
+    if (edges != "")
+      $display("CHECKED sweep point %0d: %s", sweep_index, edges);
     config_ready_seq = seq;
     sweep_index++;
   endtask
