@@ -145,6 +145,7 @@ module kamacite_dnr_tb;
   int          seed                = 1;
   int          sweep_points        = 0;
   bit          sweep_given         = 1'b0;
+  int          early_points        = 0;
   int          edge_points         = 0;
   int          full_sweep          = 0;
   int          stripe_limit        = 0;
@@ -272,6 +273,9 @@ module kamacite_dnr_tb;
   int          ack_low_edge        = 0;
   bit          transfer_followed   = 1'b0;
   bit          reset_followed      = 1'b0;
+  bit          core_edges_hit      [int];
+  bit          ring_edges_hit      [int];
+  bit          ring_edges_needed   [int];
 
   // output range
   int          range_starts_beside = 0;
@@ -1347,6 +1351,46 @@ module kamacite_dnr_tb;
     return "";
   endfunction
 
+  function automatic string edge_span(input int first, input int last);
+    if (first == last)
+      return $sformatf("%0d", first);
+    return $sformatf("%0d..%0d", first, last);
+  endfunction
+
+  // The keys are walked from the lowest to the highest, because the
+  // simulator orders negative keys after positive ones.
+  function automatic string edge_list(input bit hit [int]);
+    string text;
+    int    low;
+    int    high;
+    int    first;
+    bit    found;
+
+    found = 1'b0;
+    low   = 0;
+    high  = 0;
+    foreach (hit[number]) begin
+      if (!found || number < low)
+        low = number;
+      if (!found || number > high)
+        high = number;
+      found = 1'b1;
+    end
+    if (!found)
+      return "none";
+
+    text  = "";
+    first = low;
+    for (int number = low; number <= high + 1; number++) begin
+      if (hit.exists(number))
+        continue;
+      if (number > first)
+        text = {text, (text == "") ? "" : ", ", edge_span(first, number - 1)};
+      first = number + 1;
+    end
+    return text;
+  endfunction
+
   task automatic reset_pulse(input realtime start, input int kind, input realtime ring_extra = 0.0);
     #(start - $realtime);
     if (kind != RESET_RING)
@@ -1372,10 +1416,13 @@ module kamacite_dnr_tb;
     bit          boundary;
     bit          mid;
     realtime     start;
+    realtime     offset;
+    longint      predicted;
     longint      point_update;
     int          core_edge;
     int          ring_edge;
     string       place;
+    string       side;
     string       when;
     string       edges;
 
@@ -1417,19 +1464,43 @@ module kamacite_dnr_tb;
     // reset against the update
     transfer_followed = 1'b0;
     reset_followed    = 1'b0;
-    ring_update_now();
-    start = nudge(update_time + sweep_offset(sweep_index));
-    fork
-      reset_pulse(start, reset_kind);
-      follow_reset(reset_kind);
-    join_none
+    if (sweep_index < early_points) begin
+      // The ring reset falls in the cfg_clk cycle before the update edge,
+      // so that its synchronized reset rises on the edge that raises the
+      // request and the core sees it on the apply edge.
+      @(posedge cfg_clk);
+      predicted = cfg_edges + 1;
+      start     = nudge($realtime + 0.3 * clk_period);
+      fork
+        reset_pulse(start, reset_kind);
+        follow_reset(reset_kind);
+      join_none
+      ring_update_now();
+      if (update_edge != predicted)
+        bench_error($sformatf("sweep point %0d: update on cfg_clk edge %0d, predicted on edge %0d",
+                              sweep_index, update_edge, predicted));
+    end else begin
+      ring_update_now();
+      start = nudge(update_time + sweep_offset(sweep_index - early_points));
+      fork
+        reset_pulse(start, reset_kind);
+        follow_reset(reset_kind);
+      join_none
+    end
     point_update = update_edge;
     fork
       follow_transfer(point_update);
     join_none
     ring_idle();
-    when = $sformatf("sweep point %0d (%0.3f ns after the update, %s, OUTPUT_RANGE %b in flight and %b in the update)",
-                     sweep_index, start - update_time, place, stripe_range[stripe_of(seq - 1)], value[OUTPUT_RANGE_BIT]);
+
+    offset = start - update_time;
+    side   = "after";
+    if (offset < 0.0) begin
+      offset = -offset;
+      side   = "before";
+    end
+    when = $sformatf("sweep point %0d (%0.3f ns %s the update, %s, OUTPUT_RANGE %b in flight and %b in the update)",
+                     sweep_index, offset, side, place, stripe_range[stripe_of(seq - 1)], value[OUTPUT_RANGE_BIT]);
     if (stripe_range[stripe_of(seq - 1)] && value[OUTPUT_RANGE_BIT])
       resets_with_range++;
     if (mid)
@@ -1484,10 +1555,14 @@ module kamacite_dnr_tb;
       bench_error($sformatf("%s: edge count unfinished", when));
     end else begin
       core_edge = int'(core_action - core_edge_zero);
+      core_edges_hit[core_edge] = 1'b1;
       edges = $sformatf("%s reset acts on core edge %0d%s", (reset_kind == RESET_RING) ? "ring" : "core",
                         core_edge, core_edge_name(core_edge));
       if (reset_kind == RESET_RING) begin
         ring_edge = int'(ring_action - point_update);
+        ring_edges_hit[ring_edge] = 1'b1;
+        for (int number = ack_high_edge; number <= ack_low_edge; number++)
+          ring_edges_needed[number] = 1'b1;
         edges = {edges, $sformatf(" and on ring edge %0d%s", ring_edge, ring_edge_name(ring_edge))};
       end
     end
@@ -1696,6 +1771,56 @@ module kamacite_dnr_tb;
       bench_error("the scan shift never ran");
   endtask
 
+  // Each edge of the transfer that a reset can reach must have been hit,
+  // unless +sweep cut the sweep short.
+  task automatic check_sweep_edges();
+    string core_text;
+    string ring_text;
+    int    missed;
+
+    if (reset_kind == RESET_NONE)
+      return;
+    if (sweep_points < full_sweep) begin
+      $display("CHECKED reset sweep edges not judged: +sweep=%0d places %0d of the %0d points",
+               sweep_points, sweep_index, full_sweep);
+      return;
+    end
+
+    core_text = edge_list(core_edges_hit);
+    missed    = 0;
+    if (reset_kind != RESET_RING) begin
+      for (int number = 0; number <= 3; number++)
+        if (!core_edges_hit.exists(number)) begin
+          bench_error($sformatf("reset sweep: no point acts on core edge %0d%s, core edges hit %s",
+                                number, core_edge_name(number), core_text));
+          missed++;
+        end
+      if (missed == 0)
+        $display("CHECKED reset sweep: core edges hit %s, every edge 0 to 3 of the transfer", core_text);
+      return;
+    end
+
+    ring_text = edge_list(ring_edges_hit);
+    if (!core_edges_hit.exists(2)) begin
+      bench_error($sformatf("reset sweep: no point acts on core edge 2%s, core edges hit %s",
+                            core_edge_name(2), core_text));
+      missed++;
+    end
+    if (ring_edges_needed.num() == 0) begin
+      bench_error("reset sweep: no transfer was followed to its acknowledge");
+      missed++;
+    end
+    foreach (ring_edges_needed[number])
+      if (!ring_edges_hit.exists(number)) begin
+        bench_error($sformatf("reset sweep: no point acts on ring edge %0d%s, ring edges hit %s",
+                              number, ring_edge_name(number), ring_text));
+        missed++;
+      end
+    if (missed == 0)
+      $display("CHECKED reset sweep: core edges hit %s, ring edges hit %s, the apply edge and every ring edge %s of the acknowledge",
+               core_text, ring_text, edge_list(ring_edges_needed));
+  endtask
+
   task automatic check_holds();
     $display("CHECKED output held %0d times, %0d of them backing the input up for %0d cycles",
              holds, holds_backed_up, BACKUP_CYCLES);
@@ -1730,8 +1855,9 @@ module kamacite_dnr_tb;
     end
 
     // reset sweep points
+    early_points = (reset_kind == RESET_RING) ? 1 : 0;
     edge_points  = int'($ceil(CFG_PERIOD / clk_period)) + SWEEP_EXTRA_EDGES;
-    full_sweep   = edge_points + SWEEP_LATE_POINTS;
+    full_sweep   = early_points + edge_points + SWEEP_LATE_POINTS;
     if (!sweep_given)
       sweep_points = full_sweep;
 
@@ -1795,6 +1921,7 @@ module kamacite_dnr_tb;
     if (stall_test)
       check_holds();
     check_range_cover();
+    check_sweep_edges();
     check_status();
     finish_run();
   endtask
