@@ -150,6 +150,7 @@ module kamacite_dnr_tb;
   int          full_sweep          = 0;
   int          stripe_limit        = 0;
   realtime     clk_period          = 1.0;
+  realtime     clk_half            = 0.5;
   realtime     cfg_phase           = 0.0;
   realtime     reset_length        = 0.0;
   realtime     ring_hold           = 0.0;
@@ -700,7 +701,7 @@ module kamacite_dnr_tb;
 
   initial begin
     wait (clocks_on);
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever #(clk_half) clk = ~clk;
   end
 
   initial begin
@@ -728,7 +729,7 @@ module kamacite_dnr_tb;
     realtime half;
     realtime offset;
 
-    half   = clk_period / 2.0;
+    half   = clk_half;
     offset = moment - $floor(moment / half) * half;
     if (offset < 0.05 || half - offset < 0.05)
       return 0;
@@ -1854,6 +1855,10 @@ module kamacite_dnr_tb;
       return;
     end
 
+    // The half period is rounded to the 1 ps precision once, so that the
+    // clock generator and the bench's predictions of its edges agree.
+    clk_half = real'(longint'(clk_period * 500.0)) / 1000.0;
+
     // reset sweep points
     early_points = (reset_kind == RESET_RING) ? 1 : 0;
     edge_points  = int'($ceil(CFG_PERIOD / clk_period)) + SWEEP_EXTRA_EDGES;
@@ -1896,6 +1901,8 @@ module kamacite_dnr_tb;
 
     $display("RUN test=%s case=%s seed=%0d period %0.3f ns, cfg_clk phase %0.3f ns, reset length %0.3f ns",
              test_name, case_name, seed, clk_period, cfg_phase, reset_length);
+    if (longint'(clk_period * 1000.0) != longint'(clk_half * 2000.0))
+      $display("RUN clk period rounded to %0.3f ns", 2.0 * clk_half);
     if (ring_hold > 0.0)
       $display("RUN power-up ring reset held %0.1f ns past the core reset", ring_hold);
     $display("RUN case: %0d stripes, %0d input words, %0d output words, status %b%s",
