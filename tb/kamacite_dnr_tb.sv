@@ -44,7 +44,7 @@ module kamacite_dnr_tb;
   localparam int          SETTLE_CYCLES      = 20;
   localparam int          POLL_LIMIT         = 40;
   localparam int          QUIET_CYCLES       = 1000;
-  localparam int          SWEEP_EXTRA_EDGES  = 4;
+  localparam int          SWEEP_LAST_EDGE    = 4;
   localparam int          SWEEP_LATE_POINTS  = 8;
   localparam int          STRIPES_PER_POINT  = 4;
   localparam int          RING_HOLD_CYCLES   = 300;
@@ -268,6 +268,7 @@ module kamacite_dnr_tb;
   longint      cfg_edges           = 0;
   longint      update_edge         = 0;
   longint      core_edge_zero      = 0;
+  realtime     edge_zero_time      = 0.0;
   longint      core_action         = 0;
   longint      ring_action         = 0;
   int          ack_high_edge       = 0;
@@ -1240,15 +1241,51 @@ module kamacite_dnr_tb;
       @(negedge clk);
   endtask
 
-  // Offsets from the update edge: every clk cycle from the update edge
-  // through the acknowledge, then one point in each later cfg_clk cycle of
-  // the transfer, at a phase that steps through tenths of that cycle.
-  function automatic realtime sweep_offset(input int point);
-    int late;
+  // Core edge 0 is the first clk edge after the cfg_clk edge that follows
+  // the update edge. It is found in whole picoseconds, because a clk edge
+  // on that cfg_clk edge does not count and must compare exactly.
+  function automatic realtime predict_edge_zero();
+    longint request;
+    longint half;
+    longint rises;
 
-    late = point - edge_points;
-    if (late < 0)
-      return point * clk_period + 0.3 * clk_period;
+    request = longint'((update_time + CFG_PERIOD) * 1000.0);
+    half    = longint'(clk_half * 1000.0);
+    rises   = (request + half) / (2 * half);
+    return real'((2 * rises + 1) * half) / 1000.0;
+  endfunction
+
+  // Offsets from the update edge. The first part gives each point a core
+  // edge of its own, counting back from SWEEP_LAST_EDGE, and drops the pin
+  // 0.3 clk cycles after the third edge before it. The points are placed
+  // against core edge 0 of their own transfer, because the clk phase at
+  // the update edge changes from point to point. The later part puts one
+  // point in each later cfg_clk cycle of the transfer, at a phase that
+  // steps through tenths of that cycle.
+  function automatic realtime sweep_offset(input int point, input realtime edge_zero,
+                                           output int target, output bit placed, output bit moved);
+    realtime cycle;
+    realtime offset;
+    int      late;
+
+    placed = 1'b0;
+    moved  = 1'b0;
+    target = 0;
+    late   = point - edge_points;
+    if (late < 0) begin
+      cycle  = 2.0 * clk_half;
+      target = SWEEP_LAST_EDGE + 1 + late;
+      offset = edge_zero - update_time + (target - 3 + 0.3) * cycle;
+      if (offset > 0.0) begin
+        placed = 1'b1;
+        return offset;
+      end
+
+      // That time has passed by the update edge, so the pin falls just
+      // after it and the point acts on the first edge a reset can reach.
+      moved = 1'b1;
+      return 0.3 * cycle;
+    end
     if (late < SWEEP_LATE_POINTS)
       return (late + 2) * CFG_PERIOD + ((3 * late + 6) % 10) * CFG_PERIOD / 10.0 + 0.3 * clk_period;
     return real'(next_random(data_state) % 100000) / 1000.0;
@@ -1290,6 +1327,7 @@ module kamacite_dnr_tb;
     wait_cfg_edges(1);
     wait_clk_edges(1);
     core_edge_zero = clk_edges;
+    edge_zero_time = $realtime;
 
     // apply edge, then the ring's acknowledge
     wait_clk_edges(2);
@@ -1418,10 +1456,14 @@ module kamacite_dnr_tb;
     bit          mid;
     realtime     start;
     realtime     offset;
+    realtime     edge_zero;
     longint      predicted;
     longint      point_update;
     int          core_edge;
     int          ring_edge;
+    int          target;
+    bit          placed;
+    bit          moved;
     string       place;
     string       side;
     string       when;
@@ -1465,6 +1507,9 @@ module kamacite_dnr_tb;
     // reset against the update
     transfer_followed = 1'b0;
     reset_followed    = 1'b0;
+    placed            = 1'b0;
+    moved             = 1'b0;
+    target            = 0;
     if (sweep_index < early_points) begin
       // The ring reset falls in the cfg_clk cycle before the update edge,
       // so that its synchronized reset rises on the edge that raises the
@@ -1482,7 +1527,8 @@ module kamacite_dnr_tb;
                               sweep_index, update_edge, predicted));
     end else begin
       ring_update_now();
-      start = nudge(update_time + sweep_offset(sweep_index - early_points));
+      edge_zero = predict_edge_zero();
+      start     = nudge(update_time + sweep_offset(sweep_index - early_points, edge_zero, target, placed, moved));
       fork
         reset_pulse(start, reset_kind);
         follow_reset(reset_kind);
@@ -1559,6 +1605,20 @@ module kamacite_dnr_tb;
       core_edges_hit[core_edge] = 1'b1;
       edges = $sformatf("%s reset acts on core edge %0d%s", (reset_kind == RESET_RING) ? "ring" : "core",
                         core_edge, core_edge_name(core_edge));
+
+      // placement against the followed edges
+      if (sweep_index >= early_points && longint'(edge_zero_time * 1000.0) != longint'(edge_zero * 1000.0))
+        bench_error($sformatf("sweep point %0d: core edge 0 at %0.3f ns, predicted at %0.3f ns",
+                              sweep_index, edge_zero_time, edge_zero));
+      if (reset_kind != RESET_RING && moved)
+        edges = {edges, $sformatf(", placed just after the update edge (edge %0d too early)", target)};
+      if (reset_kind != RESET_RING && placed) begin
+        if (core_edge == target)
+          edges = {edges, $sformatf(", placed for edge %0d", target)};
+        else
+          bench_error($sformatf("sweep point %0d: reset acts on core edge %0d, placed for edge %0d",
+                                sweep_index, core_edge, target));
+      end
       if (reset_kind == RESET_RING) begin
         ring_edge = int'(ring_action - point_update);
         ring_edges_hit[ring_edge] = 1'b1;
@@ -1861,7 +1921,7 @@ module kamacite_dnr_tb;
 
     // reset sweep points
     early_points = (reset_kind == RESET_RING) ? 1 : 0;
-    edge_points  = int'($ceil(CFG_PERIOD / clk_period)) + SWEEP_EXTRA_EDGES;
+    edge_points  = int'($ceil(CFG_PERIOD / clk_period)) + SWEEP_LAST_EDGE;
     full_sweep   = early_points + edge_points + SWEEP_LATE_POINTS;
     if (!sweep_given)
       sweep_points = full_sweep;
