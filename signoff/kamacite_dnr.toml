@@ -147,6 +147,12 @@ patch   = "tests/faults/range_ring_reset.patch"
 command = "make bench-reset_ring"
 says    = "OUTPUT_RANGE 1 reserved 0, expected HALF_HEIGHT 540 SIGMA2 1600 OUTPUT_RANGE 0"
 
+# Reset sweep coverage of the transfer's edges at 0.833 ns
+[[fault]]
+patch   = "tests/faults/sweep_twelve_points.patch"
+command = "make bench-reset_core BENCH_PERIOD=0.833"
+says    = "reset sweep: no point acts on core edge 3"
+
 # Four-state reset of the RTL
 [[fault]]
 patch   = "tests/checks/output_valid_reset.patch"

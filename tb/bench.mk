@@ -38,9 +38,9 @@ BENCH_ARGS_illegal      := +test=illegal
 BENCH_ARGS_backpressure := +test=backpressure +seed=$(BENCH_SEED)
 BENCH_ARGS_config       := +test=config
 BENCH_ARGS_stall        := +test=stall
-BENCH_ARGS_reset_core   := +test=reset_core
-BENCH_ARGS_reset_ring   := +test=reset_ring
-BENCH_ARGS_reset_both   := +test=reset_both
+BENCH_ARGS_reset_core   := +test=reset_core +seed=$(BENCH_SEED)
+BENCH_ARGS_reset_ring   := +test=reset_ring +seed=$(BENCH_SEED)
+BENCH_ARGS_reset_both   := +test=reset_both +seed=$(BENCH_SEED)
 
 # Four-state runs are cut short: one stripe, and two points of the reset sweep.
 BENCH_XSTATE_RUNS       ?= dense reset_both
