@@ -119,8 +119,8 @@ G5   A change from shift to functional mode leaves     serious   Both resets at 
 4. ECO 1 review
 ===============
 
-The plan for ECO 1, the output range field of release 1.2 (specification,
-section 8), was reviewed from the requirements and the whole plan, hunting
+The plan for ECO 1, the output range field of release 1.2 (block
+specification, section 8, as it stood at release 1.2), was reviewed from the requirements and the whole plan, hunting
 faults of the change in ordinary operation, at resets and mode changes, and
 against the budgets and the sign-off of an ECO database. The function was
 worked through a core reset alone, a ring reset alone, both together, an
@@ -152,4 +152,56 @@ E3   The ECO's targets (cells added, cells moved,      minor     None to the pla
      power) stand in its own configuration, outside              its own and stay in its configuration; its       the ECO configuration and the README
      the lock                                                    locked limits hold the block's limits
                                                                  unchanged
+===  ================================================  ========  ===============================================  ==========================================
+
+5. Release 2.0 review
+=====================
+
+The plan for release 2.0, the 1.2 GHz speed grade, was reviewed from the
+requirements, the whole plan and the release 1.x records, hunting faults at
+1.2 GHz in ordinary operation, at resets, mode changes and crossings, and
+against the budgets. The setup shortfall, the port budgets under the
+sign-off's mean-arrival rule, the port-register spread, the macros, hold,
+the crossings' resolution time, power, IR drop, SLVT leakage, throughput
+and the spare cells against the structure and equivalence checks were
+worked through without a failing case. R2 is fixed in the testbench before
+the bench is locked for the speed work. The other findings stand open for
+the release 2.0 layout, whose runs are named in the last column.
+
+===  ================================================  ========  ===============================================  ==========================================
+#    Failing case                                      Severity  Fix                                              Covered by
+===  ================================================  ========  ===============================================  ==========================================
+R1   ``out_ready`` (500 ps input delay) drives         serious   The output stage is built so that ``out_ready``  open for the release 2.0 layout: the
+     ``advance``, ``queue_read``, ``out_valid`` and              reaches only that stage's flip-flops through     ``out_ready`` paths at SS in the first
+     the 33 output enables in about 315 to 330 ps at             one or two gates (for example two output         placement at 833 ps and in the sign-off's
+     SS, against the 303 ps that 833 ps leaves, and a            registers with a read select that toggles on     setup at SS, and bench backpressure
+     pipeline register would change the flow control             each transfer), decided before the first
+                                                                 placement. ``in_valid`` gets the same look
+R2   The reset sweep's first twelve points end 9.4 ns  serious   The sweep follows the clock ratio, with          bench reset_core, reset_ring and
+     after the update edge at 833 ps, and a reset                ceil(ring period / core period) + 4 points on    reset_both at 1.0 and 0.833 ns (run record
+     then acts by 11.9 ns, while the core applies the            every core edge from the update edge through     bench_sweep_1); planted fault
+     transfer 11.8 to 12.6 ns after that edge. The               the acknowledge, then one in each later ring     sweep_twelve_points fails reset_core at
+     apply edge is reached for about 17% of clock                cycle. Each point reports the core edge on       0.833 ns
+     phases and the edge after it never                          which its reset acts, and a run fails unless
+                                                                 core edges 0 to 3 of the transfer were hit. A
+                                                                 ring reset cannot reach core edges 0 and 1, so
+                                                                 the ring run gains a point before the update
+                                                                 edge and must hit the apply edge and every ring
+                                                                 edge of the acknowledge
+R3   The loop margin was taken from the forward class  minor     The loop is budgeted from the class table's      open for the release 2.0 layout: the loop
+     (+261.7 ps at 1,000 ps). The compare class reads            worst figure, and the per-field copies of each   report's class table at SS on the first
+     +227.4 ps, about +61 ps at 833 ps, and layouts              bank's halving decision are kept through         placement and on the route at 833 ps
+     of the same RTL have ranged over 63 ps                      synthesis where the loop needs them
+R4   With the macros at their fixed 25.5 mW at any     minor     The target is 72.0 mW, which leaves the cells    open for the release 2.0 layout: the
+     clock, a 78.0 mW target leaves the cells 52.5               46.5 mW (38.75 pJ a cycle, about 8% above        sign-off's power on the sustained workload
+     mW, 43.75 pJ a cycle against 36.0                           release 1.2)                                     at 833 ps
+R5   A 28 um grid of spare cells places about 70 scan  minor     The chain item leaves out ``spare_*`` by name    open for the release 2.0 layout: the
+     flip-flops outside every chain, and the                     and still fails on a design flip-flop cut from   check's bad input with one design
+     floorplan check's chain item reports each of                its chain                                        flip-flop cut from its chain
+     them
+R6   The stack SRAM's clock pin reads 62.2 ps at SS    minor     That pin's buffer is sized for it, the           open for the release 2.0 layout: the clock
+     in release 1.2, and the constraints set no                  constraints set the 60 ps clock-path limit, and  report at SS and FF in both modes on the
+     clock-path slew limit, so nothing judges the 60             the project's clock report reads every pin of    route
+     ps that the plan states                                     the tree at each corner and mode on the final
+                                                                 layout and fails make signoff where one is over
 ===  ================================================  ========  ===============================================  ==========================================

@@ -10,18 +10,21 @@ route_full_4,2026-12-24,52170d8,GDS,0.0,0.0,4.1,0,0,130990,25326.9,pin column bl
 route_full_5,2026-12-24,9db741d,GDS,0.0,0.0,4.9,1,0,130990,25332.1,buffer nets renamed apart from their cells so the sign-off reads the netlist; flow report: setup +35.5 ps slow; one gcell edge one track over the derated capacity; input of the first whole sign-off run
 route_full_6,2026-12-24,2374862,GDS,0.0,0.0,5.4,2,0,129908,25294.6,frozen outline; M7 straps under M9 and M8 over every M6 strap; sign-off run signoff_full_3: setup +55.3 ps SS and hold +5.4 ps FF; IR 0.85% VDD and 0.86% VSS; all checks pass but rtl (pending; tool)
 route_full_7,2026-12-24,8b0b3a2,GDS,0.0,0.0,7.2,0,0,132053,25464.6,matcher's sign and row-sum registers declared one-dimensional; clean-checkout make signoff (signoff_full_4) failed only on one fault's command; recorded whole run signoff_full_5: SIGNOFF PASS; setup +33.3 ps SS and hold +7.2 ps FF
-route_gates_0,2026-12-25,dc91727,GDS,0.0,0.0,1.8,1,0,120092,24304.2,release 1.0 flow on the group-gated RTL; 23977 hold buffers, mostly on scan links across gate subtrees
+route_gates_0,2026-12-25,dc91727,GDS,0.0,0.0,1.8,1,0,120092,24304.2,"release 1.0 flow on the group-gated RTL; 23977 hold buffers, mostly on scan links across gate subtrees"
 route_gates_1,2026-12-25,cb30b13,GDS,0.0,0.0,5.8,1,0,107036,23174.8,flip-flops of one clock gate stitched together inside each column; 10408 hold buffers; flow report setup +30.5 ps SS
 route_gates_skew,2026-12-25,cb30b13,GDS,0.0,0.0,8.0,1,0,107079,23247.7,tree skew bounded to 15 ps made the tree 40 ps deeper; 10785 hold buffers; not kept
 route_gates_2,2026-12-25,0d41348,GDS,0.0,0.0,6.8,1,0,105123,23079.0,chains linked again by clock-tree leaf once the tree stands; 8797 hold buffers; input of the whole sign-off run signoff_gates_2
 route_gates_3,2026-12-25,e1a0883,GDS,0.0,0.0,7.4,1,0,105966,23151.5,every signal pin fixed at its release 1.0 position; whole sign-off run signoff_gates_3 on it
-signoff_gates_3,2026-12-25,e1a0883,sign-off,0.0,0.0,3.3,1,0,105966,22981.7,whole sign-off run with --record on route_gates_3: 28 checks pass, rtl could not run (arrays written from several clocks); power 61.0 mW; SIGNOFF FAIL
+signoff_gates_3,2026-12-25,e1a0883,sign-off,0.0,0.0,3.3,1,0,105966,22981.7,"whole sign-off run with --record on route_gates_3: 28 checks pass, rtl could not run (arrays written from several clocks); power 61.0 mW; SIGNOFF FAIL"
 route_gates_4,2026-12-25,56c8253,GDS,0.0,0.0,7.2,0,0,105246,23080.8,arrays written from several group clocks held in registers of one clock each so the sign-off rtl check reads them; 8060 hold buffers
-signoff_gates_4,2026-12-25,56c8253,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,whole sign-off run with --record on route_gates_4: SIGNOFF PASS, 28 checks pass; power 61.5 mW; rtl passes on the one-clock arrays
-release_1_1,2026-12-25,7bc48ae,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,sign-off run with the release bars on route_gates_4: SIGNOFF PASS, 30 checks pass, nothing open, record 19 of 19; clean-checkout make signoff with the release bars gives the same layout and verdict
-eco1_route_1,2026-12-25,14e42c2,GDS,0.0,0.0,7.2,0,0,105301,22918.0,ECO 1 on the routed release 1.1 database: 78 cells added, 23 removed, none moved; judge of every endpoint per corner and mode, one hold endpoint mended by 3 buffers; worst slack of every path class as released
+signoff_gates_4,2026-12-25,56c8253,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,"whole sign-off run with --record on route_gates_4: SIGNOFF PASS, 28 checks pass; power 61.5 mW; rtl passes on the one-clock arrays"
+release_1_1,2026-12-25,7bc48ae,sign-off,0.0,0.0,3.6,0,0,105246,22910.9,"sign-off run with the release bars on route_gates_4: SIGNOFF PASS, 30 checks pass, nothing open, record 19 of 19; clean-checkout make signoff with the release bars gives the same layout and verdict"
+eco1_route_1,2026-12-25,14e42c2,GDS,0.0,0.0,7.2,0,0,105301,22918.0,"ECO 1 on the routed release 1.1 database: 78 cells added, 23 removed, none moved; judge of every endpoint per corner and mode, one hold endpoint mended by 3 buffers; worst slack of every path class as released"
 eco1_signoff_1,2026-12-25,90f4659,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,whole sign-off run of the ECO configuration with --record: SIGNOFF FAIL on gatesim alone (reset_both of the patched bench held scan_en high into the resets); power 61.506 mW; frozen and goals pass
-eco1_signoff_2,2026-12-25,dc24ea5,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,second whole sign-off run of the ECO configuration with --record after the bench's scan step was mended: SIGNOFF PASS, 30 checks; power 61.506 mW; 78 cells added, 0 moved
+eco1_signoff_2,2026-12-25,dc24ea5,sign-off,0.0,0.0,3.8,0,0,105301,22918.0,"second whole sign-off run of the ECO configuration with --record after the bench's scan step was mended: SIGNOFF PASS, 30 checks; power 61.506 mW; 78 cells added, 0 moved"
 eco1_route_2,2026-12-25,7b7206c,GDS,0.0,0.0,7.6,0,0,105303,22918.2,ECO 1 with each synchronizer's second stage relinked behind its first in the scan chains (7 moved); 80 cells added (5 hold buffers); 23 removed; none moved; no endpoint fails
 eco1_signoff_3,2026-12-25,7b7206c,sign-off,0.0,0.0,4.6,0,0,105303,22918.2,third whole sign-off run of the ECO configuration with --record on eco1_route_2: SIGNOFF PASS with 30 checks; power 61.506 mW; 80 cells added and 0 moved; own checks all pass
 release_1_2,2026-12-25,1e89e75,sign-off,0.0,0.0,4.6,0,0,105303,22918.2,clean-checkout make signoff with the release bars over both layouts: release 1.1 SIGNOFF PASS (30 checks; record 19 of 19) and ECO 1 SIGNOFF PASS (31 checks; record 19 of 19); same final DEFs as route_gates_4 and eco1_route_2; own checks pass on both
+bench_sweep_1,2026-12-25,26cd385,testbench,-,-,-,-,-,-,-,every testbench run at 1.0 and 0.833 ns on the joined RTL passes (24 of 24); reset runs hit core edges 0 to 3 (ring run: apply edge and ring edges 3 to 6); reset runs pass for seeds 1 to 13 at 0.833; 0.9 and 1.0 ns
+sweep_function_1,2026-12-25,26cd385,function checks,-,-,-,-,-,-,-,sign-off lock; design; bench; coverage and mutants on the joined sources: PASS; lines 1421 of 1421; branches 520 of 520; mutants 30 of 30 and 20 of 20
+sweep_faults_1,2026-12-25,26cd385,faults,-,-,-,-,-,-,-,sign-off faults check: 17 of 17 caught (five output range faults and sweep_twelve_points included)
