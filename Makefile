@@ -8,11 +8,15 @@ SHELL := /bin/bash
 
 DESIGN      := kamacite_dnr
 SIGNOFF     ?= signoff
-SIGNOFF_CFG := signoff/$(DESIGN).toml
+SIGNOFF_CFG := signoff/$(DESIGN)_1g2.toml
 SIGNOFF_J   ?= 4
 
 # For example --record, to write the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+
+# The core clock period of the testbench runs (ns), the 1.2 GHz grade's.
+# The testbench rules take it from here, or from the command line.
+BENCH_PERIOD ?= 0.833
 
 # tool commands first, then each area's rules
 include tools/tools.mk

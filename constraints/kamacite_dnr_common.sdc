@@ -16,6 +16,9 @@ create_clock -name cfg_clk -period $cfg_clk_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Every pin of each clock tree at most 60 ps of slew, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # The flow sets clock_tree_built and reads this file again once the tree
 # stands, so the clocks are propagated from then on.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -86,15 +89,17 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
 # clk and cfg_clk are asynchronous. Every path from clk to cfg_clk ends in a
 # two-flop synchronizer (status, configuration-needed, core-ready and the
-# synchronized core reset), so only its delay is bounded, to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# synchronized core reset), so only its delay is bounded, to one core period
+# of the functional mode.
+set_max_delay $func_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # Every path from cfg_clk to clk ends in a two-flop synchronizer or in
 # configuration data that the ring holds stable until its request has passed
-# a synchronizer. One core period keeps the data ahead of the request.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# a synchronizer. One functional core period keeps the data ahead of the
+# request.
+set_max_delay $func_clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
@@ -106,8 +111,9 @@ set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports cfg_rst_n]
 
 # rst_n and cfg_rst_n are asynchronous and go straight into the two-flop
-# synchronizers of their own domains, so only their wire delay is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# synchronizers of their own domains, so only their wire delay is bounded,
+# to one functional core period.
+set_max_delay $func_clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers sample an asynchronous level, so no hold check applies
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -2,7 +2,9 @@
 # kamacite_dnr_func.sdc : functional mode constraints
 # ===========================================================================
 
-set clk_period        1000
+source [file join [file dirname [info script]] kamacite_dnr_period.sdc]
+
+set clk_period        $func_clk_period
 set cfg_clk_period    10000
 set scan_enable_value 0
 

@@ -2,6 +2,8 @@
 # kamacite_dnr_shift.sdc : scan shift mode constraints
 # ===========================================================================
 
+source [file join [file dirname [info script]] kamacite_dnr_period.sdc]
+
 set clk_period        10000
 set cfg_clk_period    10000
 set scan_enable_value 1

@@ -1,8 +1,9 @@
 # ===========================================================================
-# kamacite_dnr.toml : sign-off configuration of the block
+# kamacite_dnr_1g2.toml : sign-off configuration of the block, 1.2 GHz grade
 # ===========================================================================
 
-include = "signoff/kamacite_dnr.limits.toml"
+# The block's limits with clk at 0.833 ns in the functional mode
+include = "signoff/kamacite_dnr_1g2.limits.toml"
 design  = "design.json"
 
 # ---------------------------------------------------------------------------
@@ -117,34 +118,34 @@ says    = "returned FAIL"
 # Forwarding counts of the testbench's dense run
 [[fault]]
 patch   = "tests/faults/bank_adder_compare.patch"
-command = "make bench-dense || { grep 'never taken' build/tb/dense.log; exit 1; }"
+command = "make bench-dense BENCH_PERIOD=0.833 || { grep 'never taken' build/tb/dense.log; exit 1; }"
 says    = "never taken"
 
 # Output checks of the configuration run
 [[fault]]
 patch   = "tests/faults/range_luma_bound.patch"
-command = "make bench-config"
+command = "make bench-config BENCH_PERIOD=0.833"
 says    = "out_data 3ae113ad, expected 3ae113ac"
 
 [[fault]]
 patch   = "tests/faults/range_other_entry.patch"
-command = "make bench-config"
+command = "make bench-config BENCH_PERIOD=0.833"
 says    = "out_data 1178bfac, expected 1178bfba"
 
 [[fault]]
 patch   = "tests/faults/range_transfer_dropped.patch"
-command = "make bench-config"
+command = "make bench-config BENCH_PERIOD=0.833"
 says    = "out_data 42de5c2d, expected 440e5c40"
 
 # Ring captures of the configuration and ring reset runs
 [[fault]]
 patch   = "tests/faults/range_capture_bit.patch"
-command = "make bench-config"
+command = "make bench-config BENCH_PERIOD=0.833"
 says    = "OUTPUT_RANGE 0 reserved 0, expected HALF_HEIGHT 4 SIGMA2 64 OUTPUT_RANGE 1"
 
 [[fault]]
 patch   = "tests/faults/range_ring_reset.patch"
-command = "make bench-reset_ring"
+command = "make bench-reset_ring BENCH_PERIOD=0.833"
 says    = "OUTPUT_RANGE 1 reserved 0, expected HALF_HEIGHT 540 SIGMA2 1600 OUTPUT_RANGE 0"
 
 # Reset sweep coverage of the transfer's edges at 0.833 ns
