@@ -247,23 +247,32 @@ module dnr_input (
   // leaving, so four entries hold the port pixel and the one behind it.
   // The pixel it admits next follows the port pixel and the one taken now,
   // so it starts a stripe only where those two end the current one.
+  // in_valid arrives late in the cycle, so the next in_ready is formed from
+  // registers for a pixel taken now and for none, and in_valid with
+  // in_ready only chooses between the two.
   logic accept_now;
   logic frame_in_last_row;
-  logic table_block;
+  logic table_block_taken;
+  logic table_block_idle;
+  logic ready_base;
+  logic ready_if_taken;
+  logic ready_if_idle;
 
   assign accept_now        = in_valid & in_ready;
   assign frame_in_last_row = (frame_row == frame_last_row);
-  assign table_block       = framing_started & table_busy[~frame_tag]
-                           & ((frame_at_start & ~port_valid & ~accept_now)
-                            | (frame_in_last_row & (frame_column == 6'd39) & (port_valid ^ accept_now))
-                            | (frame_in_last_row & (frame_column == 6'd38) & port_valid & accept_now));
+  assign table_block_taken = framing_started & table_busy[~frame_tag]
+                           & ((frame_in_last_row & (frame_column == 6'd39) & ~port_valid)
+                            | (frame_in_last_row & (frame_column == 6'd38) & port_valid));
+  assign table_block_idle  = framing_started & table_busy[~frame_tag]
+                           & ((frame_at_start & ~port_valid)
+                            | (frame_in_last_row & (frame_column == 6'd39) & port_valid));
+  assign ready_base        = ~reset & config_valid & sweep_done
+                           & (fifo_count + {2'b0, port_keep} + {2'b0, in_ready} <= 3'd3);
+  assign ready_if_taken    = ready_base & ~table_block_taken;
+  assign ready_if_idle     = ready_base & ~table_block_idle;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      in_ready <= 1'b0;
-    else
-      in_ready <= config_valid & sweep_done & ~table_block
-                & (fifo_count + {2'b0, port_keep} + {2'b0, in_ready} <= 3'd3);
+    in_ready <= accept_now ? ready_if_taken : ready_if_idle;
   end
 
   // =========================================================================

@@ -205,11 +205,11 @@ module dnr_normalize (
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic        queue_filled;
-  logic        advance;
   logic        queue_pop;
   logic        queue_pop_registered;
   logic [2:0]  queue_slot_next;
   logic        out_tag;
+  logic        refill;
 
   // One gate for each entry. A result is still counted in outstanding when
   // it is written, so the unit gate's condition is left out of the strobe.
@@ -239,12 +239,11 @@ module dnr_normalize (
     assign queue[slot] = entry;
   end
 
-  // The pointers carry a wrap bit, so fill is known from registers alone
-  // and out_ready, which arrives late, reaches only the read pointer and
-  // the output register.
+  // The pointers carry a wrap bit, so fill is known from registers alone.
+  // The queue's read pointer moves when an output register is refilled,
+  // which depends on registered state only, so out_ready never reaches it.
   assign queue_filled = queue_write != queue_read;
-  assign advance      = ~out_valid | out_ready;
-  assign queue_pop    = advance & queue_filled;
+  assign queue_pop    = refill;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -270,20 +269,57 @@ module dnr_normalize (
   end
 
   // =========================================================================
-  // Output register
+  // Output registers
   // =========================================================================
 
+  // Two output registers take the queue's words in turn, and the port shows
+  // the one that the read select points at. out_ready, which arrives late
+  // in the cycle, reaches only the read select, the two valid flags and the
+  // stripe release, each through one or two gates. A register that the
+  // port has emptied is refilled at the next edge from registered state
+  // alone, so a word can leave on every cycle.
+  logic [32:0] hold_word [2];
+  logic [1:0]  hold_valid;
+  logic        fill_select;
+  logic        read_select;
+  logic        take;
+
+  assign refill = queue_filled & ~hold_valid[fill_select];
+  assign take   = out_valid & out_ready;
+
+  assign out_valid           = hold_valid[read_select];
+  assign {out_tag, out_data} = hold_word[read_select];
+
+  // A register is refilled only while it is empty and taken only while it
+  // is full, so the two selects never name the same register in one cycle.
   always_ff @(posedge clk) begin
-    if (reset)
-      out_valid <= 1'b0;
-    else if (advance)
-      out_valid <= queue_filled;
+    if (reset) begin
+      hold_valid  <= 2'b00;
+      fill_select <= 1'b0;
+      read_select <= 1'b0;
+    end else begin
+      if (refill) begin
+        hold_valid[fill_select] <= 1'b1;
+        fill_select             <= ~fill_select;
+      end
+      if (take) begin
+        hold_valid[read_select] <= 1'b0;
+        read_select             <= ~read_select;
+      end
+    end
   end
 
-  // An empty queue loads a word that out_valid marks as unused.
-  always_ff @(posedge gated_clk) begin
-    if (advance)
-      {out_tag, out_data} <= queue[queue_read[2:0]];
+  // Each output register is a register of its own, loaded from the queue
+  // head when it is refilled.
+  for (genvar r = 0; r < 2; r++) begin : g_hold
+    logic [32:0] word;
+
+    always_ff @(posedge gated_clk) begin
+      if (refill && fill_select == 1'(r))
+        word <= queue[queue_read[2:0]];
+    end
+
+    assign hold_word[r] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -291,8 +327,8 @@ module dnr_normalize (
       stripe_release     <= 1'b0;
       stripe_release_tag <= 1'b0;
     end else begin
-      stripe_release <= out_valid & out_ready & out_data[31];
-      if (out_valid && out_ready && out_data[31])
+      stripe_release <= take & out_data[31];
+      if (take && out_data[31])
         stripe_release_tag <= out_tag;
     end
   end
