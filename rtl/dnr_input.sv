@@ -71,11 +71,13 @@ module dnr_input (
   logic [40:0] port_pixel;
   logic [26:0] port_config;
 
+  // in_valid arrives late, so it meets only one gate here
+  logic port_ready;
+
+  assign port_ready = ~reset & in_ready;
+
   always_ff @(posedge clk) begin
-    if (reset)
-      port_valid <= 1'b0;
-    else
-      port_valid <= in_valid & in_ready;
+    port_valid <= in_valid & port_ready;
   end
 
   // Loaded at every open edge, so the configuration seen with a pixel is
@@ -250,15 +252,14 @@ module dnr_input (
   // in_valid arrives late in the cycle, so the next in_ready is formed from
   // registers for a pixel taken now and for none, and in_valid with
   // in_ready only chooses between the two.
-  logic accept_now;
   logic frame_in_last_row;
   logic table_block_taken;
   logic table_block_idle;
   logic ready_base;
   logic ready_if_taken;
   logic ready_if_idle;
+  logic ready_if_valid;
 
-  assign accept_now        = in_valid & in_ready;
   assign frame_in_last_row = (frame_row == frame_last_row);
   assign table_block_taken = framing_started & table_busy[~frame_tag]
                            & ((frame_in_last_row & (frame_column == 6'd39) & ~port_valid)
@@ -271,8 +272,10 @@ module dnr_input (
   assign ready_if_taken    = ready_base & ~table_block_taken;
   assign ready_if_idle     = ready_base & ~table_block_idle;
 
+  assign ready_if_valid    = in_ready ? ready_if_taken : ready_if_idle;
+
   always_ff @(posedge clk) begin
-    in_ready <= accept_now ? ready_if_taken : ready_if_idle;
+    in_ready <= in_valid ? ready_if_valid : ready_if_idle;
   end
 
   // =========================================================================

@@ -273,40 +273,60 @@ module dnr_normalize (
   // =========================================================================
 
   // Two output registers take the queue's words in turn, and the port shows
-  // the one that the read select points at. out_ready, which arrives late
-  // in the cycle, reaches only the read select, the two valid flags and the
-  // stripe release, each through one or two gates. A register that the
-  // port has emptied is refilled at the next edge from registered state
-  // alone, so a word can leave on every cycle.
+  // the one that the read select points at. A register that the port has
+  // emptied is refilled at the next edge from registered state alone, so a
+  // word can leave on every cycle. out_ready arrives late in the cycle, so
+  // the next state is formed from registers for a transfer now and for none,
+  // and out_ready only chooses between the two at the read select, the two
+  // valid flags and the stripe release.
   logic [32:0] hold_word [2];
   logic [1:0]  hold_valid;
   logic        fill_select;
   logic        read_select;
-  logic        take;
+  logic [1:0]  fill_mask;
+  logic [1:0]  read_mask;
+  logic [1:0]  valid_if_idle;
+  logic [1:0]  valid_if_taken;
+  logic        select_if_idle;
+  logic        select_if_taken;
+  logic        release_if_taken;
 
   assign refill = queue_filled & ~hold_valid[fill_select];
-  assign take   = out_valid & out_ready;
 
   assign out_valid           = hold_valid[read_select];
   assign {out_tag, out_data} = hold_word[read_select];
 
   // A register is refilled only while it is empty and taken only while it
-  // is full, so the two selects never name the same register in one cycle.
+  // is full, so the two masks never name the same register.
+  assign fill_mask        = {fill_select, ~fill_select} & {2{refill}};
+  assign read_mask        = {read_select, ~read_select} & {2{out_valid}};
+  assign valid_if_idle    = {2{~reset}} & (hold_valid | fill_mask);
+  assign valid_if_taken   = valid_if_idle & ~read_mask;
+  assign select_if_idle   = ~reset & read_select;
+  assign select_if_taken  = ~reset & (read_select ^ out_valid);
+  assign release_if_taken = ~reset & out_valid & out_data[31];
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      hold_valid  <= 2'b00;
+    hold_valid     <= out_ready ? valid_if_taken  : valid_if_idle;
+    read_select    <= out_ready ? select_if_taken : select_if_idle;
+    stripe_release <= out_ready & release_if_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
       fill_select <= 1'b0;
-      read_select <= 1'b0;
-    end else begin
-      if (refill) begin
-        hold_valid[fill_select] <= 1'b1;
-        fill_select             <= ~fill_select;
-      end
-      if (take) begin
-        hold_valid[read_select] <= 1'b0;
-        read_select             <= ~read_select;
-      end
-    end
+    else if (refill)
+      fill_select <= ~fill_select;
+  end
+
+  // The tag is taken whenever a stripe's last word is shown, so that it
+  // already holds the right value when the word leaves and the release
+  // pulses. It is read only with the release.
+  always_ff @(posedge clk) begin
+    if (reset)
+      stripe_release_tag <= 1'b0;
+    else if (out_valid && out_data[31])
+      stripe_release_tag <= out_tag;
   end
 
   // Each output register is a register of its own, loaded from the queue
@@ -320,17 +340,6 @@ module dnr_normalize (
     end
 
     assign hold_word[r] = word;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stripe_release     <= 1'b0;
-      stripe_release_tag <= 1'b0;
-    end else begin
-      stripe_release <= take & out_data[31];
-      if (take && out_data[31])
-        stripe_release_tag <= out_tag;
-    end
   end
 
   // =========================================================================
