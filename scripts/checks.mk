@@ -288,3 +288,25 @@ checks-faults: $(CHECK_CELLS)
 	  --model ss=$(FAULT_WORK)/no_derate_ss.lib --only arcs --work $(FAULT_WORK)/views_derate || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "checks-faults: FAIL, a check passed a bad input, see $(FAULT_WORK)"; exit 1; fi; \
 	echo "checks-faults: PASS, every check failed on its bad input"
+
+# ---------------------------------------------------------------------------
+# Setup slack by path class
+# ---------------------------------------------------------------------------
+
+CLASS_WORK ?= $(CHECK_BUILD)/path_classes
+
+.PHONY: path-classes
+
+# A report, not a check: one line per class with its worst path, at the
+# slow corner in the functional mode.
+path-classes:
+	@for file in $(CHECK_INPUTS); do \
+	  test -f $$file || { echo "path-classes: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(CLASS_WORK)
+	@mkdir -p $(CLASS_WORK)
+	$(call check_session,slow,func,$(CLASS_WORK)) timeout $(CHECK_TIMEOUT) \
+	  $(call CHECK_TIMER,scripts/path_classes.tcl) > $(CLASS_WORK)/slow.log 2>&1 \
+	  || { tail -20 $(CLASS_WORK)/slow.log; exit 1; }
+	@grep -e '^path_class ' -e '^path_classes:' $(CLASS_WORK)/slow.log
+	@grep -q '^path_classes: written slow' $(CLASS_WORK)/slow.log
