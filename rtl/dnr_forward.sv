@@ -45,6 +45,15 @@ module dnr_forward #(
     .gated_clk   (unit_clk)
   );
 
+  // Each block takes its lane selects from registers of its own, loaded
+  // with the decode of the next beat cycle, so that the selects of the
+  // 2,000 or so adder bits stay local to their block.
+  logic [4:0] cycle_next;
+
+  assign cycle_next = (reset | beat_last) ? 5'd0
+                    : beat_hold           ? beat_cycle
+                    :                       beat_cycle + 5'd1;
+
   // =========================================================================
   // Guide lanes
   // =========================================================================
@@ -52,7 +61,6 @@ module dnr_forward #(
   // Slot g carries k = 4u + v with u = g[2:1] and v = g[3] + 2 g[0], so
   // the two coefficients of each color pair leave in consecutive slots.
   logic [3:0]         guide_slot;
-  logic [1:0]         guide_v;
   logic signed [12:0] guide_row [4][4];
   logic [1:0]         guide_u;
   logic signed [14:0] guide_transform [4];
@@ -62,10 +70,15 @@ module dnr_forward #(
   logic signed [14:0] guide_average_high;
 
   assign guide_slot = beat_cycle[3:0];
-  assign guide_v    = {guide_slot[0], guide_slot[3]};
 
   // rows
   for (genvar b = 0; b < 4; b++) begin : g_guide_block
+    logic [1:0] block_v;
+
+    always_ff @(posedge clk) begin
+      block_v <= {cycle_next[0], cycle_next[3]};
+    end
+
     for (genvar i = 0; i < 4; i++) begin : g_guide_row
       logic signed [10:0] pixel [4];
       logic signed [11:0] first_pair;
@@ -75,11 +88,11 @@ module dnr_forward #(
         assign pixel[j] = {1'b0, fg_guide[10 * (16 * b + 4 * i + j) +: 10]};
       end
 
-      assign first_pair  = guide_v[0] ? 12'(pixel[0] - pixel[1]) : 12'(pixel[0] + pixel[1]);
-      assign second_pair = guide_v[0] ? 12'(pixel[2] - pixel[3]) : 12'(pixel[2] + pixel[3]);
+      assign first_pair  = block_v[0] ? 12'(pixel[0] - pixel[1]) : 12'(pixel[0] + pixel[1]);
+      assign second_pair = block_v[0] ? 12'(pixel[2] - pixel[3]) : 12'(pixel[2] + pixel[3]);
 
       always_ff @(posedge unit_clk) begin
-        guide_row[b][i] <= guide_v[1] ? 13'(first_pair - second_pair)
+        guide_row[b][i] <= block_v[1] ? 13'(first_pair - second_pair)
                                       : 13'(first_pair + second_pair);
       end
     end
@@ -155,7 +168,6 @@ module dnr_forward #(
   // Slot n = 8c + j holds channel c and pair j, which carries
   // k = 4u + v0 and k + 2, with u = j[1:0] and v0 = j[2].
   logic [4:0]         color_slot;
-  logic [1:0]         color_channel;
   logic [2:0]         color_pair;
   logic signed [12:0] color_row [4][4][2];
   logic [1:0]         color_u;
@@ -166,11 +178,16 @@ module dnr_forward #(
   logic signed [14:0] color_average_high [2];
 
   assign color_slot    = wrap(6'(beat_cycle) + 6'd8);
-  assign color_channel = color_slot[4:3];
   assign color_pair    = color_slot[2:0];
 
   // rows, both v of the pair
   for (genvar b = 0; b < 4; b++) begin : g_color_block
+    logic [4:0] block_slot;
+
+    always_ff @(posedge clk) begin
+      block_slot <= wrap(6'(cycle_next) + 6'd8);
+    end
+
     for (genvar i = 0; i < 4; i++) begin : g_color_row
       logic signed [10:0] pixel [4];
       logic signed [11:0] first_pair;
@@ -181,16 +198,16 @@ module dnr_forward #(
         localparam int P = 16 * b + 4 * i + j;
         logic [9:0] code;
 
-        assign code = (color_channel == 2'd0) ? fg_color[30 * P +: 10]
-                    : (color_channel == 2'd1) ? color_hold[10 * P +: 10]
-                    :                           color_hold[640 + 10 * P +: 10];
+        assign code = (block_slot[4:3] == 2'd0) ? fg_color[30 * P +: 10]
+                    : (block_slot[4:3] == 2'd1) ? color_hold[10 * P +: 10]
+                    :                             color_hold[640 + 10 * P +: 10];
 
-        assign pixel[j] = (color_channel == 2'd0) ? {1'b0, code}
-                                                  : {{2{~code[9]}}, code[8:0]};
+        assign pixel[j] = (block_slot[4:3] == 2'd0) ? {1'b0, code}
+                                                    : {{2{~code[9]}}, code[8:0]};
       end
 
-      assign first_pair  = color_pair[2] ? 12'(pixel[0] - pixel[1]) : 12'(pixel[0] + pixel[1]);
-      assign second_pair = color_pair[2] ? 12'(pixel[2] - pixel[3]) : 12'(pixel[2] + pixel[3]);
+      assign first_pair  = block_slot[2] ? 12'(pixel[0] - pixel[1]) : 12'(pixel[0] + pixel[1]);
+      assign second_pair = block_slot[2] ? 12'(pixel[2] - pixel[3]) : 12'(pixel[2] + pixel[3]);
 
       always_ff @(posedge unit_clk) begin
         color_row[b][i][0] <= 13'(first_pair + second_pair);

@@ -67,6 +67,7 @@ module kamacite_dnr #(
   // ========================================================================
 
   logic [4:0]  beat_cycle;
+  logic [4:0][4:0] unit_cycle;
   logic        beat_last;
   logic        beat_hold;
   logic        agg_stall;
@@ -93,6 +94,7 @@ module kamacite_dnr #(
     .reset      (reset),
     .agg_stall  (agg_stall),
     .beat_cycle (beat_cycle),
+    .unit_cycle (unit_cycle),
     .beat_last  (beat_last),
     .beat_hold  (beat_hold)
   );
@@ -224,7 +226,7 @@ module kamacite_dnr #(
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
-    .beat_cycle         (beat_cycle),
+    .beat_cycle         (unit_cycle[0]),
     .beat_last          (beat_last),
     .beat_hold          (beat_hold),
     .result_valid       (result_valid),
@@ -276,7 +278,7 @@ module kamacite_dnr #(
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
-    .beat_cycle        (beat_cycle),
+    .beat_cycle        (unit_cycle[1]),
     .beat_last         (beat_last),
     .beat_hold         (beat_hold),
     .fg_valid          (fg_valid),
@@ -292,7 +294,7 @@ module kamacite_dnr #(
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
-    .beat_cycle         (beat_cycle),
+    .beat_cycle         (unit_cycle[2]),
     .beat_last          (beat_last),
     .beat_hold          (beat_hold),
     .fg_valid           (fg_valid),
@@ -310,7 +312,7 @@ module kamacite_dnr #(
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
-    .beat_cycle         (beat_cycle),
+    .beat_cycle         (unit_cycle[3]),
     .beat_last          (beat_last),
     .beat_hold          (beat_hold),
     .fg_valid           (fg_valid),
@@ -324,7 +326,7 @@ module kamacite_dnr #(
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .beat_cycle   (beat_cycle),
+    .beat_cycle   (unit_cycle[4]),
     .beat_last    (beat_last),
     .beat_hold    (beat_hold),
     .fg_valid     (fg_valid),
