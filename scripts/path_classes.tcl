@@ -168,4 +168,22 @@ foreach class [lsort [dict keys $classes]] {
   report_checks -path_delay max -from $from -to $to -fields {fanout cap slew} -digits 1 >> $report
 }
 
+# every failing endpoint, worst first
+set failing_list [file join $work $corner.failing.txt]
+set channel [open $failing_list w]
+foreach class [lsort [dict keys $classes]] {
+  foreach row [dict get $classes $class] {
+    if {[lindex $row 0] < 0} {
+      lappend failing_rows [linsert $row end $class]
+    }
+  }
+}
+if {[info exists failing_rows]} {
+  foreach row [lsort -real -index 0 $failing_rows] {
+    lassign $row slack start end class
+    puts $channel [format "%8.1f  %-24s %s -> %s" $slack $class $start $end]
+  }
+}
+close $channel
+
 puts "path_classes: written $corner, $stage stage, report $report"
