@@ -258,6 +258,14 @@ gather to aggregation the datapath advances as a whole, one stack per beat.
 in the last cycle of a beat. Stage registers between units load at the
 clock edge that ends a cycle with ``beat_last`` high (the beat edge).
 
+Each of the five units that decode the beat (gather, forward, shrink, stack
+and inverse) reads a copy of the counter of its own (``unit_cycle``), loaded
+at the same edges as ``beat_cycle``, so that a unit's copy is placed among
+its loads. At 833 ps one counter fanned out over the die left its decodes
+77 ps short after placement. The forward transform also loads the add and
+subtract selects of each block's row adders from the decode of the next
+beat cycle, in registers of the block.
+
 Aggregation is the only stage that can hold the pipeline. While
 ``agg_stall`` is high in cycle BEAT-1, ``beat_last`` stays low and
 ``beat_cycle`` stays at BEAT-1, so every unit idles with its stage registers
@@ -420,17 +428,31 @@ The output range clamp sits between the divider and the result queue. Each divid
 and LAST flags, and the tag selects the stripe-table entry whose
 OUTPUT_RANGE bit enables the clamp. Three compare-and-select stages of 10
 bits, one for each channel, act on the result on its way into its queue
-entry. The clamp adds no register, so the queue, the output register, the
+entry. The clamp adds no register, so the queue, the output registers, the
 flags and the output latency are those of the block without it.
 
 The clamp is placed there because the divider ends in registers, with only
-the saturating OR between them and the queue, so the path has slack. The
-output register must stay the last register before ``out_data``, and its
-load already waits for the late ``out_ready``, so nothing is added on that
-side. A stripe's entry is freed only after its last pixel has left the
-output register, and every pixel of the stripe has passed the clamp before
-that, so a later stripe that reuses the entry never reaches a pixel of the
+the saturating OR between them and the queue, so the path has slack. A
+stripe's entry is freed only after its last pixel has left the output
+registers, and every pixel of the stripe has passed the clamp before that,
+so a later stripe that reuses the entry never reaches a pixel of the
 earlier one.
+
+Two output registers, each with a valid flag, stand between the queue and
+the port. The queue fills them in turn while the one named by the fill
+select is empty, and a read select chooses the one whose word, tag and
+valid flag drive ``out_data``, ``out_tag`` and ``out_valid``. A transfer
+clears the shown register's flag and moves the read select. A register
+emptied by a transfer is refilled at the next edge, so a word can leave on
+every cycle, and an idle stage shows a queued word one cycle after it was
+written, as the single output register of release 1.2 did. The refill and
+the queue's read pointer depend on registers only. ``out_ready`` arrives
+500 ps into the 833 ps cycle, so it reaches only the read select, the two
+valid flags and the stripe release, whose next values are formed from
+registers for a transfer and for none. The stripe tag is taken whenever a
+stripe's last word is shown, since it is read only with the release.
+``in_ready`` and the port's valid register take ``in_valid`` in the same
+way.
 
 After a core reset the aggregation unit writes zero to all 512 entries
 (128 cycles with the four banks in parallel) before ``in_ready`` can rise,
@@ -637,9 +659,8 @@ multiplexers. Groups under about 16 bits stay there, among them the
 matcher's next columns (window positions 13 and 14) and word 2 of the
 shadow, which load 10 bits at a time, the input unit's ``guide_assembly``,
 the shrink's ``stack_weight`` (10 bits) and the aggregation's
-``row_left_y`` (11 bits). The normalizer's ``out_data`` and ``out_tag``
-(33 bits) stay there because their load depends on the late ``out_ready``
-port. The input unit's four skid-buffer entries (42 bits each) also stay
+``row_left_y`` (11 bits). The normalizer's two output registers (33 bits
+each) stay there with hold multiplexers on their refill. The input unit's four skid-buffer entries (42 bits each) also stay
 on the input unit gate with hold multiplexers, because their load follows
 the pop of the same cycle, and an early strobe would lengthen the pop path,
 the unit's tightest at synthesis. The line-buffer write data
