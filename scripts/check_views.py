@@ -28,7 +28,9 @@ BAND_LAYER     = "M7"
 
 # Clocks of each mode and port budgets of the functional mode (block
 # specification, sections 4 and 5), in ps.
-MODE_CLOCKS = {"func":  {"clk": 1000.0,  "cfg_clk": 10000.0},
+FUNC_CLK_PERIOD = float(re.search(r"^set func_clk_period\s+(\d+)",
+                                  open("constraints/kamacite_dnr_period.sdc").read(), re.M).group(1))
+MODE_CLOCKS = {"func":  {"clk": FUNC_CLK_PERIOD, "cfg_clk": 10000.0},
                "shift": {"clk": 10000.0, "cfg_clk": 10000.0}}
 MODE_OF_SCAN_ENABLE = {"0": "func", "1": "shift"}
 BUDGETS = [("in_*",   "input",  "clk",     400.0),

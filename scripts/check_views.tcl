@@ -60,7 +60,8 @@ if {$role eq "block"} {
     fail "cannot read $::env(VIEWS_SDC): $message"
   }
 } elseif {$role eq "model"} {
-  create_clock -name clk     -period 1000  [get_ports clk]
+  source constraints/kamacite_dnr_period.sdc
+  create_clock -name clk     -period $func_clk_period [get_ports clk]
   create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
   set_propagated_clock [all_clocks]
   set_load $::env(VIEWS_LOAD) [all_outputs]
