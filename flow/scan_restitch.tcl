@@ -17,7 +17,7 @@ set column_width [expr {5 * $dbu}]
 
 # The scan flip-flops that a net reaches through buffers and inverters, by
 # their SI pins. Placement repair may have put a link behind the buffer
-# tree of a register with a large fanout.
+# tree of a register with a large fanout. Spare cells are never links.
 proc scan_loads_of {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -25,6 +25,9 @@ proc scan_loads_of {net depth} {
       continue
     }
     set inst   [$iterm getInst]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst

@@ -26,9 +26,15 @@ foreach {clock first count} $chain_plan {
   }
 }
 
+# Spare flip-flops are tied on every input and belong to no chain.
 set flops_of [dict create clk {} cfg_clk {}]
+set spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   if {![dict exists $domain_of [$inst getName]]} {
@@ -236,4 +242,5 @@ dict for {index chain} $chains {
 }
 close $report
 
-puts "Scan: [dict size $chains] chains stitched, $synchronizers synchronizers kept whole"
+puts "Scan: [dict size $chains] chains stitched, $synchronizers synchronizers kept whole,\
+  $spares spare flip-flops left out"

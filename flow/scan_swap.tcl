@@ -21,10 +21,14 @@ if {$enable_net eq "NULL"} {
 
 # The database cannot swap masters whose pins differ. Each flip-flop is
 # rebuilt under its own name on its own nets instead. Both cells drive QN
-# only, and the function is unchanged while scan_en is low.
+# only, and the function is unchanged while scan_en is low. Spare cells
+# keep their tied pins.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {![regsub {^DFFHQNx(\d+)_} $master_name {SDFHx\1_} twin_name]} {
     continue
   }
@@ -56,6 +60,9 @@ foreach inst [$block getInsts] {
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master isSequential] && ![$master isBlock] &&
       ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
     utl::error FLW 932 "Flip-flop [$inst getName] ([$master getName]) is not a scan flip-flop."
