@@ -78,6 +78,8 @@ export IO_PLACER_V          = M5
 # Placement
 # ---------------------------------------------------------------------------
 
+# Spare groups are fixed on the rows before the first global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/spare_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_enable_tree.tcl
 

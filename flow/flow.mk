@@ -51,8 +51,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # steps unconditionally when a hook or the netlist has changed.
 FLOORPLAN_SCRIPTS := flow/config.mk flow/write_views.tcl $(wildcard flow/floorplan_*.tcl) \
                      flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/floorplan_pins.tcl \
-                     flow/pin_positions.tcl
+PLACE_SCRIPTS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+                     flow/floorplan_pins.tcl flow/pin_positions.tcl
 
 # ---------------------------------------------------------------------------
 # Content stamps
