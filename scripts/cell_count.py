@@ -34,6 +34,10 @@ KIND_ORDER = ["flip-flop", "latch", "clock gate", "logic", "adder", "buffer",
 
 KEYWORDS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "assign"}
 
+# Spare groups and their tie cells are counted on a line of their own, in
+# the total of placed cells but in no unit, kind or flavour.
+SPARE_PREFIX = "spare_"
+
 
 class NetlistError(Exception):
     pass
@@ -188,6 +192,8 @@ def main():
     by_kind = Counter()
     kind_area = Counter()
     by_flavour = Counter()
+    spares = Counter()
+    spare_area = 0.0
     missing = set()
     for cell, name in instances:
         kind, flavour = classify(cell)
@@ -198,6 +204,11 @@ def main():
                 area = areas[cell]
             else:
                 missing.add(cell)
+        if name.startswith(SPARE_PREFIX):
+            spares["cells"] += 1
+            spares[kind] += 1
+            spare_area += area
+            continue
         by_kind[kind] += 1
         kind_area[kind] += area
         if kind == "physical":
@@ -219,23 +230,28 @@ def main():
         counts = by_unit[unit]
         row = [unit, counts["cells"], counts["flip-flop"], counts["clock gate"], counts["macro"], counts["SLVT"]]
         rows.append(row + ([f"{unit_area[unit]:.1f}"] if with_area else []))
-    total = Counter()
+    if spares["cells"]:
+        rows.append(["spare cells", spares["cells"], spares["flip-flop"], 0, 0, 0]
+                    + ([f"{spare_area:.1f}"] if with_area else []))
+    total = Counter(spares)
     for counts in by_unit.values():
         total.update(counts)
     rows.append(["total", total["cells"], total["flip-flop"], total["clock gate"], total["macro"], total["SLVT"]]
-                + ([f"{sum(unit_area.values()):.1f}"] if with_area else []))
+                + ([f"{sum(unit_area.values()) + spare_area:.1f}"] if with_area else []))
     print_table("Cells by unit", header, rows)
 
     header = ["kind", "cells"] + (["area um2"] if with_area else [])
     rows = [[kind, by_kind[kind]] + ([f"{kind_area[kind]:.1f}"] if with_area else [])
             for kind in KIND_ORDER if by_kind[kind]]
+    if spares["cells"]:
+        rows.append(["spare", spares["cells"]] + ([f"{spare_area:.1f}"] if with_area else []))
     print_table("Cells by kind (physical cells are left out of every other count)", header, rows)
 
     standard = sum(count for flavour, count in by_flavour.items() if flavour != "-")
     header = ["flavour", "cells", "share %"]
     rows = [[flavour, by_flavour[flavour], f"{100.0 * by_flavour[flavour] / standard:.1f}" if standard else "-"]
             for flavour in ["LVT", "SLVT", "RVT", "SRAM"] if by_flavour[flavour]]
-    print_table("Standard cells by threshold flavour", header, rows)
+    print_table("Standard cells by threshold flavour, spare cells left out", header, rows)
 
     share = 100.0 * by_flavour["SLVT"] / standard if standard else 0.0
     verdict = "PASS" if share <= arguments.max_slvt_share else "FAIL"
