@@ -38,6 +38,7 @@ EAST_PORTS = ["out_*", "scan_out*"]
 
 BUFFERING = re.compile(r"^(BUF|INV|CKINV|HB)")
 FIRST_STAGE = re.compile(r"(^|[./])stage1(_reg)?(\[[0-9]+\])?($|\$)")
+SPARE_PREFIX = "spare_"
 
 # ---------------------------------------------------------------------------
 # Results
@@ -568,10 +569,16 @@ def check_chains(design, masters):
             clock_of_net[name] = result
         return result
 
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flip-flops are tied off and stay out of every chain, so they are
+    # left out by name. Any other flip-flop outside a chain still fails.
+    spares = {name for name in components if name.startswith(SPARE_PREFIX)}
+    flops = {name for name, component in components.items()
+             if component["master"].startswith("SDFH") and name not in spares}
     plain = [name for name, component in components.items()
              if re.match(r"^(DFF|DHL|DLL)", component["master"])]
-    report(not plain, "scan flip-flops", f"{len(flops)} scan flip-flops, {len(plain)} without scan")
+    spare_flops = sum(1 for name in spares if components[name]["master"].startswith("SDFH"))
+    report(not plain, "scan flip-flops",
+           f"{len(flops)} scan flip-flops, {len(plain)} without scan, {spare_flops} spares left out")
 
     chained = {}
     chains = []
@@ -655,7 +662,7 @@ def check_chains(design, masters):
             else:
                 foreign.append(f"{instance}/{pin}")
     enables = {name for name, component in components.items()
-               if component["master"].startswith(("SDFH", "ICG"))}
+               if component["master"].startswith(("SDFH", "ICG")) and name not in spares}
     ok = reached == enables and not foreign and widest <= SCAN_ENABLE_FANOUT and levels >= 2
     report(ok, "scan enable tree",
            f"{len(reached)} enables behind {levels} buffer levels, widest net {widest} loads "
