@@ -14,9 +14,9 @@ CHECK_DEF     ?= build/flow/kamacite_dnr.place.def
 CHECK_NETLIST ?= build/flow/kamacite_dnr.place.v
 CHECK_SPEF    ?=
 
-.PHONY: checks checks-faults xcheck scan-shift loop-slack clock-report check-size check-views
+.PHONY: checks checks-faults xcheck scan-shift loop-slack clock-report check-size check-views check-spares
 
-checks: xcheck scan-shift loop-slack clock-report
+checks: xcheck scan-shift loop-slack clock-report check-spares
 
 # ---------------------------------------------------------------------------
 # Kit cell models for netlist simulation
@@ -226,6 +226,16 @@ check-size:
 	python3 scripts/cell_count.py $(CHECK_NETLIST) --liberty $(SYNTH_LIBERTY)
 
 # ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+# The spares were fixed before placement, so every later layout must hold
+# exactly those of the placed DEF.
+check-spares:
+	@test -f $(CHECK_DEF) || { echo "check-spares: FAIL, $(CHECK_DEF) is missing"; exit 1; }
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --placed $(PLACED_DEF)
+
+# ---------------------------------------------------------------------------
 # Each own check on a bad input
 # ---------------------------------------------------------------------------
 
@@ -239,6 +249,10 @@ check-size:
 #   clock-slew     a 40 ps clock-path slew limit on clk, slow corner
 #   slvt-share     every LVT cell swapped for its SLVT twin
 #   utilization    a flow configuration that asks for 60% utilization
+#   chain-cut      the placed DEF with one design flip-flop cut from its chain
+#   spare-far      one spare group moved onto another, its square left bare
+#   spare-untied   a spare NAND2 input on a design flip-flop's output
+#   spare-chained  a spare flip-flop's scan input on a design flip-flop's output
 #   views-pin      the LEF abstract with out_valid moved to the west edge
 #   views-sdc      the hand-off SDC with a first line that sources an outside file
 #   views-derate   the SS model with its clock-to-output arcs back to plain delays
@@ -256,6 +270,10 @@ checks-faults: $(CHECK_CELLS)
 	patch -p1 -d $(FAULT_WORK)/rtl < tests/checks/output_valid_reset.patch
 	sed -e 's/^export CORE_UTILIZATION *= *.*/export CORE_UTILIZATION  = 60/' flow/config.mk > $(FAULT_WORK)/config.mk
 	grep -q '^export CORE_UTILIZATION  = 60$$' $(FAULT_WORK)/config.mk
+	python3 tests/checks/break_def.py cut-flop $(PLACED_DEF) $(FAULT_WORK)/cut_flop.def
+	python3 tests/checks/break_def.py spare-far $(CHECK_DEF) $(FAULT_WORK)/spare_far.def
+	python3 tests/checks/break_def.py spare-untied $(CHECK_DEF) $(FAULT_WORK)/spare_untied.def
+	python3 tests/checks/break_def.py spare-chained $(CHECK_DEF) $(FAULT_WORK)/spare_chained.def
 	@failed=0; \
 	$(FAULT_EXPECT) scan-cut 'scan-shift: FAIL, a chain could not be traced' $(FAULT_WORK)/scan_cut.log \
 	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FAULT_WORK)/cut_link.v SCAN_WORK=$(FAULT_WORK)/scan_cut || failed=1; \
@@ -274,6 +292,15 @@ checks-faults: $(CHECK_CELLS)
 	$(FAULT_EXPECT) utilization 'FAIL  utilization' $(FAULT_WORK)/utilization.log \
 	  python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FAULT_WORK)/config.mk \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v || failed=1; \
+	$(FAULT_EXPECT) chain-cut 'FAIL  chains complete' $(FAULT_WORK)/chain_cut.log \
+	  python3 scripts/check_floorplan.py --def $(FAULT_WORK)/cut_flop.def --config flow/config.mk \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v || failed=1; \
+	$(FAULT_EXPECT) spare-far 'FAIL  spare reach' $(FAULT_WORK)/spare_far.log \
+	  python3 scripts/check_spares.py --def $(FAULT_WORK)/spare_far.def || failed=1; \
+	$(FAULT_EXPECT) spare-untied 'FAIL  spare ties' $(FAULT_WORK)/spare_untied.log \
+	  python3 scripts/check_spares.py --def $(FAULT_WORK)/spare_untied.def || failed=1; \
+	$(FAULT_EXPECT) spare-chained 'FAIL  spare scan' $(FAULT_WORK)/spare_chained.log \
+	  python3 scripts/check_spares.py --def $(FAULT_WORK)/spare_chained.def || failed=1; \
 	python3 tests/checks/break_views.py moved-pin $(VIEW_LEF) $(FAULT_WORK)/moved_pin.lef || failed=1; \
 	$(FAULT_EXPECT) views-pin 'FAIL  lef pins' $(FAULT_WORK)/views_pin.log \
 	  python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(CHECK_DEF) --lef $(FAULT_WORK)/moved_pin.lef \
