@@ -16,8 +16,9 @@ BUFFER      = re.compile(r"^(BUFx|HB)\w+_ASAP7_75t_\w+$")
 INVERTER    = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_\w+$")
 CLOCK_GATE  = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
 
-CLOCK_PORTS = ("clk", "cfg_clk")
-COMPARED    = 128
+CLOCK_PORTS  = ("clk", "cfg_clk")
+COMPARED     = 128
+SPARE_PREFIX = "spare_"
 
 
 class NetlistError(Exception):
@@ -446,9 +447,13 @@ def main():
         except NetlistError as error:
             problems.append(str(error))
 
+    # Spare flip-flops are tied off and belong to no chain, so they are left
+    # out by name. Any other scan flip-flop off every chain still fails.
     chained   = {flop for chain in chains for flop in chain["flops"]}
+    spares    = sum(1 for name, master in netlist.masters.items()
+                    if SCAN_FLOP.match(master) and name.startswith(SPARE_PREFIX))
     unchained = sorted(name for name, master in netlist.masters.items()
-                       if SCAN_FLOP.match(master) and name not in chained)
+                       if SCAN_FLOP.match(master) and name not in chained and not name.startswith(SPARE_PREFIX))
     if unchained and not problems:
         problems.append(f"{len(unchained)} scan flip-flops are on no chain, for example {unchained[0]}")
 
@@ -457,7 +462,8 @@ def main():
     for chain in chains:
         lines.append(f"{chain['chain']:<6} {chain['clock']:<8} {chain['length']:>7} {chain['inverters']:>9} "
                      f"{'inverted' if chain['inverted'] else 'true':<9} {chain['first']} / {chain['last']}")
-    lines.append(f"scan flip-flops: {len(chained) + len(unchained)}, chained: {len(chained)}")
+    lines.append(f"scan flip-flops: {len(chained) + len(unchained)}, chained: {len(chained)}, "
+                 f"spares left out: {spares}")
     lines += [f"ERROR {problem}" for problem in problems]
     (out / "chains.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
