@@ -240,3 +240,13 @@ At the nominal clocks either reset must stay low for at least 40 ns.
 After ``cfg_rst_n`` rises, the ring master must wait 4 ``cfg_clk`` cycles
 before its first ring operation. After ``rst_n`` rises, in_ready stays low
 until the aggregation sums are swept and a configuration transfer has run.
+
+11. Spare cells
+===============
+
+From release 2.0 the block holds 70 spare groups, each of six gates, a scan
+flip-flop and two tie cells, on a grid of about 26 x 25 um over the
+standard-cell area, for metal-only fixes of the block (kamacite-dnr block specification,
+section 6.4). Their instances and tie nets are named ``spare_C_R_*`` by
+column and line from the south-west corner. Their inputs are tied inside the
+block and their outputs are open, so they add no port, pin or timing arc.

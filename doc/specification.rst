@@ -975,6 +975,75 @@ M7 is at most 0.64 um wide, so the connection from M6 to M9 runs through
 the pairs of M7 straps, with vias at each crossing of M6, M7, M8 and M9 of
 one net. All M7 straps and vias lie in the open bands.
 
+6.4 Spare cells
+---------------
+
+From release 2.0 the base layers carry spare cells, so that a later fix can
+be made in metal only. The core is cut into 10 columns and 7 lines of
+squares, 25.9 x 24.7 um each, and every square holds one group of spare
+cells in one row, as near its centre as the free sites allow. No point of
+a square is more than 17.9 um from its centre. Where a macro or its 2 um
+halo covers the centre, the group takes the nearest free sites of the same
+square, and a square with no free stretch of row would get no group. The
+pin channels are soft blockages that legalization fills with logic as well,
+so a group may stand in one. The groups are placed after the power grid and
+before global placement, fixed on their rows and marked dont_touch with
+their tie nets, so that placement, buffer removal, repair, the clock tree
+and filler insertion leave them as they are.
+
+Each group holds the gate kinds of the ECO 1 cones, in LVT at drive 1 or 2,
+and two tie cells of its own. C is the group's column counted from the west
+edge and R its line counted from the south edge, both from 0.
+
+==========  ===================  ========================================
+Cell        Instance             Inputs
+==========  ===================  ========================================
+NAND2x1     spare_C_R_nand2      tied high
+NOR2x1      spare_C_R_nor2       tied high
+AOI21x1     spare_C_R_aoi21      tied high
+OAI21x1     spare_C_R_oai21      tied high
+INVx1       spare_C_R_inv        tied high
+BUFx2       spare_C_R_buf        tied high
+SDFHx1      spare_C_R_flop       CLK, D, SI and SE tied low
+TIEHIx1     spare_C_R_tiehi      drives net spare_C_R_high
+TIELOx1     spare_C_R_tielo      drives net spare_C_R_low
+==========  ===================  ========================================
+
+Every spare output is open. A fix takes a spare input off its tie net and
+joins it, and the output, to the design in new metal. The flip-flop's clock
+is tied low, so it is no sink of the clock tree and no timing endpoint. It
+is in no scan chain, because the scan stitch and restitch leave ``spare_*``
+out. The floorplan check's chain and scan enable items and the scan shift
+check leave spares out by name, and still fail on any other flip-flop that
+is outside a chain. The
+size table counts the spare cells on a line of their own, inside the total
+of placed cells but outside the units, the kinds and the SLVT share.
+
+The project's spare check (``make check-spares``, run by ``make
+signoff-checks`` on the final DEF) fails when any of these holds:
+
+* a standard cell other than a tap, filler, decap or spare has its centre
+  more than 20 um from the bounding box of the nearest group,
+* a spare input is not driven by a tie cell of its own group,
+* a spare flip-flop's scan input is driven by a flip-flop, or a spare
+  output reaches any pin,
+* a spare cell of the placed layout is missing, moved or changed in the
+  checked layout, or a group lacks one of its kinds.
+
+The spare check gave these figures on the placed and the final layout of
+commit 2755d21, built on 4 threads. The final layout holds every spare of
+the placed one unchanged.
+
+================================  ================  ================
+Figure                            Placed            Final
+================================  ================  ================
+Groups (in a pin channel)         70 (6)            70 (6)
+Spare cells and tie cells         490 and 140       490 and 140
+Placed cells                      98,015            107,900
+Spare share (with the ties)       0.50% (0.64%)     0.45% (0.58%)
+Worst distance to a group         16.57 um          16.59 um
+================================  ================  ================
+
 7. Size
 =======
 
