@@ -248,7 +248,7 @@ check-spares:
 #   loop-period    clk at 600 ps, below the aggregation loop's delay
 #   clock-slew     a 40 ps clock-path slew limit on clk, slow corner
 #   slvt-share     every LVT cell swapped for its SLVT twin
-#   utilization    a flow configuration that asks for 60% utilization
+#   utilization    a flow configuration frozen at 40% utilization, under what the cells take
 #   chain-cut      the placed DEF with one design flip-flop cut from its chain
 #   spare-far      one spare group moved onto another, its square left bare
 #   spare-untied   a spare NAND2 input on a design flip-flop's output
@@ -268,8 +268,8 @@ checks-faults: $(CHECK_CELLS)
 	python3 tests/checks/break_netlist.py all-slvt $(CHECK_NETLIST) $(FAULT_WORK)/all_slvt.v
 	cp -r rtl $(FAULT_WORK)/rtl/
 	patch -p1 -d $(FAULT_WORK)/rtl < tests/checks/output_valid_reset.patch
-	sed -e 's/^export CORE_UTILIZATION *= *.*/export CORE_UTILIZATION  = 60/' flow/config.mk > $(FAULT_WORK)/config.mk
-	grep -q '^export CORE_UTILIZATION  = 60$$' $(FAULT_WORK)/config.mk
+	sed -e 's/^export CORE_UTILIZATION *= *.*/export CORE_UTILIZATION  = 40/' flow/config.mk > $(FAULT_WORK)/config.mk
+	grep -q '^export CORE_UTILIZATION  = 40$$' $(FAULT_WORK)/config.mk
 	python3 tests/checks/break_def.py cut-flop $(PLACED_DEF) $(FAULT_WORK)/cut_flop.def
 	python3 tests/checks/break_def.py spare-far $(CHECK_DEF) $(FAULT_WORK)/spare_far.def
 	python3 tests/checks/break_def.py spare-untied $(CHECK_DEF) $(FAULT_WORK)/spare_untied.def
