@@ -131,6 +131,10 @@ CHECK_TIMEOUT   ?= 1800
 CHECK_SPEF_slow ?= $(CHECK_SPEF)
 CHECK_SPEF_fast ?= $(CHECK_SPEF)
 
+# The kit has one set of extraction rules, so the slow and fast SPEF differ
+# only in rounding, and the typical corner reads the slow one.
+CHECK_SPEF_typical ?= $(CHECK_SPEF_slow)
+
 CHECK_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 CHECK_MACRO_CELLS := fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64
 CHECK_RC_TCL    := $(CHECK_PLATFORM)/setRC.tcl
@@ -149,8 +153,9 @@ check_liberty = $(foreach flavour,LVT SLVT, \
                   $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz) \
                 $(foreach cell,$(CHECK_MACRO_CELLS),$(CHECK_PLATFORM)/lib/NLDM/$(cell).lib)
 
-CHECK_LIBERTY_slow := $(call check_liberty,SS)
-CHECK_LIBERTY_fast := $(call check_liberty,FF)
+CHECK_LIBERTY_slow    := $(call check_liberty,SS)
+CHECK_LIBERTY_typical := $(call check_liberty,TT)
+CHECK_LIBERTY_fast    := $(call check_liberty,FF)
 CHECK_SDC_func     := constraints/kamacite_dnr_func.sdc
 CHECK_SDC_shift    := constraints/kamacite_dnr_shift.sdc
 
@@ -160,7 +165,7 @@ check_session = CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_WORK=$(3) CHECK_STAGE=$(
                 CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_LEF="$(strip $(CHECK_LEF))" \
                 CHECK_LIBERTY="$(strip $(CHECK_LIBERTY_$(1)))"
 
-CHECK_INPUTS = $(CHECK_DEF) $(CHECK_LEF) $(CHECK_LIBERTY_slow) $(CHECK_LIBERTY_fast) $(CHECK_RC_TCL) \
+CHECK_INPUTS = $(CHECK_DEF) $(CHECK_LEF) $(CHECK_LIBERTY_slow) $(CHECK_LIBERTY_typical) $(CHECK_LIBERTY_fast) $(CHECK_RC_TCL) \
                $(CHECK_SDC_func) $(CHECK_SDC_shift)
 
 # ---------------------------------------------------------------------------
@@ -190,10 +195,11 @@ loop-slack:
 	echo "loop-slack: PASS on $(CHECK_DEF)"
 
 # ---------------------------------------------------------------------------
-# Clock skew, insertion delay and tree slew
+# Clock tree slew, skew and port register spread
 # ---------------------------------------------------------------------------
 
-CLOCK_WORK ?= $(CHECK_BUILD)/clock_report
+CLOCK_WORK    ?= $(CHECK_BUILD)/clock_report
+CLOCK_CORNERS ?= slow typical fast
 
 clock-report:
 	@for file in $(CHECK_INPUTS); do \
@@ -202,13 +208,13 @@ clock-report:
 	@rm -rf $(CLOCK_WORK)
 	@mkdir -p $(CLOCK_WORK)
 	@failed=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES), \
+	$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CHECK_MODES), \
 	  $(call check_session,$(corner),$(mode),$(CLOCK_WORK)) timeout $(CHECK_TIMEOUT) \
 	    $(call CHECK_TIMER,scripts/clock_report.tcl) > $(CLOCK_WORK)/$(corner)_$(mode).log 2>&1 || failed=1; \
 	  sed -n '/^clock_report: $(corner) $(mode),/,$$p' $(CLOCK_WORK)/$(corner)_$(mode).log; \
 	  grep -q '^clock_report: PASS $(corner) $(mode)$$' $(CLOCK_WORK)/$(corner)_$(mode).log || failed=1;)) \
 	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL, see $(CLOCK_WORK)"; exit 1; fi; \
-	echo "clock-report: PASS on $(CHECK_DEF)"
+	echo "clock-report: PASS on $(CHECK_DEF) at $(CLOCK_CORNERS) in $(CHECK_MODES)"
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -247,6 +253,8 @@ check-spares:
 #   xcheck-reset   the RTL without the reset of out_valid
 #   loop-period    clk at 600 ps, below the aggregation loop's delay
 #   clock-slew     a 40 ps clock-path slew limit on clk, slow corner
+#   port-spread    the clock drivers of out_valid's registers derated
+#                  fourfold, slow corner
 #   slvt-share     every LVT cell swapped for its SLVT twin
 #   utilization    a flow configuration frozen at 40% utilization, under what the cells take
 #   chain-cut      the placed DEF with one design flip-flop cut from its chain
@@ -285,8 +293,11 @@ checks-faults: $(CHECK_CELLS)
 	  $(MAKE) --no-print-directory loop-slack CHECK_CORNERS=slow CHECK_SDC_func=tests/checks/loop_short_period.sdc \
 	  LOOP_WORK=$(FAULT_WORK)/loop_period || failed=1; \
 	$(FAULT_EXPECT) clock-slew 'over the clock-path slew limit of 40 ps' $(FAULT_WORK)/clock_slew.log \
-	  $(MAKE) --no-print-directory clock-report CHECK_CORNERS=slow CHECK_MODES=func CHECK_SDC_func=tests/checks/clock_slew_limit.sdc \
+	  $(MAKE) --no-print-directory clock-report CLOCK_CORNERS=slow CHECK_MODES=func CHECK_SDC_func=tests/checks/clock_slew_limit.sdc \
 	  CLOCK_WORK=$(FAULT_WORK)/clock_slew || failed=1; \
+	$(FAULT_EXPECT) port-spread 'from the mean arrival of clk' $(FAULT_WORK)/port_spread.log \
+	  $(MAKE) --no-print-directory clock-report CLOCK_CORNERS=slow CHECK_MODES=func CHECK_SDC_func=tests/checks/port_spread_late.sdc \
+	  CLOCK_WORK=$(FAULT_WORK)/port_spread || failed=1; \
 	$(FAULT_EXPECT) slvt-share 'limit 32%: FAIL' $(FAULT_WORK)/slvt_share.log \
 	  python3 scripts/cell_count.py $(FAULT_WORK)/all_slvt.v --liberty $(SYNTH_LIBERTY) || failed=1; \
 	$(FAULT_EXPECT) utilization 'FAIL  utilization' $(FAULT_WORK)/utilization.log \

@@ -1,5 +1,5 @@
 # ===========================================================================
-# clock_report.tcl : clock skew, insertion delay and tree slew
+# clock_report.tcl : clock tree slew, skew and port register spread
 # ===========================================================================
 
 set corner $::env(CHECK_CORNER)
@@ -26,7 +26,7 @@ foreach library $::env(CHECK_LIBERTY) {
 read_def $::env(CHECK_DEF)
 
 # ---------------------------------------------------------------------------
-# Constraints and their clock-path slew limits
+# Constraints, clock-path slew limits and the functional period
 # ---------------------------------------------------------------------------
 
 # The timer keeps a clock-path slew limit where no query returns it, so each
@@ -62,11 +62,31 @@ proc set_max_transition {args} {
   sdc_set_max_transition {*}$args
 }
 
+# Both modes read the functional period into func_clk_period before they
+# create their clocks, and shift clocks clk at 10 ns, so the period is taken
+# from the SDC's own variable when the clocks are created.
+set functional_period ""
+
+rename create_clock sdc_create_clock
+proc create_clock {args} {
+  global functional_period
+  if {[uplevel 1 {info exists func_clk_period}]} {
+    set functional_period [uplevel 1 {set func_clk_period}]
+  }
+  uplevel 1 [list sdc_create_clock {*}$args]
+}
+
 set ::clock_tree_built [expr {$stage eq "route"}]
 read_sdc $::env(CHECK_SDC)
 
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
+rename create_clock {}
+rename sdc_create_clock create_clock
+
+if {![string is double -strict $functional_period] || $functional_period <= 0} {
+  fail "the SDC sets no functional clk period (func_clk_period)"
+}
 
 # In shift mode scan_en is held at 1, and with the test enable of a clock
 # gate held at 1 the timer passes no rising edge through the gate, so every
@@ -132,6 +152,7 @@ set propagated 1
 set summary    {}
 set slew_lines {}
 set problems   {}
+set arrival_of [dict create]
 set report     [open [file join $work ${corner}_$mode.rpt] w]
 
 puts $report "Clock tree pins at the $corner corner in $mode mode, $stage stage (ps)"
@@ -152,15 +173,20 @@ foreach clock {clk cfg_clk} {
       lappend problems "[get_full_name $pin] is reached through an odd number of inverters"
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || abs($late) > 1e9
+        || ![string is double -strict $early] || abs($early) > 1e9} {
       lappend unclocked [get_full_name $pin]
       continue
     }
     if {[get_property [$pin instance] is_memory]} {
-      lappend macro_arrivals $arrival
+      lappend macro_arrivals $late
     } elseif {[get_property $pin is_register_clock]} {
-      lappend register_arrivals $arrival
+      lappend register_arrivals $late
+      if {$clock eq "clk"} {
+        dict set arrival_of [get_full_name $pin] [expr {($early + $late) / 2.0}]
+      }
     }
   }
   if {[llength $unclocked] > 0} {
@@ -182,11 +208,11 @@ foreach clock {clk cfg_clk} {
                      [llength $macro_arrivals] $earliest $latest $mean [expr {$latest - $earliest}] $macro_range]
 
   # slew at every pin of the tree
-  if {[dict exists $clock_path_limits $clock]} {
-    set limit [dict get $clock_path_limits $clock]
-  } else {
-    set limit ""
+  if {![dict exists $clock_path_limits $clock]} {
+    lappend problems "the SDC sets no clock-path slew limit on $clock"
+    continue
   }
+  set limit     [dict get $clock_path_limits $clock]
   set worst     ""
   set worst_pin ""
   set over      0
@@ -197,7 +223,7 @@ foreach clock {clk cfg_clk} {
       continue
     }
     set flag ""
-    if {$limit ne "" && $slew > $limit} {
+    if {$slew > $limit} {
       incr over
       set flag " over"
     }
@@ -207,13 +233,91 @@ foreach clock {clk cfg_clk} {
       set worst_pin [get_full_name $pin]
     }
   }
-  lappend slew_lines [format "%-8s %7d %8.1f %8s %6d  %s" $clock [llength $tree] $worst \
-                        [expr {$limit eq "" ? "none" : $limit}] $over $worst_pin]
+  lappend slew_lines [format "%-8s %7d %8.1f %8s %6d  %s" $clock [llength $tree] $worst $limit $over $worst_pin]
   if {$over > 0} {
-    lappend problems "$over pins of the $clock tree are over the clock-path slew limit of $limit ps"
+    lappend problems [format "%d pins of the %s tree are over the clock-path slew limit of %s ps, the worst %.1f ps at %s" \
+                        $over $clock $limit $worst $worst_pin]
   }
 }
 close $report
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# Registers that capture from an in_* or out_* input or launch to such an
+# output, found through whatever logic and buffers lie between.
+set stream_inputs  [get_ports -quiet -filter "direction == input"  {in_* out_*}]
+set stream_outputs [get_ports -quiet -filter "direction == output" {in_* out_*}]
+if {[llength $stream_inputs] == 0 || [llength $stream_outputs] == 0} {
+  fail "no in_* or out_* ports"
+}
+
+set port_pins [dict create]
+foreach end [get_fanout -from $stream_inputs -endpoints_only -flat] {
+  set cell [$end instance]
+  if {$cell eq "NULL" || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      dict set port_pins [get_full_name $pin] 1
+    }
+  }
+}
+foreach start [get_fanin -to $stream_outputs -startpoints_only -flat] {
+  if {[get_property $start is_register_clock] && ![get_property [$start instance] is_memory]} {
+    dict set port_pins [get_full_name $start] 1
+  }
+}
+
+# Each register's arrival is taken midway between its early and late
+# rising arrival, and the mean over every register of clk.
+set spread_share 0.05
+set spread_limit [expr {$spread_share * $functional_period}]
+set spread_lines {}
+set spread_line  ""
+if {[dict size $port_pins] == 0} {
+  lappend problems "no register captures from or launches to an in_* or out_* port"
+} elseif {[dict size $arrival_of] > 0} {
+  set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrival_of]] / [dict size $arrival_of]}]
+  set widest     ""
+  set widest_pin ""
+  set outside    0
+  foreach pin [dict keys $port_pins] {
+    if {![dict exists $arrival_of $pin]} {
+      lappend problems "port register $pin is no clocked sink of clk"
+      continue
+    }
+    set offset [expr {[dict get $arrival_of $pin] - $mean_arrival}]
+    lappend spread_lines [list $offset $pin]
+    if {abs($offset) > $spread_limit} {
+      incr outside
+    }
+    if {$widest eq "" || abs($offset) > abs($widest)} {
+      set widest     $offset
+      set widest_pin $pin
+    }
+  }
+  if {$widest ne ""} {
+    set offsets [lmap line $spread_lines {lindex $line 0}]
+    set spread_line [format "%-8s %7d %8.1f %8.1f %8.1f %8.1f %6d  %s" clk [llength $spread_lines] $mean_arrival \
+                       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $spread_limit $outside $widest_pin]
+  }
+  if {$outside > 0} {
+    lappend problems [format "%d port registers are more than %.1f ps (%.0f%% of the %s ps period) from the mean arrival of clk's registers, the widest %+.1f ps at %s" \
+                        $outside $spread_limit [expr {100 * $spread_share}] $functional_period $widest $widest_pin]
+  }
+
+  set table [open [file join $work ${corner}_${mode}_ports.rpt] w]
+  puts $table "Port registers at the $corner corner in $mode mode, arrival less the mean of clk's registers (ps)"
+  puts $table [format "mean arrival %.1f ps, limit %.1f ps" $mean_arrival $spread_limit]
+  foreach line [lsort -real -index 0 $spread_lines] {
+    lassign $line offset pin
+    puts $table [format "%+9.1f  %s" $offset $pin]
+  }
+  close $table
+}
 
 # ---------------------------------------------------------------------------
 # Summary
@@ -228,11 +332,13 @@ puts [format "%-8s %7s %8s %8s %6s  %s" clock pins slew_max limit over worst_pin
 foreach line $slew_lines {
   puts $line
 }
+puts [format "%-8s %7s %8s %8s %8s %8s %6s  %s" port regs mean off_min off_max limit over widest_pin]
+puts $spread_line
 
 # Arrivals and slews on an ideal clock come from unbuffered nets, so none
 # of them describes the tree that will be built.
 if {!$propagated} {
-  lappend problems "ideal clocks: skew, insertion delay and tree slew are not judged before the tree is built"
+  lappend problems "ideal clocks: skew, insertion delay, tree slew and port spread are not judged before the tree is built"
 }
 if {[llength $problems] > 0} {
   fail [join $problems "; "]

@@ -196,7 +196,7 @@ needs   = ["build/flow/final/kamacite_dnr.def", "build/views/kamacite_dnr_ss.spe
 
 [[fault]]
 patch   = "tests/faults/clock_slew_limit.patch"
-command = "make clock-report CHECK_STAGE=route CHECK_CORNERS=slow CHECK_MODES=func CHECK_DEF=build/flow/final/kamacite_dnr.def CHECK_SPEF_slow=build/views/kamacite_dnr_ss.spef"
+command = "make clock-report CHECK_STAGE=route CLOCK_CORNERS=slow CHECK_MODES=func CHECK_DEF=build/flow/final/kamacite_dnr.def CHECK_SPEF_slow=build/views/kamacite_dnr_ss.spef"
 says    = "over the clock-path slew limit of 40 ps"
 needs   = ["build/flow/final/kamacite_dnr.def", "build/views/kamacite_dnr_ss.spef"]
 
