@@ -108,18 +108,82 @@ proc place_beside {buffer macro_iterm} {
   $buffer setPlacementStatus PLACED
 }
 
-# First guess of each size's delay into a 25 fF pin at the slow corner
-set ::macro_buffer_delay [dict create]
-foreach size $::env(MACRO_CLOCK_BUFFERS) {
-  dict set ::macro_buffer_delay $size 45.0
+# A tap farther than MACRO_CLOCK_REACH from the pin feeds the pin's buffer
+# through a chain of feed buffers spaced evenly on the way, so that no wire
+# of the branch is longer than the reach. With the whole wire on the
+# buffer's input the color banks read over 60 ps at SS, and with one feed
+# beside the tap up to 120 ps on the feed's output (estimated wires).
+proc feed_count {distance} {
+  return [expr {max(0, int(ceil($distance / double($::env(MACRO_CLOCK_REACH)))) - 1)}]
 }
 
+# Builds the pin's branch from the tap net: the buffer NAME beside the pin
+# and the feeds NAME_feed_1 to NAME_feed_N from the tap towards it. Returns
+# the new cells.
+proc build_branch {name size tap driver feeds macro_pin} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
+  [$buffer findITerm Y] connect [$block findNet ${name}_out]
+  place_beside $buffer $macro_pin
+
+  lassign [iterm_centre $driver] from_x from_y
+  lassign [$buffer getLocation] to_x to_y
+  set cells [list $buffer]
+  set net   $tap
+  for {set index 1} {$index <= $feeds} {incr index} {
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_FEED)] ${name}_feed_$index]
+    set feed_net [odb::dbNet_create $block ${name}_feed_${index}_out]
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    set share [expr {$index / double($feeds + 1)}]
+    $feed setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] [expr {int($from_y + $share * ($to_y - $from_y))}]
+    $feed setPlacementStatus PLACED
+    lappend cells $feed
+    set net $feed_net
+  }
+  [$buffer findITerm A] connect $net
+  return $cells
+}
+
+proc remove_branch {name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $name]
+  if {$inst ne "NULL"} {
+    odb::dbInst_destroy $inst
+  }
+  for {set index 1} {[$block findInst ${name}_feed_$index] ne "NULL"} {incr index} {
+    odb::dbInst_destroy [$block findInst ${name}_feed_$index]
+    odb::dbNet_destroy [$block findNet ${name}_feed_${index}_out]
+  }
+}
+
+# Highest slew on the branch, at the buffers' inputs and at the pin
+proc branch_slew {cells macro_pin} {
+  set pins [list [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]]
+  foreach cell $cells {
+    lappend pins [get_pins [$cell getName]/A]
+  }
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+
+# First guess of each size's delay into a 25 fF pin at the slow corner,
+# and of 30 ps for each feed before it
+proc guessed_delay {size feeds} {
+  if {![dict exists $::macro_buffer_delay [list $size $feeds]]} {
+    dict set ::macro_buffer_delay [list $size $feeds] [expr {45.0 + 30.0 * $feeds}]
+  }
+  return [dict get $::macro_buffer_delay [list $size $feeds]]
+}
+set ::macro_buffer_delay [dict create]
+
 # Hangs one macro clock pin on the buffer NAME, placed anew if it stands,
-# and returns the buffer's size and tap.
+# and returns the buffer's size, its tap, its number of feeds and the
+# branch's slew.
 proc hang_macro_pin {inst_name pin_name gate_name name target} {
   set block     [ord::get_db_block]
   set dbu       [$block getDbUnitsPerMicron]
   set macro_pin [[$block findInst $inst_name] findITerm $pin_name]
+  set slew_aim  $::env(MACRO_CLOCK_SLEW)
 
   # The net takes its own name: a netlist cannot give a net and a cell
   # one name.
@@ -128,43 +192,43 @@ proc hang_macro_pin {inst_name pin_name gate_name name target} {
     set output [odb::dbNet_create $block ${name}_out]
     $macro_pin connect $output
   }
-  set standing [$block findInst $name]
-  if {$standing ne "NULL"} {
-    odb::dbInst_destroy $standing
-  }
+  remove_branch $name
 
   # The taps are the gate's own output and the nets of its tree within
   # 40 um of the pin, or else the eight nearest. The buffers of macro pins
-  # are no taps.
+  # and their feeds are no taps.
   lassign [iterm_centre $macro_pin] pin_x pin_y
   set nearby {}
   foreach tap [tree_nets $gate_name] {
     lassign $tap net driver
     set driver_name [[$driver getInst] getName]
-    if {[string match {clock_macro_[0-9]*} $driver_name]} {
+    if {[string match clock_macro_* $driver_name]} {
       continue
     }
     lassign [iterm_centre $driver] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set rank $distance
     if {$driver_name eq $gate_name} {
-      set distance 0.0
+      set rank 0.0
     }
-    lappend nearby [list $distance $net $driver]
+    lappend nearby [list $rank $distance $net $driver]
   }
 
   set taps {}
   foreach candidate [lsort -real -index 0 $nearby] {
-    lassign $candidate distance net driver
-    if {$distance > 40.0 && [llength $taps] >= 9} {
+    lassign $candidate rank distance net driver
+    if {$rank > 40.0 && [llength $taps] >= 9} {
       break
     }
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lappend taps [list $net [expr {[late_arrival $driver_pin] + 0.3 * $distance}]]
+    lappend taps [list $net $driver [expr {[late_arrival $driver_pin] + 0.3 * $rank}] [feed_count $distance]]
   }
 
   # Each pairing of tap and buffer size is ranked by the arrival that it
-  # would give: the tap's own arrival, 0.3 ps/um of wire and the buffer's
-  # delay. Each size's delay is learnt from the pairings that are tried.
+  # would give: the tap's own arrival, 0.3 ps/um of wire and the branch's
+  # delay. Each size's delay behind each number of feeds is learnt from
+  # the pairings that are tried. A pairing over MACRO_CLOCK_SLEW is taken only
+  # if none stays under it.
   set trials {}
   foreach tap $taps {
     foreach size $::env(MACRO_CLOCK_BUFFERS) {
@@ -175,36 +239,33 @@ proc hang_macro_pin {inst_name pin_name gate_name name target} {
   set best ""
   for {set attempt 0} {$attempt < 12 && [llength $trials] > 0} {incr attempt} {
     set ranked [lsort -real -index 0 [lmap trial $trials {
-      lassign $trial net base size
-      list [expr {abs($base + [dict get $::macro_buffer_delay $size] - $target)}] {*}$trial
+      lassign $trial net driver base feeds size
+      list [expr {abs($base + [guessed_delay $size $feeds] - $target)}] {*}$trial
     }]]
-    lassign [lindex $ranked 0] -> net base size
-    set trials [lmap trial [lrange $ranked 1 end] {lrange $trial 1 3}]
+    lassign [lindex $ranked 0] -> net driver base feeds size
+    set trials [lmap trial [lrange $ranked 1 end] {lrange $trial 1 end}]
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
-    [$buffer findITerm Y] connect $output
-    [$buffer findITerm A] connect $net
-    place_beside $buffer $macro_pin
+    set cells [build_branch $name $size $net $driver $feeds $macro_pin]
     estimate_parasitics -placement
     set arrival [late_arrival [get_pins $inst_name/$pin_name]]
-    odb::dbInst_destroy $buffer
+    set slew    [branch_slew $cells $macro_pin]
+    remove_branch $name
 
-    dict set ::macro_buffer_delay $size [expr {$arrival - $base}]
+    dict set ::macro_buffer_delay [list $size $feeds] [expr {$arrival - $base}]
     set error [expr {abs($arrival - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $size]
+    set over  [expr {$slew > $slew_aim}]
+    set score [expr {$over ? $slew : $error}]
+    if {$best eq "" || $over < [lindex $best 0] || ($over == [lindex $best 0] && $score < [lindex $best 1])} {
+      set best [list $over $score $net $driver $feeds $size $slew]
     }
-    if {$error < 3.0} {
+    if {$slew <= $slew_aim && $error < 3.0} {
       break
     }
   }
 
-  lassign $best error net size
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
-  [$buffer findITerm Y] connect $output
-  [$buffer findITerm A] connect $net
-  place_beside $buffer $macro_pin
-  return [list $size [$net getName]]
+  lassign $best over score net driver feeds size slew
+  build_branch $name $size $net $driver $feeds $macro_pin
+  return [list $size [$net getName] $feeds $slew]
 }
 
 # ---------------------------------------------------------------------------
@@ -297,8 +358,8 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name gate_name
   set registers [dict get $registers_of $inst_name]
   set target    [expr {[mean [lmap pin $registers {late_arrival $pin}]] - $lead}]
-  lassign [hang_macro_pin $inst_name $pin_name $gate_name clock_macro_$index $target] size tap
-  lappend placed [list $inst_name $pin_name $registers $size $tap]
+  lassign [hang_macro_pin $inst_name $pin_name $gate_name clock_macro_$index $target] size tap feeds
+  lappend placed [list $inst_name $pin_name $registers clock_macro_$index $size $tap $feeds]
   incr index
 }
 estimate_parasitics -placement
@@ -308,15 +369,21 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 
 set report [open $::env(REPORTS_DIR)/4_macro_clocks.rpt w]
-puts $report "Macro clock pins at the slow corner, late arrival (ps)"
-puts $report [format "%-60s %-5s %5s %8s %8s %7s  %-20s %s" macro pin regs "regs at" "pin at" lead buffer tap]
+puts $report "Macro clock pins at the slow corner, late arrival and highest slew of the branch (ps)"
+puts $report [format "%-60s %-5s %5s %8s %8s %7s %6s  %-20s %5s  %s" macro pin regs "regs at" "pin at" lead slew buffer feeds tap]
 foreach entry $placed {
-  lassign $entry inst_name pin_name registers size tap
+  lassign $entry inst_name pin_name registers name size tap feeds
   set register_arrival [mean [lmap pin $registers {late_arrival $pin}]]
   set pin_arrival      [late_arrival [get_pins $inst_name/$pin_name]]
-  puts $report [format "%-60s %-5s %5d %8.1f %8.1f %7.1f  %-20s %s" $inst_name $pin_name \
+  set cells            [list [$block findInst $name]]
+  for {set feed 1} {$feed <= $feeds} {incr feed} {
+    lappend cells [$block findInst ${name}_feed_$feed]
+  }
+  set macro_pin [[$block findInst $inst_name] findITerm $pin_name]
+  puts $report [format "%-60s %-5s %5d %8.1f %8.1f %7.1f %6.1f  %-20s %5d  %s" $inst_name $pin_name \
                   [llength $registers] $register_arrival $pin_arrival \
-                  [expr {$register_arrival - $pin_arrival}] $size $tap]
+                  [expr {$register_arrival - $pin_arrival}] [branch_slew $cells $macro_pin] $size \
+                  $feeds $tap]
 }
 close $report
 puts "Clock tree: [llength $placed] macro clock pins on buffers of their own"

@@ -107,9 +107,19 @@ export CONSTRAINTS_SDC = $(abspath $(FLOW_DIR)/../constraints/kamacite_dnr_func.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # Each macro clock pin gets a buffer of its own, tapped from its registers'
-# tree so that the macro is clocked this much (ps) ahead of them.
-export MACRO_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# tree so that the macro is clocked this much (ps) ahead of them. A 25 fF
+# macro clock pin takes about 60 ps of slew at SS from BUFx6f and 85 ps
+# from BUFx4f, so only BUFx12f and BUFx16f drive one.
+export MACRO_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_LEAD    = 20
+
+# A tap farther than the reach (um) feeds the macro's buffer through a
+# chain of feeds, so that no wire of the branch is longer. Trials whose
+# slew at SS exceeds the aim (ps) on the estimated wires are refused while
+# another stays under it.
+export MACRO_CLOCK_FEED  = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_REACH = 45
+export MACRO_CLOCK_SLEW  = 45
 
 # Buffer for an input port that placement's repair left bare
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
