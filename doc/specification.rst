@@ -799,6 +799,9 @@ stripe.
 5. Timing
 =========
 
+5.1 Budgets
+-----------
+
 At 1,000 ps the setup uncertainty takes 30 ps and 5% OCV about 45 ps.
 The macros have only a typical view and carry a 10% derate, so a macro read
 is about 240 ps and its setup about 55 ps. Every macro output goes straight
@@ -824,6 +827,148 @@ timing of the block is its flat timing, and no separate flat analysis
 across levels is needed. The aggregation loop carries no exception, and
 its worst setup and hold slack at each corner are reported by the
 project's own loop report.
+
+5.2 Clock tree
+--------------
+
+The tree builder buffers ``clk`` and ``cfg_clk`` from their ports with
+LVT BUFx12f, BUFx8, BUFx6f and BUFx4f cells, and the clock gates are the
+only other cells in the tree. While the tree is built the clock wires are
+estimated with the resistance and capacitance of M5. They are routed on M4
+to M7.
+
+The fourteen macro clock pins are taken off their gates' nets before the
+tree is built and are then hung on buffers of their own. Each buffer is
+tapped from its gate's tree so that the macro is clocked about 20 ps ahead
+of the mean arrival of the registers that talk to it, because the macros
+need 50 ps of hold on every input. The clock pins of the four color banks
+lie about 60 to 120 um from the input unit's gate, so their branches carry
+feed buffers. The settings are listed below.
+
+=======================  =========================  ==========================================
+Setting                  Value                      Reason
+=======================  =========================  ==========================================
+MACRO_CLOCK_BUFFERS      BUFx12f, BUFx16f           a 25 fF macro clock pin takes about 60 ps
+                                                    of slew at SS from BUFx6f and 85 ps from
+                                                    BUFx4f
+MACRO_CLOCK_LEAD         20 ps                      hold at the macro inputs
+MACRO_CLOCK_FEED         BUFx12f                    drives the wire towards a far pin
+MACRO_CLOCK_REACH        45 um                      longest wire of a branch, the feeds being
+                                                    spaced evenly from the tap to the buffer
+MACRO_CLOCK_SLEW         45 ps at SS, estimated     a tap over it is taken only when none stays
+                         wires                      under it, and the estimate read up to
+                                                    16 ps above extraction on these branches
+=======================  =========================  ==========================================
+
+Every pin of both trees (buffers, feeds, gates, register and macro clock
+pins) must see at most 60 ps of slew at SS, TT and FF in both modes, and
+the constraints set that limit on every clock path. Every register that
+captures from or launches to an ``in_*`` or ``out_*`` port must be clocked
+within 5% of the functional period (41.7 ps at 833 ps) of the mean arrival
+of the registers of ``clk``, since the sign-off counts the port budgets
+from that mean.
+
+The project's clock report checks both on the final layout, in one
+session for each corner and mode, with the SPEF of the hand-off views. The
+typical corner reads the slow corner's SPEF, because the kit has one set of
+extraction rules and the two files differ only in rounding. The report
+walks each tree from its port through buffers, inverters and clock gates.
+It fails where a pin is over the SDC's clock-path limit, naming the worst
+pin, where the SDC sets no such limit on a clock, and where a port register
+lies outside the spread. A register's arrival is taken midway between its
+early and late arrival. The limit and the period are read from the SDC. In
+shift mode the case analysis on ``scan_en`` is lifted for the walk, because
+the timer passes no rising edge through a clock gate whose test enable is
+held high, and a gate's delay does not depend on its enables.
+
+The report gave these figures (ps, insertion and port spread as least and
+greatest) on the routed layout of commit 945aaa4, the same in both modes.
+The slew at the root buffer's input is set by the
+BUFx2 driver and the 4 fF load that the constraints put on the clock port.
+
+======  =====  ======================================  =====  =============  ============
+Corner  Slew   Worst pin                               Skew   Insertion      Port spread
+======  =====  ======================================  =====  =============  ============
+SS      49.2   a leaf buffer input of the gather, and  39.3   297.3, 336.6   -5.9, +22.5
+               the root buffer's input
+TT      40.3   the input unit gate's clock pin         31.1   219.2, 250.3   -5.0, +18.3
+FF      38.6   the input unit gate's clock pin         29.0   173.7, 202.7   -6.0, +16.6
+======  =====  ======================================  =====  =============  ============
+
+On the layout of commit e406a9f, whose macro clock buffers included BUFx4f
+and BUFx6f and carried no feeds, the report read 83.7 ps at SS at the
+BUFx4f of color bank 1, with six pins over the limit.
+
+5.3 Hold repair margin
+----------------------
+
+The flow repairs hold at both corners after the tree is built and again
+after global routing, to HOLD_SLACK_MARGIN beyond what the constraints
+ask. The constraints carry 8 ps of hold uncertainty and 5% OCV, early and
+late, on cells and nets, and the sign-off times with the same constraints.
+The margin therefore has to cover only what differs between the view in
+which the flow repairs and the views in which the block and the chip are
+judged. The items are listed below.
+
+===========================  ===========================  ====================
+Item                         Covered by the constraints   Left to the margin
+===========================  ===========================  ====================
+Local variation of cells     5% OCV                       none
+and wires
+Clock jitter and skew        8 ps hold uncertainty        none
+variation
+Macro views, typical only    10% derate on the macros,    none
+                             read (218 ps) and hold
+                             (50 ps) alike in the repair
+                             and the sign-off
+Parasitics, global-route     none                         6 ps
+estimate against extraction
+Flat timing of the chip      none                         6 ps
+===========================  ===========================  ====================
+
+The macro view leaves nothing to the margin. Its read arc leaves at
+least 150 ps of hold slack at FF on every path out of a macro, and its
+50 ps hold is the view's own figure at every corner, which the repair and
+the sign-off read alike. The parasitic item was measured on the layout of commit
+945aaa4 at FF, endpoint by endpoint, between the global-route estimate on
+which the last repair ran and the extracted SPEF. Of the 6,676 endpoints
+that the repair left within 15 ps of hold slack, the worst lost 5.9 ps and
+99.9% lost at most 3.5 ps. The chip's flat timing reads hold inside a block
+4 to 6 ps worse than the block alone, as the sign-off command's notes on
+closing (asap7, at 20,000 cells and more) state, so the block keeps 6 ps
+for it.
+
+Both items at their worst give 12 ps, which is no smaller than the flow's
+10 ps. The flow keeps 10 ps. On the layout of commit 945aaa4 every endpoint
+but one reads at least +6.9 ps of hold at FF in both modes, which covers
+the chip's flat timing. The one below it is
+``u_normalize.u_divider.high[1][2][17]`` at +4.2 ps in ``func``. The repair
+times with ``scan_en`` free, while each mode holds it by case analysis, and
+the timer then takes another arc of the full adder in front of that
+register, whose delay is 15.7 ps shorter. Two more bits of the same
+register read 15.7 ps less in ``func`` than in the repair's view, and no
+other endpoint more than 9.2 ps less. A route of the same commit at 12 ps
+(HOLD_SLACK_MARGIN given on the make command line) added 792 hold buffers
+and left the worst hold at FF at +4.2 ps in ``func`` and +7.5 ps in
+``shift``. These slacks are the project's own timing on the hand-off SPEF,
+not the sign-off's.
+
+The hold buffers of both routes, counted by the class of their worst path
+at FF with the hold session and the classes of the project's power and
+hold-buffer script, are given below beside release 1.1 (run record
+hold_gates_4).
+
+===================================  ===========  ===========  ===========
+Path class                           Release 1.1  10 ps        12 ps
+===================================  ===========  ===========  ===========
+Scan stitch in shift                       2,961        2,765        3,120
+Register to register in func                 254          383          464
+Direct copies                              3,832        5,272        5,629
+Copies through the hold multiplexer           45          211          209
+Macro inputs                                 769          470          486
+Ports                                        199          253          238
+Total                                      8,060        9,354       10,146
+===================================  ===========  ===========  ===========
 
 6. Floorplan
 ============
