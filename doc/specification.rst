@@ -11,7 +11,8 @@ dual-sensor camera SoC. It cleans 10-bit YCbCr 4:4:4 video from the color
 sensor, using the 10-bit near-infrared image of the monochrome sensor as the
 guide. Matching, Wiener weights and stack weights are computed on the guide
 only, and the color stack is filtered with them. The block is hardened as one
-flat ASAP7 macro clocked at 1.0 GHz, with ten SRAM macros.
+flat ASAP7 macro clocked at 1.2 GHz (833 ps), with ten SRAM macros. Releases
+1.0 to 1.2 ran the same function at 1.0 GHz.
 
 Ports, ring registers, reset behaviour and every ordering rule that is
 visible at the block boundary are given in the interface specification
@@ -693,7 +694,7 @@ Each macro's clock is the gated clock of its unit.
 4. Clocks, resets and modes
 ===========================
 
-``clk`` (1.0 GHz) clocks the datapath and ``cfg_clk`` (100 MHz) the ring.
+``clk`` (1.2 GHz, 833 ps) clocks the datapath and ``cfg_clk`` (100 MHz) the ring.
 They are asynchronous. The crossings are:
 
 =============================  ==========================  ===============
@@ -802,7 +803,7 @@ stripe.
 5.1 Budgets
 -----------
 
-At 1,000 ps the setup uncertainty takes 30 ps and 5% OCV about 45 ps.
+At 833 ps the setup uncertainty takes 30 ps and 5% OCV about 40 ps.
 The macros have only a typical view and carry a 10% derate, so a macro read
 is about 240 ps and its setup about 55 ps. Every macro output goes straight
 into a register and every macro input comes from one. Multipliers are split
@@ -882,7 +883,8 @@ the timer passes no rising edge through a clock gate whose test enable is
 held high, and a gate's delay does not depend on its enables.
 
 The report gave these figures (ps, insertion and port spread as least and
-greatest) on the routed layout of commit 945aaa4, the same in both modes.
+greatest) on a routed layout of the same clock tree settings (commit 67262b0) built
+from the RTL of commit e406a9f without spare cells, the same in both modes.
 The slew at the root buffer's input is set by the
 BUFx2 driver and the 4 fF load that the constraints put on the clock port.
 
@@ -929,8 +931,7 @@ Flat timing of the chip      none                         6 ps
 The macro view leaves nothing to the margin. Its read arc leaves at
 least 150 ps of hold slack at FF on every path out of a macro, and its
 50 ps hold is the view's own figure at every corner, which the repair and
-the sign-off read alike. The parasitic item was measured on the layout of commit
-945aaa4 at FF, endpoint by endpoint, between the global-route estimate on
+the sign-off read alike. The parasitic item was measured on that layout at FF, endpoint by endpoint, between the global-route estimate on
 which the last repair ran and the extracted SPEF. Of the 6,676 endpoints
 that the repair left within 15 ps of hold slack, the worst lost 5.9 ps and
 99.9% lost at most 3.5 ps. The chip's flat timing reads hold inside a block
@@ -939,7 +940,7 @@ closing (asap7, at 20,000 cells and more) state, so the block keeps 6 ps
 for it.
 
 Both items at their worst give 12 ps, which is no smaller than the flow's
-10 ps. The flow keeps 10 ps. On the layout of commit 945aaa4 every endpoint
+10 ps. The flow keeps 10 ps. On that layout every endpoint
 but one reads at least +6.9 ps of hold at FF in both modes, which covers
 the chip's flat timing. The one below it is
 ``u_normalize.u_divider.high[1][2][17]`` at +4.2 ps in ``func``. The repair
