@@ -8,8 +8,16 @@ kamacite-dnr integration notes
 
 kamacite-dnr is delivered as one hard macro with its GDS, LEF abstract,
 Liberty timing models at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
-25 C) corners, the routed netlist, SPEF and the constraints it was signed off
+25 C) corners, the routed netlist, SPEF and the constraints it is signed off
 with. These notes give what the chip must provide around it.
+
+Release 2.0 is the 1.2 GHz speed grade. It keeps the function, pins, pin
+order, outline, reserved M7 bands and bump feed points of release 1.2, so
+the chip takes it in the same place. Its figures in these notes are from
+run route_1g2_2, the layout built from the layout inputs of commit 67262b0,
+unless a section names another run. The sign-off run on that layout had
+not finished when these notes were written, and no figure here is taken
+from it.
 
 1. Placement and pins
 =====================
@@ -19,7 +27,8 @@ the direction of the data flow. The input stream, the ring, both clocks,
 both resets and the scan inputs have their pins on the west edge. The output
 stream and the scan outputs have their pins on the east edge. Pins are on M4
 and M6. The ISP front end should sit beside the west edge, because the input
-budget leaves it 400 ps.
+budget leaves it 400 ps. The outline is 261.198 x 174.960 um in every
+release (views check "lef size" of run route_1g2_2).
 
 2. Routing over the block
 =========================
@@ -43,31 +52,39 @@ package comes on top, so the chip's budget must leave room for it.
 
 The power budget at the typical corner counts each single-port SRAM macro at
 2 mW and each two-port macro at 3 mW (24 mW in all), and the cells at an
-estimated 20 to 30 mW. The sign-off power on the sustained workload at the
-typical corner is 61.5 mW for release 1.1 (run signoff_gates_4, layout
-route_gates_4): 25.5 mW for the macros, their leakage included, and
-36.0 mW for the cells. Release 1.0 took 75.3 mW (run signoff_full_4,
-layout route_full_7), about 50 mW of it in the cells, twice the estimate.
-The static drop at the bump points is 1.00% on VDD and 0.84% on VSS in
-signoff_gates_4, against 0.81% and 0.86% at release 1.0.
+estimated 20 to 30 mW. Release 2.0's power and static IR drop at 1.2 GHz are
+given by the sign-off run on route_1g2_2, which has not finished. Release
+2.0's power target is at most 72.0 mW on the sustained workload at the
+typical corner (design review, section 5, R4). The figures that follow are
+release 1.1's at 1.0 GHz and stand until that run reports. The sign-off
+power on the sustained workload at the typical corner is 61.5 mW for release
+1.1 (run signoff_gates_4, layout route_gates_4): 25.5 mW for the macros,
+their leakage included, and 36.0 mW for the cells. Release 1.0 took 75.3 mW
+(run signoff_full_4, layout route_full_7), about 50 mW of it in the cells,
+twice the estimate. The static drop at the bump points is 1.00% on VDD and
+0.84% on VSS in signoff_gates_4, against 0.81% and 0.86% at release 1.0.
 
 The IR analysis takes its sources at the bump points of the sign-off
 configuration (the power sources table, written by
-``scripts/bump_sources.py`` from the routed DEF). The points lie on the M9
-straps in four rows of three, 8 um apart, at heights 3.9 to 19.9, 53.9 to
-69.9, 103.9 to 119.9 and 153.9 to 169.9 um. VDD has 84 points in seven
-columns (x = 10.5, 47.3, 59.6, 108.8, 157.9, 207.1 and 256.2 um) and VSS
-108 points in nine columns (x = 26.4, 75.5, 87.8, 124.7, 137.0, 173.8,
+``scripts/bump_sources.py`` from the routed DEF). The script gives the same
+192 points from the final DEF of route_1g2_2 as the table of release 1.2,
+and the release 2.0 configuration holds that table unchanged. The points lie
+on the M9 straps in four rows of three, 8 um apart, at heights 3.9 to 19.9,
+53.9 to 69.9, 103.9 to 119.9 and 153.9 to 169.9 um. VDD has 84 points in
+seven columns (x = 10.5, 47.3, 59.6, 108.8, 157.9, 207.1 and 256.2 um) and
+VSS 108 points in nine columns (x = 26.4, 75.5, 87.8, 124.7, 137.0, 173.8,
 186.1, 223.0 and 235.3 um).
 
 4. Clocks and resets
 ====================
 
-``clk`` runs at 1.0 GHz and ``cfg_clk`` at 100 MHz. They are asynchronous to
-each other, and the block synchronizes every signal between them. In scan
-shift both run at 100 MHz. Both resets are active low and may be asserted
-and released asynchronously. Their minimum low times and the ring master's
-wait after ``cfg_rst_n`` are given in the interface specification (section 4).
+In release 2.0 ``clk`` runs at 1.2 GHz (833 ps) in functional mode, where
+releases 1.0 to 1.2 ran it at 1.0 GHz. ``cfg_clk`` runs at 100 MHz. They
+are asynchronous to each other, and the block synchronizes every signal
+between them. In scan shift both run at 100 MHz. Both resets are active low
+and may be asserted and released asynchronously. Their minimum low times
+and the ring master's wait after ``cfg_rst_n`` are given in the interface
+specification (section 4).
 
 5. Timing at the boundary
 =========================
@@ -75,11 +92,12 @@ wait after ``cfg_rst_n`` are given in the interface specification (section 4).
 The block's timing is closed with these budgets at its ports. Each budget
 counts from the clock arrival at one reference register of its clock, the
 register whose arrival lies nearest the mean over every register of that
-clock. In the hand-off SDC of run route_gates_4 these are
-``u_match.g_shadow_row[10].g_shadow_word[0].word_pixels[0][2]`` for
-``clk`` and ``u_ring.request`` for ``cfg_clk``
-(``u_gather.bank_word[0][33]`` and ``u_ring.transfer_data[1]`` at release
-1.0).
+clock. In the hand-off SDC of run route_1g2_2 these are
+``u_shrink.g_weight_lane[0].g_store[3].even_weight[2]`` for ``clk`` and
+``u_ring.clear_status`` for ``cfg_clk``
+(``u_match.g_shadow_row[10].g_shadow_word[0].word_pixels[0][2]`` and
+``u_ring.request`` at release 1.1). The port delays below are absolute, so
+release 2.0 keeps those of release 1.2 at the shorter period.
 
 ==============  ===========  ============  ==========================================
 Ports           Input delay  Output delay  Reason
@@ -119,10 +137,9 @@ The setup and hold arcs are timing checks, which a cell delay derate does
 not scale. Where the chip's sign-off asks for a reason for an instance
 derate below 5%, the reason is that the models carry the block's own
 derate. An instance left under a 5% derate is timed pessimistically at
-both ends. Its latest clock-to-output times come out 15.7 to 23.0 ps long
-and its earliest 13.5 to 19.8 ps short at SS, and 9.3 to 13.1 ps long and
-8.1 to 11.3 ps short at FF (views check of run route_gates_4, make
-signoff-checks).
+both ends. Its latest clock-to-output times come out 19.3 to 23.3 ps long
+and its earliest 16.7 to 18.6 ps short at SS, and 11.0 to 13.4 ps long and
+9.6 to 11.0 ps short at FF (views check of run route_1g2_2).
 
 6. Pins
 =======
@@ -130,10 +147,13 @@ signoff-checks).
 Every signal pin is on the west or east edge, on M4 or M6, as the LEF
 abstract of the closure layout places them. They sit where release 1.0
 put them, on the same edge, layer and track (floorplan check "pin
-positions" of run route_gates_4). The M6 pins are 70 nm long instead of
+positions" of run route_1g2_2). The M6 pins are 70 nm long instead of
 69 nm, because the pin placer rounds that length. The table below gives
 the pins from south to north, one row for each run of neighbouring bits of
 one bus. It is generated from the LEF abstract by ``scripts/pin_table.py``.
+The table was written from the LEF abstract of run route_gates_4, and the
+LEF abstract of route_1g2_2 gives the same table line for line, so the pin
+order is that of release 1.2.
 
 .. include:: pin_table.rst
 
@@ -144,8 +164,10 @@ The M7 tracks kept for the chip's buses form 21 vertical bands of 64
 tracks, 4.064 um wide on a 12.288 um pitch, across the whole height of the
 block. The LEF abstract leaves them open on M7 and obstructs the rest of M1
 to M7. Their x spans, from the block's west edge, are given below (views
-check "lef m7 bands" of run route_gates_4, make signoff-checks). They are
-equal to those of release 1.0 (route_full_7).
+check "lef m7 bands" of run route_1g2_2). They are equal to those of
+releases 1.0 and 1.1 (route_full_7 and route_gates_4), and none of the
+block's M7 wires of route_1g2_2 lies in a band (views check "def m7
+bands").
 
 ====  ===================  ====  ===================  ====  ===================
 Band  x (um)               Band  x (um)               Band  x (um)
@@ -165,37 +187,63 @@ Band  x (um)               Band  x (um)               Band  x (um)
 The chip balances its clocks against the insertion delay of the block's
 port registers. The table gives the clock arrival at the registers behind
 each port group, measured from the clock pin on the routed layout of run
-route_gates_4 with its own parasitics, one corner a session (views check
-"insertion ss" and "insertion ff", make signoff-checks). The last column
-gives the mean of release 1.0 (route_full_7). The 23 reserved inputs
+route_1g2_2 with its own parasitics, one corner a session and without the
+derate (views check "insertion ss" and "insertion ff"). The last column
+gives the mean of release 1.1 (route_gates_4). The 23 reserved inputs
 ``in_data[63:41]`` have no register.
 
 =======  ========  =========  ========================  ========================  ==============
-Ports    Clock     Registers  SS min / mean / max (ps)  FF min / mean / max (ps)  1.0 mean SS /
+Ports    Clock     Registers  SS min / mean / max (ps)  FF min / mean / max (ps)  1.1 mean SS /
                                                                                   FF (ps)
 =======  ========  =========  ========================  ========================  ==============
-in_*     clk       43         261.1 / 292.2 / 294.9     156.6 / 175.2 / 177.3     269.5 / 164.0
-out_*    clk       41         256.8 / 258.5 / 267.8     160.2 / 164.6 / 166.1     240.1 / 149.4
-ring_*   cfg_clk   33         130.3 / 131.3 / 131.7     78.7 / 79.8 / 80.3        172.6 / 107.7
+in_*     clk       43         250.3 / 267.2 / 268.5     151.7 / 161.6 / 162.6     292.2 / 175.2
+out_*    clk       68         252.3 / 255.2 / 262.2     153.5 / 155.3 / 158.3     258.5 / 164.6
+ring_*   cfg_clk   33         140.7 / 142.6 / 142.9     86.8 / 88.6 / 88.9        131.3 / 79.8
 =======  ========  =========  ========================  ========================  ==============
 
-The ring group counts 33 registers, against 60 at release 1.0. The check
-takes the registers that an input reaches or that drive an output, and
-leaves out clock gates. At release 1.0 the ring's 27 configuration registers
+The check takes the registers that an input reaches or that drive an
+output, and leaves out clock gates. The out_* group counts 68 registers
+against 41 at release 1.1, because release 2.0 shows its output through two
+output registers, each with 32 bits on ``out_data`` and a valid flag, and
+adds their read select and the stripe release (block specification,
+section 2.9). The ring group counts 33 registers, against 60 at release
+1.0. At release 1.0 the ring's 27 configuration registers
 (``half_height``, ``sigma2`` and ``clear_status``) shared the segment's
 clock and held their value through a multiplexer that ``ring_update``
-selects, so they were reached from that port. In release 1.1 they load
+selects, so they were reached from that port. From release 1.1 they load
 through a clock gate of their own, which ``ring_update`` enables, so the
 group is the 32 segment registers and the ``pending`` register.
+
+The project's clock report (make clock-report on the final layout) reads
+the whole tree with the constraints' 5% derate, at the slow, typical and
+fast corners. It also holds every register of the ``in_*`` and ``out_*``
+ports to 5% of the functional period (41.7 ps) from the mean arrival of
+``clk``'s registers, each register's arrival taken midway between its
+early and late arrival. Its figures for route_1g2_2 in the functional mode
+are given below in ps. The shift mode gives the same figures, and the
+typical corner reads the slow SPEF.
+
+=======  =========================  =====  =========================  ========  ===============
+Corner   clk, 29,195 registers,     clk    cfg_clk, 104 registers,    clk mean  Port registers
+         late min / mean / max      skew   late min / mean / max      midway    from that mean
+=======  =========================  =====  =========================  ========  ===============
+SS       286.5 / 306.7 / 330.9      44.4   181.2 / 185.7 / 187.1      283.8     -12.2 to +4.2
+TT       213.5 / 226.1 / 244.4      30.9   134.5 / 137.1 / 138.1      209.8     -9.2 to +2.9
+FF       170.3 / 181.4 / 196.6      26.3   106.7 / 109.0 / 109.9      168.7     -7.5 to +2.4
+=======  =========================  =====  =========================  ========  ===============
+
+The fifth column is the mean of the midway arrivals over all of ``clk``'s
+registers, from which the port registers' offsets are taken. All 111 port
+registers lie within the 41.7 ps, and the widest is
+``u_input.port_pixel[40]`` at every corner.
 
 The Liberty models carry the same insertion in their arcs, under the
 derate of section 5. Timed as written, with no derate on the instance,
 their setup, hold and clock-to-output figures agree with the block's own
 timing of the same arcs at both corners. The views check of run
-route_gates_4 (make signoff-checks) compared 32 arcs, with a worst
-difference of 0.4 ps. The clock tree path arcs of ``clk`` and
-``cfg_clk`` in the models are written without the derate, as the table
-above is measured.
+route_1g2_2 compared 32 arcs, with a worst difference of 0.5 ps. The clock
+tree path arcs of ``clk`` and ``cfg_clk`` in the models are written
+without the derate, as the first table above is measured.
 
 9. Scan chains
 ==============
@@ -208,19 +256,20 @@ mode, and it is also the test enable of every clock gate. Shift runs at
 =====  =======  ==========  ==============  ===============
 Chain  Clock    Length      Scan input      Scan output
 =====  =======  ==========  ==============  ===============
-0..7   clk      3,638 to    scan_in[0..7]   scan_out[0..7]
-                3,639
-8      cfg_clk  102         scan_in[8]      scan_out[8]
+0..7   clk      3,649 to    scan_in[0..7]   scan_out[0..7]
+                3,650
+8      cfg_clk  104         scan_in[8]      scan_out[8]
 =====  =======  ==========  ==============  ===============
 
 The lengths are those of the chain trace and the floorplan check of run
-route_gates_4 (make signoff-checks), 29,212 scan flip-flops in all. The
-project's scan shift simulation flushed every chain on the routed netlist
-of that run. Chains 1, 2, 3, 5, 6 and 7 deliver their data inverted at
-``scan_out``, and chains 0, 4 and 8 deliver it true (chain trace of the
-same netlist by ``scripts/scan_shift.py``). At release 1.0 (route_full_7)
-the clk chains were 3,629 to 3,630 long, and chains 0, 1, 3, 4 and 6 were
-the inverted ones.
+route_1g2_2, 29,299 scan flip-flops in all. The 70 spare flip-flops are in
+no chain (section 11). The project's scan shift simulation (make
+scan-shift) flushed every chain on the routed netlist of that run. Chains
+0, 1, 3, 4 and 6 deliver their data inverted at ``scan_out``, and chains 2,
+5, 7 and 8 deliver it true (chain trace of the same netlist by
+``scripts/scan_shift.py``). At release 1.1 (route_gates_4) the clk chains
+were 3,638 to 3,639 long, the ring chain 102, and chains 1, 2, 3, 5, 6 and
+7 were the inverted ones.
 
 10. Reset sequence
 ==================
@@ -236,17 +285,34 @@ rst_n        4 cfg_clk periods and 8 clk periods, whichever is longer
 cfg_rst_n    4 cfg_clk periods and 8 clk periods, whichever is longer
 ===========  =============================================================
 
-At the nominal clocks either reset must stay low for at least 40 ns.
-After ``cfg_rst_n`` rises, the ring master must wait 4 ``cfg_clk`` cycles
-before its first ring operation. After ``rst_n`` rises, in_ready stays low
-until the aggregation sums are swept and a configuration transfer has run.
+At the nominal clocks either reset must stay low for at least 40 ns, which
+the four ``cfg_clk`` periods set at 1.2 GHz as at 1.0 GHz. After
+``cfg_rst_n`` rises, the ring master must wait 4 ``cfg_clk`` cycles before
+its first ring operation. After ``rst_n`` rises, in_ready stays low until
+the aggregation sums are swept and a configuration transfer has run.
 
 11. Spare cells
 ===============
 
 From release 2.0 the block holds 70 spare groups, each of six gates, a scan
 flip-flop and two tie cells, on a grid of about 26 x 25 um over the
-standard-cell area, for metal-only fixes of the block (kamacite-dnr block specification,
-section 6.4). Their instances and tie nets are named ``spare_C_R_*`` by
-column and line from the south-west corner. Their inputs are tied inside the
-block and their outputs are open, so they add no port, pin or timing arc.
+standard-cell area, for metal-only fixes of the block (kamacite-dnr block
+specification, section 6.4). Their instances and tie nets are named
+``spare_C_R_*`` by column and line from the south-west corner. Their inputs
+are tied inside the block and their outputs are open, so they add no port,
+pin or timing arc.
+
+The spare check of run route_1g2_2 (make check-spares on its final DEF,
+against its placed DEF) gave the figures below. Every spare cell of the
+placed layout is in the final one, fixed, with the same cell, place and
+orientation.
+
+==========================================  ==================================
+Figure                                      route_1g2_2, final layout
+==========================================  ==================================
+Groups, each with every kind                70
+Spare cells and tie cells                   490 and 140
+Placed cells                                110,291
+Spare share (with the ties)                 0.44% (0.57%)
+Worst distance from a cell to a group       17.03 um (limit 20 um)
+==========================================  ==================================
