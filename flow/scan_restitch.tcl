@@ -112,17 +112,36 @@ proc leaf_of {inst} {
   return [$net getName]
 }
 
+# Placement repair may have put buffers or inverters between the two
+# stages, so the second stage is looked for behind them as well.
+proc data_load_of {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {$depth < 16 && [regexp {^(BUF|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set found [data_load_of $output [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
 proc synchronizer_second_stage {inst} {
   if {![regexp {(^|[./])stage1(_reg)?(\\?\[[0-9]+\\?\])?($|\$)} [$inst getName]]} {
     return ""
   }
-  foreach load [[[$inst findITerm QN] getNet] getITerms] {
-    set far [$load getInst]
-    if {[string match SDFH* [[$far getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-      return $far
-    }
-  }
-  return ""
+  return [data_load_of [[$inst findITerm QN] getNet] 0]
 }
 
 set moved 0
