@@ -131,6 +131,7 @@ signoff-checks: final views
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-views CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory equiv-synth || status=1; \
 	$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) --liberty $(SYNTH_LIBERTY) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-checks: FAIL, see the lines above"; exit 1; fi; \

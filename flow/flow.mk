@@ -144,6 +144,14 @@ check-floorplan: $(PLACED_DEF) scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v
 
+# The routed DEF holds no routing or placement blockages, so the M7 bands
+# and channel keep-outs are read from the placed DEF of the same floorplan.
+.PHONY: check-floorplan-final
+
+check-floorplan-final: $(FINAL_DEF) $(PLACED_DEF) scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --blockage-def $(PLACED_DEF) \
+	  --config flow/config.mk --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final layout
 # ---------------------------------------------------------------------------

@@ -741,11 +741,13 @@ def check_reservation(design):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that was placed")
     parser.add_argument("--pin-positions", default="flow/pin_positions.tcl",
                         help="place_pin commands of the release 1.0 pins")
+    parser.add_argument("--blockage-def", default=None,
+                        help="DEF whose blockages are read instead, for a routed DEF that holds none")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                          "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
@@ -756,6 +758,8 @@ def main():
         if not masters:
             raise ValueError(f"no LEF macros under {arguments.lef_dir}")
         design = read_def(arguments.def_file)
+        if arguments.blockage_def:
+            design["blockages"] = read_def(arguments.blockage_def)["blockages"]
         for name, layers in vias.items():
             design["via_layers"].setdefault(name, layers)
         netlist = read_netlist(arguments.netlist, masters)
