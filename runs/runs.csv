@@ -28,3 +28,12 @@ release_1_2,2026-12-25,1e89e75,sign-off,0.0,0.0,4.6,0,0,105303,22918.2,clean-che
 bench_sweep_1,2026-12-25,26cd385,testbench,-,-,-,-,-,-,-,every testbench run at 1.0 and 0.833 ns on the joined RTL passes (24 of 24); reset runs hit core edges 0 to 3 (ring run: apply edge and ring edges 3 to 6); reset runs pass for seeds 1 to 13 at 0.833; 0.9 and 1.0 ns
 sweep_function_1,2026-12-25,26cd385,function checks,-,-,-,-,-,-,-,sign-off lock; design; bench; coverage and mutants on the joined sources: PASS; lines 1421 of 1421; branches 520 of 520; mutants 30 of 30 and 20 of 20
 sweep_faults_1,2026-12-25,26cd385,faults,-,-,-,-,-,-,-,sign-off faults check: 17 of 17 caught (five output range faults and sweep_twelve_points included)
+trial_1g2_1,2026-12-26,c5b5135,placement,-77.3,-3320.7,-,-,-,97783,-,first placement at 833 ps with the two output registers; all 148 failing endpoints start at the beat counter (run record trial_1g2)
+trial_1g2_2,2026-12-26,72ff041,placement,-20.3,-200.8,-,-,-,-,-,out_ready and in_valid as last selects; 27 failing endpoints from beat_cycle[3] into u_forward
+trial_1g2_3,2026-12-26,f3b594b,placement,0.0,0.0,-,-,-,95946,-,beat counter copies for the units and registered forward selects; worst placed slack +16.3 ps
+route_1g2_0,2026-12-26,f3b594b,GDS,0.0,0.0,1.6,-,0,107536,-,trial 3 routed; clock-pin slew 62.8 ps at SS on a sums macro; sign-off timing checks alone pass (setup +29.4 and hold +6.1 ps)
+route_1g2_1,2026-12-26,15e89da,GDS,0.0,0.0,3.8,-,0,109750,-,70 spare groups fixed before placement; clock-pin slew 62.5 ps at SS
+route_1g2_2,2026-12-26,67262b0,GDS,0.0,0.0,3.6,2,0,110291,-,macro clock buffers BUFx12f or BUFx16f with feeds; clock report passes (55.9 ps at SS); four synchronizers parted in the final chains
+route_1g2_3,2026-12-26,44f957b,GDS,0.0,0.0,4.7,2,0,110494,-,restitch keeps synchronizers whole; setup +27.7 ps at SS
+func_1g2,2026-12-26,9635d16,function checks,-,-,-,-,-,-,-,sign-off lock; design; bench; coverage and mutants at 0.833 ns: PASS; lines 1426 of 1426; branches 527 of 527; mutants 30 of 30 and 20 of 20
+checkfaults_1g2_1,2026-12-26,67262b0,own checks,-,-,-,-,-,-,-,make signoff-checks passes on route_1g2_2 and make signoff-check-faults catches 15 of 15 bad inputs
