@@ -7,7 +7,8 @@ matcher picks the best four 4x4 blocks around each reference block by SAD on
 the guide, a Walsh-Hadamard and lifting-Haar transform of the guide gives
 Wiener weights that shrink the color stack, and the filtered blocks are
 averaged back into each pixel with their stack weights. It is hardened as
-one flat ASAP7 block at 1.0 GHz with ten SRAM macros.
+one flat ASAP7 block with ten SRAM macros: releases 1.0 to 1.2 at 1.0 GHz,
+and release 2.0, the 1.2 GHz speed grade, from main.
 
 <img src="runs/route_gates_4_floorplan.png" alt="Floorplan of run route_gates_4: macros, cells by unit, reserved M7 bands and pin sides" width="480">
 
@@ -32,31 +33,54 @@ field clear, the block is release 1.1 bit for bit. Release 1.2 was made as
 an ECO on the routed release 1.1 database, with its RTL, model and bench
 changes kept as patches on a copy of the sources.
 
-**Main's sources now carry release 1.2's function.** The output range's
-RTL, model and testbench changes are part of rtl/, model/ and tb/, the
-range cases are among the generated cases in tests/cases, and the ECO's
-planted faults are faults of the block's configuration. The ECO's stage,
-patches and configuration have left the build, since they edit a database
-that main no longer builds; they stay at commit 1e89e75, and the locked
-ECO 1 limits keep their copy in signoff/. **No layout has been built from
-main's sources yet**, so main has no signed-off layout of its own. The
-configuration stays signoff/kamacite_dnr.toml at 1.0 GHz.
+**Release 2.0, the 1.2 GHz speed grade, is built from main and is not yet
+signed off.** It runs `clk` at 833 ps in `func` with release 1.2's
+function, pins and outline, new base layers from synthesis to GDS and
+spare cells for metal-only fixes. Main's one sign-off configuration is
+signoff/kamacite_dnr_1g2.toml, which includes the locked 1.2 GHz limits;
+the 1.0 GHz configuration stays at the release commits, and every locked
+limits file keeps its copy. The layout route_1g2_3 (layout inputs of
+commit 44f957b) meets the flow's own timing at every corner, and the own
+checks passed on its predecessor route_1g2_2. The whole sign-off run with
+`--record` on route_1g2_3 and the clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` have not completed; the state of each is given
+under Open.
 
-The testbench's reset sweep now follows the ratio of the two clocks (design
-review, R2 of the release 2.0 review). Each point is placed for a core edge
-of its own transfer and reports the edge on which its reset acts, and the
-reset runs fail unless the transfer's edges were hit. The checks on main's
-sources are given below.
+The RTL changes of release 2.0 are two output registers behind
+`out_ready` (design review R1), the beat counter copied into each unit
+that decodes it, and registered lane selects in the forward transform, each
+called for by the placed path classes of run record trial_1g2. The 2.0 RTL
+is frozen from commit f3b594b: a later RTL change needs a reason from a
+report, a review or a failing test. Release 2.0's targets are given below
+with their figures and runs.
+
+| Figure | Release 1.2 | Release 2.0 target | Release 2.0 measured | Run |
+|---|---|---|---|---|
+| `clk` period in `func` at SS | 1,000 ps | 833 ps (locked) | setup +27.7 ps, hold at FF +5.7 / +4.7 ps (func / shift), flow's own timing; the sign-off's timing checks alone passed on route_1g2_0 (+29.4 / +6.1 ps) | route_1g2_3; route_1g2_0 |
+| Power at TT, sustained, `OUTPUT_RANGE` clear | 61.5 mW | at most 72.0 mW (cells at most 46.5 mW) | not yet measured | open |
+| Placed cells, spares included | 105,303 | at most 115,000 | 110,494 | route_1g2_3 |
+| Outline, signal pins, pin order, M7 bands, bump feed points | release 1.2 | unchanged | unchanged: pin table line for line, 128 signal pins on their tracks, 21 bands, 192 feed points | route_1g2_2 and route_1g2_3, floorplan and views checks |
+| Clock-pin slew, each corner and mode | 62.2 ps SS | at most 60 ps | 55.9 ps SS, 43.3 ps TT, 40.9 ps FF (every pin of the tree) | route_1g2_2, clock report |
+| Port register spread | 29.3 ps | within 41.7 ps of the mean | -12.2 to +4.2 ps at SS | route_1g2_2, clock report |
+| Spare cells | none | a group within 20 um of every cell, about 0.5% | 70 groups, 490 cells and 140 tie cells (0.44%, 0.57% with ties), worst cell 17.03 um from a group | route_1g2_2, spare check |
+| Aggregation loop, no exception | +227.4 ps (compare, SS) | not negative | +123.3 ps (compare, SS), +14.1 ps hold at FF | route_1g2_2, loop report |
+| Throughput | 24 cycles per block | 24 | 24 (6,144 cycles for 256 blocks) | func_1g2 |
+| SLVT share | 3.5% | at most 32% | 9.5% | route_1g2_3 |
+
+Main's sources carry release 1.2's function. The testbench's reset sweep
+follows the ratio of the two clocks (design review, R2), and the testbench
+is locked for release 2.0. The checks on main's sources are given below.
 
 | Check on main's sources | Result | Run |
 |---|---|---|
-| Every testbench run at 1.0 ns and at 0.833 ns, RTL | 24 of 24 pass; reset runs hit core edges 0 to 3 (ring run: apply edge and ring edges 3 to 6) | bench_sweep_1, commit 26cd385 |
-| Sign-off lock, design, bench, coverage, mutants | PASS; lines 1,421 of 1,421, branches 520 of 520, mutants 30 of 30 and control 20 of 20 | sweep_function_1, commit 26cd385 |
-| Planted faults of the block's configuration | 17 of 17 caught, the five range faults and sweep_twelve_points among them (the own checks' faults ran on the built release 1.1 layout) | sweep_faults_1, commit 26cd385 |
-| Release cases regenerated by the model | byte-identical; range cases added | commit 9262455 |
+| Every testbench run at 0.833 ns, RTL | 12 of 12 pass | commit f3b594b |
+| Sign-off lock, design, bench, coverage, mutants at 0.833 ns | PASS; lines 1,426 of 1,426, branches 527 of 527, mutants 30 of 30 and control 20 of 20 | func_1g2, commit 9635d16 |
+| Own checks on the layout and their bad inputs | every check passes on route_1g2_2, and 15 of 15 bad inputs are caught | checkfaults_1g2_1, commit 67262b0 |
+| Equivalence of the synthesized netlist with the RTL | proved | make signoff-checks on route_1g2_2, commit 67262b0 |
+| Four-state reset of the RTL and of the final netlist | pass; the planted fault output_valid_reset fails it | make signoff-checks on route_1g2_2; commit f9329e4 |
 
-The figures of main's sources above come from commit 26cd385. The main
-figures of the three releases are given below, each from its release run.
+The main figures of the three signed-off releases are given below, each
+from its release run.
 
 | Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (release_1_2) |
 |---|---|---|---|
@@ -103,17 +127,37 @@ section 4; design review, E1).
 These items stand, and are stated by the sign-off command or by the run
 records. signoff/pending holds no row.
 
-- No layout has been built from main's sources since the output range
-  joined them, and `make signoff` has not been run on main since then.
-  The flow through placement, the equivalence of the placed netlist and
-  the early sign-off run in CI on the joined sources.
+- Release 2.0 is not signed off. The whole sign-off run with `--record`
+  on route_1g2_3 is recorded in run record signoff_1g2 with its state, and
+  the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of release 2.0
+  has not been run. A first whole run on route_1g2_2 was stopped after 24
+  checks had passed (slack, clocks, electrical, power, bench, coverage,
+  equiv, lvs and the rest that had ended), because route_1g2_3 replaced
+  that layout. No ECO stage was needed on the routed database.
+- Synthesis rebuilds the output and input flow control by slack, so the
+  RTL's last select on `out_ready` and `in_valid` is not kept: on the
+  placed layout `out_ready` passes 2 cells to the valid flags and 4 to the
+  read select and stripe release, and `in_valid` 7 to `in_ready`, with
+  +124.3 and +28.3 ps at SS (run record trial_1g2, section 3). A module
+  with fixed borders kept one select cell but cost 4,500 cells, and was
+  dropped.
+- Release 2.0 spends 12,047 hold buffers against release 1.1's 8,060 at
+  the same 10 ps repair margin. The margin derived in the specification
+  (section 5.3) is 12 ps; a route at 12 ps bought 792 more buffers and no
+  slack at the worst endpoint, so 10 ps stays. One divider register reads
+  +4.2 ps of hold at FF in `func`, under the 6 ps that the chip's flat
+  timing may take, because the repair times with `scan_en` free.
+- The worst clock-tree pin at SS reads 55.9 ps against the 60 ps limit,
+  and the macro clock branches lead their registers by 0.8 to 54.9 ps
+  against the flow's 20 ps aim; no check holds the lead (loop-margin
+  note).
+- The CI time of the 2.0 configuration was not measured.
 - A ring reset alone cannot act on core edges 0 and 1 of a configuration
   transfer, because the request and the ring's synchronized reset pass
   synchronizers of the same depth into the core (interface specification,
   section 4). The ring reset run therefore judges the apply edge and the
   ring edges of the acknowledge, and the core reset and both-resets runs
   judge core edges 0 to 3 (run record bench_sweep_1).
-- The testbench runs at 0.833 ns were made on the RTL only.
 - The testbench and the case generator repeat some code of the same shape
   (the steps after a reset in the scan and sweep tasks, the two range
   cases beside the random case), which came in with the output range and
@@ -127,7 +171,9 @@ records. signoff/pending holds no row.
   it. Release 1.1 is frozen and keeps them; the ECO stage relinks all
   seven, and the ECO layout passes the check (run record eco1_route_2).
   The check's line names at most four such links, and the earlier record
-  of this item named four.
+  of this item named four. Release 2.0's restitch keeps every synchronizer
+  whole, and the floorplan check reads the final layout as well (run
+  record route_1g2, section 3).
 - Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
   between registers on two group gates, where 1.0 had 221. By estimate
   only 51 of them are needed at zero slack, so the flow's 10 ps repair
@@ -140,12 +186,10 @@ records. signoff/pending holds no row.
   box) and 17 hold 1 to 135 cells. The draw reaches windows with few cells
   seldom; how it draws was not looked into (run record drc_seeds). The ECO
   layout was checked on the 98 windows of the sign-off's draw only.
-- The aggregation loop's thinnest margin is the write port hold at FF,
-  +11.4 ps in bank 2, below 1.0's +12.6 ps, and it rests on the
-  typical-only macro view. Synthesis joins the four per-field copies of
-  each bank's halving decision into one net of about 70 loads, so the
-  copies that the RTL keeps do not reach the netlist (loop-margin note,
-  sections 3 to 5).
+- Synthesis still joins the four per-field copies of each bank's halving
+  decision into one net of 68 to 72 loads. At 833 ps the loop's worst
+  class is +123.3 ps at SS and its write port hold +14.1 ps at FF on
+  route_1g2_2, resting on the typical-only macro view (loop-margin note).
 - Every macro slack, and the macros' share of power and IR drop, rests on
   typical-only macro views and is an estimate.
 - The rtl check leaves about 1,300 of 89,000 compare points to 20,000
