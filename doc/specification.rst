@@ -1062,8 +1062,18 @@ Release 1.2
 Output range joined
     After release 1.2 the ECO's RTL, model and testbench changes were
     applied to the sources, and its stage left the build. The sources
-    therefore carry the function of release 1.2, and no layout has been
-    built from them yet.
+    therefore carry the function of release 1.2.
+
+RTL freeze for release 2.0
+    Declared on the RTL of commit f3b594b, after the first full pass at
+    833 ps (run records trial_1g2 and route_1g2). Release 2.0 keeps the
+    outline, pins, pin order, macros, M7 bands and bump points of release
+    1.2. Its RTL changes were the two output registers behind
+    ``out_ready`` with the late selects of ``out_ready`` and ``in_valid``,
+    and the beat counter copies with the forward transform's registered
+    selects, each called for by the placed path classes of run record
+    trial_1g2. From then on an RTL change needs a reason from a report, a
+    review or a failing test.
 
 6.2 Macros and pins
 -------------------
