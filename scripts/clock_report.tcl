@@ -17,13 +17,8 @@ proc fail {message} {
 # Design and parasitics
 # ---------------------------------------------------------------------------
 
-foreach lef $::env(CHECK_LEF) {
-  read_lef $lef
-}
-foreach library $::env(CHECK_LIBERTY) {
-  read_liberty $library
-}
-read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] check_design.tcl]
+read_check_design
 
 # ---------------------------------------------------------------------------
 # Constraints, clock-path slew limits and the functional period
@@ -98,17 +93,7 @@ if {$mode eq "shift"} {
   puts "clock_report: $corner $mode, case analysis on scan_en lifted for the tree walk"
 }
 
-if {$stage eq "route"} {
-  if {$::env(CHECK_SPEF) eq ""} {
-    fail "a routed design needs its SPEF"
-  }
-  read_spef $::env(CHECK_SPEF)
-} elseif {$stage eq "place"} {
-  source $::env(CHECK_RC_TCL)
-  estimate_parasitics -placement
-} else {
-  fail "unknown stage $stage"
-}
+read_check_parasitics $stage
 
 # ---------------------------------------------------------------------------
 # Clock trees

@@ -14,29 +14,14 @@ proc fail {message} {
 # Design, constraints and parasitics
 # ---------------------------------------------------------------------------
 
-foreach lef $::env(CHECK_LEF) {
-  read_lef $lef
-}
-foreach library $::env(CHECK_LIBERTY) {
-  read_liberty $library
-}
-read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] check_design.tcl]
+read_check_design
 
 # The functional SDC propagates the clocks once the tree has been built.
 set ::clock_tree_built [expr {$stage eq "route"}]
 read_sdc $::env(CHECK_SDC)
 
-if {$stage eq "route"} {
-  if {$::env(CHECK_SPEF) eq ""} {
-    fail "a routed design needs its SPEF"
-  }
-  read_spef $::env(CHECK_SPEF)
-} elseif {$stage eq "place"} {
-  source $::env(CHECK_RC_TCL)
-  estimate_parasitics -placement
-} else {
-  fail "unknown stage $stage"
-}
+read_check_parasitics $stage
 
 # ---------------------------------------------------------------------------
 # Loop registers
