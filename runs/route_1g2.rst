@@ -16,18 +16,18 @@ Four layouts were taken from the floorplan to GDS with ``make final
 route-report`` (four threads to placement and eight after it). Each step
 from the clock tree to the GDS took 5 to 7 minutes in all.
 
-============  ========  =====================================================
-Run           Commit    Change
-============  ========  =====================================================
-route_1g2_0   f3b594b   trial 3 of run record trial_1g2, routed
-route_1g2_1   15e89da   spare cell groups fixed before placement, kept out
-                        of the scan chains
-route_1g2_2   67262b0   macro clock pins driven by BUFx12f or BUFx16f
-                        through feed buffers, and the clock report at every
-                        corner
-route_1g2_3   44f957b   chain restitch keeps each synchronizer's second
-                        stage behind its first (section 3)
-============  ========  =====================================================
+===================================================  =======  ==================================================
+Run                                                  Commit   Change
+===================================================  =======  ==================================================
+route_1g2_0                                          f3b594b  trial 3 of run record trial_1g2, routed
+route_1g2_1                                          15e89da  spare cell groups fixed before placement, kept out
+of the scan chains
+route_1g2_2                                          67262b0  macro clock pins driven by BUFx12f or BUFx16f
+through feed buffers, and the clock report at every
+corner
+route_1g2_3                                          44f957b  chain restitch keeps each synchronizer's second
+stage behind its first (section 3)
+===================================================  =======  ==================================================
 
 2. Results
 ==========
@@ -83,6 +83,27 @@ SS, port registers -12.2 to +4.2 ps from the mean arrival), the loop report
 the spare check (worst cell 17.03 um from a group) and the scan flush of
 all nine chains. ``make signoff-check-faults`` caught each of its 15 bad
 inputs (12 min 33 s).
+
+The path classes of route_1g2_2 at SS in ``func``, with its SPEF and
+propagated clocks (``make path-classes CHECK_STAGE=route``), are given
+below beside the placed trial 3 of run record trial_1g2.
+
+====================  ==================  ===================
+Class                 Trial 3, placed     route_1g2_2, routed
+====================  ==================  ===================
+Register to register  54,077 / 0 / +16.2  54,105 / 0 / +16.4
+Aggregation bank      3,371 / 0 / +146.1  3,343 / 0 / +123.3
+Macro read            802 / 0 / +469.3    802 / 0 / +444.3
+Macro write           949 / 0 / +462.9    949 / 0 / +366.6
+Clock-gate enables    88 / 0 / +277.6     88 / 0 / +79.9
+``in_*`` inputs       43 / 0 / +28.3      43 / 0 / +74.2
+``out_ready``         4 / 0 / +124.3      4 / 0 / +48.7
+``in_ready`` output   1 / 0 / +147.9      1 / 0 / +187.8
+``out_*`` outputs     33 / 0 / +109.8     33 / 0 / +117.8
+====================  ==================  ===================
+
+The clock-gate enables lose most, since a gate is clocked early at the root
+of its branch while the register that forms its enable sits at a leaf.
 
 3. Synchronizers in the final chains
 ====================================
