@@ -16,18 +16,18 @@ Four layouts were taken from the floorplan to GDS with ``make final
 route-report`` (four threads to placement and eight after it). Each step
 from the clock tree to the GDS took 5 to 7 minutes in all.
 
-===================================================  =======  ==================================================
-Run                                                  Commit   Change
-===================================================  =======  ==================================================
-route_1g2_0                                          f3b594b  trial 3 of run record trial_1g2, routed
-route_1g2_1                                          15e89da  spare cell groups fixed before placement, kept out
-of the scan chains
-route_1g2_2                                          67262b0  macro clock pins driven by BUFx12f or BUFx16f
-through feed buffers, and the clock report at every
-corner
-route_1g2_3                                          44f957b  chain restitch keeps each synchronizer's second
-stage behind its first (section 3)
-===================================================  =======  ==================================================
+============  ========  =====================================================
+Run           Commit    Change
+============  ========  =====================================================
+route_1g2_0   f3b594b   trial 3 of run record trial_1g2, routed
+route_1g2_1   15e89da   spare cell groups fixed before placement, kept out
+                        of the scan chains
+route_1g2_2   67262b0   macro clock pins driven by BUFx12f or BUFx16f
+                        through feed buffers, and the clock report at every
+                        corner
+route_1g2_3   44f957b   chain restitch keeps each synchronizer's second
+                        stage behind its first (section 3)
+============  ========  =====================================================
 
 2. Results
 ==========
@@ -102,8 +102,8 @@ Clock-gate enables    88 / 0 / +277.6     88 / 0 / +79.9
 ``out_*`` outputs     33 / 0 / +109.8     33 / 0 / +117.8
 ====================  ==================  ===================
 
-The clock-gate enables lose most, since a gate is clocked early at the root
-of its branch while the register that forms its enable sits at a leaf.
+The clock-gate enables lose most once the clocks are propagated; their
+worst path was not read further.
 
 3. Synchronizers in the final chains
 ====================================
