@@ -41,7 +41,7 @@ signoff/kamacite_dnr_1g2.toml, which includes the locked 1.2 GHz limits;
 the 1.0 GHz configuration stays at the release commits, and every locked
 limits file keeps its copy. The layout route_1g2_3 (layout inputs of
 commit 44f957b) meets the flow's own timing at every corner, and the own
-checks passed on its predecessor route_1g2_2. The whole sign-off run with
+checks passed on it (run checks_1g2_3). The whole sign-off run with
 `--record` on route_1g2_3 and the clean-checkout `make signoff
 SIGNOFF_FLAGS=--release` have not completed; the state of each is given
 under Open.
@@ -60,10 +60,10 @@ with their figures and runs.
 | Power at TT, sustained, `OUTPUT_RANGE` clear | 61.5 mW | at most 72.0 mW (cells at most 46.5 mW) | not yet measured | open |
 | Placed cells, spares included | 105,303 | at most 115,000 | 110,494 | route_1g2_3 |
 | Outline, signal pins, pin order, M7 bands, bump feed points | release 1.2 | unchanged | unchanged: pin table line for line, 128 signal pins on their tracks, 21 bands, 192 feed points | route_1g2_2 and route_1g2_3, floorplan and views checks |
-| Clock-pin slew, each corner and mode | 62.2 ps SS | at most 60 ps | 55.9 ps SS, 43.3 ps TT, 40.9 ps FF (every pin of the tree) | route_1g2_2, clock report |
-| Port register spread | 29.3 ps | within 41.7 ps of the mean | -12.2 to +4.2 ps at SS | route_1g2_2, clock report |
-| Spare cells | none | a group within 20 um of every cell, about 0.5% | 70 groups, 490 cells and 140 tie cells (0.44%, 0.57% with ties), worst cell 17.03 um from a group | route_1g2_2, spare check |
-| Aggregation loop, no exception | +227.4 ps (compare, SS) | not negative | +123.3 ps (compare, SS), +14.1 ps hold at FF | route_1g2_2, loop report |
+| Clock-pin slew, each corner and mode | 62.2 ps SS | at most 60 ps | 55.1 ps SS, 42.3 ps TT, 40.5 ps FF (every pin of the tree) | route_1g2_3, clock report |
+| Port register spread | 29.3 ps | within 41.7 ps of the mean | -12.1 to +3.4 ps at SS | route_1g2_3, clock report |
+| Spare cells | none | a group within 20 um of every cell, about 0.5% | 70 groups, 490 cells and 140 tie cells (0.44%, 0.57% with ties), worst cell 16.54 um from a group | route_1g2_3, spare check |
+| Aggregation loop, no exception | +227.4 ps (compare, SS) | not negative | +124.0 ps (compare, SS), +12.8 ps hold at FF | route_1g2_3, loop report |
 | Throughput | 24 cycles per block | 24 | 24 (6,144 cycles for 256 blocks) | func_1g2 |
 | SLVT share | 3.5% | at most 32% | 9.5% | route_1g2_3 |
 
@@ -75,7 +75,7 @@ is locked for release 2.0. The checks on main's sources are given below.
 |---|---|---|
 | Every testbench run at 0.833 ns, RTL | 12 of 12 pass | commit f3b594b |
 | Sign-off lock, design, bench, coverage, mutants at 0.833 ns | PASS; lines 1,426 of 1,426, branches 527 of 527, mutants 30 of 30 and control 20 of 20 | func_1g2, commit 9635d16 |
-| Own checks on the layout and their bad inputs | every check passes on route_1g2_2, and 15 of 15 bad inputs are caught | checkfaults_1g2_1, commit 67262b0 |
+| Own checks on the layout and their bad inputs | every check passes on route_1g2_3 (checks_1g2_3), and 15 of 15 bad inputs are caught on route_1g2_2 | checks_1g2_3, commit c2fb459; checkfaults_1g2_1, commit 67262b0 |
 | Equivalence of the synthesized netlist with the RTL | proved | make signoff-checks on route_1g2_2, commit 67262b0 |
 | Four-state reset of the RTL and of the final netlist | pass; the planted fault output_valid_reset fails it | make signoff-checks on route_1g2_2; commit f9329e4 |
 
@@ -147,7 +147,7 @@ records. signoff/pending holds no row.
   slack at the worst endpoint, so 10 ps stays. One divider register reads
   +4.2 ps of hold at FF in `func`, under the 6 ps that the chip's flat
   timing may take, because the repair times with `scan_en` free.
-- The worst clock-tree pin at SS reads 55.9 ps against the 60 ps limit,
+- The worst clock-tree pin at SS reads 55.1 ps against the 60 ps limit,
   and the macro clock branches lead their registers by 0.8 to 54.9 ps
   against the flow's 20 ps aim; no check holds the lead (loop-margin
   note).
