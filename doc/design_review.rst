@@ -164,19 +164,21 @@ against the budgets. The setup shortfall, the port budgets under the
 sign-off's mean-arrival rule, the port-register spread, the macros, hold,
 the crossings' resolution time, power, IR drop, SLVT leakage, throughput
 and the spare cells against the structure and equivalence checks were
-worked through without a failing case. R2 is fixed in the testbench before
-the bench is locked for the speed work. The other findings stand open for
-the release 2.0 layout, whose runs are named in the last column.
+worked through without a failing case. R2 was fixed in the testbench before
+the bench was locked for the speed work. The other findings were fixed in
+the release 2.0 RTL, flow and checks, and the last column names the runs
+that cover each.
 
 ===  ================================================  ========  ===============================================  ==========================================
 #    Failing case                                      Severity  Fix                                              Covered by
 ===  ================================================  ========  ===============================================  ==========================================
-R1   ``out_ready`` (500 ps input delay) drives         serious   The output stage is built so that ``out_ready``  open for the release 2.0 layout: the
-     ``advance``, ``queue_read``, ``out_valid`` and              reaches only that stage's flip-flops through     ``out_ready`` paths at SS in the first
-     the 33 output enables in about 315 to 330 ps at             one or two gates (for example two output         placement at 833 ps and in the sign-off's
-     SS, against the 303 ps that 833 ps leaves, and a            registers with a read select that toggles on     setup at SS, and bench backpressure
-     pipeline register would change the flow control             each transfer), decided before the first
-                                                                 placement. ``in_valid`` gets the same look
+R1   ``out_ready`` (500 ps input delay) drives         serious   The output stage is built so that ``out_ready``  run record trial_1g2: ``out_ready`` reaches
+     ``advance``, ``queue_read``, ``out_valid`` and              reaches only that stage's flip-flops through     4 flip-flops, +124.3 ps at SS on the first
+     the 33 output enables in about 315 to 330 ps at             one or two gates (for example two output         placement with 2 to 4 cells after the port
+     SS, against the 303 ps that 833 ps leaves, and a            registers with a read select that toggles on     buffer (synthesis does not keep the RTL's
+     pipeline register would change the flow control             each transfer), decided before the first         last select); sign-off setup at SS on
+                                                                 placement. ``in_valid`` gets the same look       route_1g2_2 (run record signoff_1g2);
+                                                                                                                  bench backpressure at 0.833 ns
 R2   The reset sweep's first twelve points end 9.4 ns  serious   The sweep follows the clock ratio, with          bench reset_core, reset_ring and
      after the update edge at 833 ps, and a reset                ceil(ring period / core period) + 4 points on    reset_both at 1.0 and 0.833 ns (run record
      then acts by 11.9 ns, while the core applies the            every core edge from the update edge through     bench_sweep_1); planted fault
@@ -188,20 +190,20 @@ R2   The reset sweep's first twelve points end 9.4 ns  serious   The sweep follo
                                                                  the ring run gains a point before the update
                                                                  edge and must hit the apply edge and every ring
                                                                  edge of the acknowledge
-R3   The loop margin was taken from the forward class  minor     The loop is budgeted from the class table's      open for the release 2.0 layout: the loop
-     (+261.7 ps at 1,000 ps). The compare class reads            worst figure, and the per-field copies of each   report's class table at SS on the first
-     +227.4 ps, about +61 ps at 833 ps, and layouts              bank's halving decision are kept through         placement and on the route at 833 ps
-     of the same RTL have ranged over 63 ps                      synthesis where the loop needs them
+R3   The loop margin was taken from the forward class  minor     The loop is budgeted from the class table's      the loop report's class table at SS: worst
+     (+261.7 ps at 1,000 ps). The compare class reads            worst figure, and the per-field copies of each   +129.9 ps (compare) on the first placement
+     +227.4 ps, about +61 ps at 833 ps, and layouts              bank's halving decision are kept through         (trial_1g2) and +123.3 ps (compare, bank 0)
+     of the same RTL have ranged over 63 ps                      synthesis where the loop needs them              on route_1g2_2, where it needs no copies
 R4   With the macros at their fixed 25.5 mW at any     minor     The target is 72.0 mW, which leaves the cells    open for the release 2.0 layout: the
      clock, a 78.0 mW target leaves the cells 52.5               46.5 mW (38.75 pJ a cycle, about 8% above        sign-off's power on the sustained workload
      mW, 43.75 pJ a cycle against 36.0                           release 1.2)                                     at 833 ps
-R5   A 28 um grid of spare cells places about 70 scan  minor     The chain item leaves out ``spare_*`` by name    open for the release 2.0 layout: the
-     flip-flops outside every chain, and the                     and still fails on a design flip-flop cut from   check's bad input with one design
-     floorplan check's chain item reports each of                its chain                                        flip-flop cut from its chain
-     them
-R6   The stack SRAM's clock pin reads 62.2 ps at SS    minor     That pin's buffer is sized for it, the           open for the release 2.0 layout: the clock
-     in release 1.2, and the constraints set no                  constraints set the 60 ps clock-path limit, and  report at SS and FF in both modes on the
-     clock-path slew limit, so nothing judges the 60             the project's clock report reads every pin of    route
-     ps that the plan states                                     the tree at each corner and mode on the final
-                                                                 layout and fails make signoff where one is over
+R5   A 28 um grid of spare cells places about 70 scan  minor     The chain item leaves out ``spare_*`` by name    the floorplan check on route_1g2_2 (70
+     flip-flops outside every chain, and the                     and still fails on a design flip-flop cut from   spares left out, 29,299 flip-flops chained)
+     floorplan check's chain item reports each of                its chain                                        and its bad input chain-cut in make
+     them                                                                                                         signoff-check-faults
+R6   The stack SRAM's clock pin reads 62.2 ps at SS    minor     That pin's buffer is sized for it, the           the clock report at SS, TT and FF in both
+     in release 1.2, and the constraints set no                  constraints set the 60 ps clock-path limit, and  modes on route_1g2_2: 32,085 pins of clk,
+     clock-path slew limit, so nothing judges the 60             the project's clock report reads every pin of    worst 55.9 ps at SS; route_1g2_0 had 62.8
+     ps that the plan states                                     the tree at each corner and mode on the final    ps at a sums bank's macro clock pin (run
+                                                                 layout and fails make signoff where one is over  record route_1g2)
 ===  ================================================  ========  ===============================================  ==========================================
