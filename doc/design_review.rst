@@ -194,9 +194,9 @@ R3   The loop margin was taken from the forward class  minor     The loop is bud
      (+261.7 ps at 1,000 ps). The compare class reads            worst figure, and the per-field copies of each   +129.9 ps (compare) on the first placement
      +227.4 ps, about +61 ps at 833 ps, and layouts              bank's halving decision are kept through         (trial_1g2) and +123.3 ps (compare, bank 0)
      of the same RTL have ranged over 63 ps                      synthesis where the loop needs them              on route_1g2_2, where it needs no copies
-R4   With the macros at their fixed 25.5 mW at any     minor     The target is 72.0 mW, which leaves the cells    open for the release 2.0 layout: the
-     clock, a 78.0 mW target leaves the cells 52.5               46.5 mW (38.75 pJ a cycle, about 8% above        sign-off's power on the sustained workload
-     mW, 43.75 pJ a cycle against 36.0                           release 1.2)                                     at 833 ps
+R4   With the macros at their fixed 25.5 mW at any     minor     The target is 72.0 mW, which leaves the cells    the sign-off's power on the sustained
+     clock, a 78.0 mW target leaves the cells 52.5               46.5 mW (38.75 pJ a cycle, about 8% above        workload at 833 ps: 68.1 mW on route_1g2_3
+     mW, 43.75 pJ a cycle against 36.0                           release 1.2)                                     (run record signoff_1g2)
 R5   A 28 um grid of spare cells places about 70 scan  minor     The chain item leaves out ``spare_*`` by name    the floorplan check on route_1g2_2 (70
      flip-flops outside every chain, and the                     and still fails on a design flip-flop cut from   spares left out, 29,299 flip-flops chained)
      floorplan check's chain item reports each of                its chain                                        and its bad input chain-cut in make

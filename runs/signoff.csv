@@ -16,6 +16,23 @@ kamacite_dnr,setup_slack_ns,0.044766
 kamacite_dnr,synth_cells,90850
 kamacite_dnr,timed_endpoints,118852
 kamacite_dnr,wire_length_um,633108
+kamacite_dnr_1g2,bench_cycles,17324
+kamacite_dnr_1g2,bench_sustained_blocks,256
+kamacite_dnr_1g2,bench_sustained_cycles,6144
+kamacite_dnr_1g2,cell_area_um2,18928.8
+kamacite_dnr_1g2,core_area_um2,44761.8
+kamacite_dnr_1g2,cycles_per_block,24
+kamacite_dnr_1g2,die_area_um2,45699.2
+kamacite_dnr_1g2,excepted_endpoints,350
+kamacite_dnr_1g2,exceptions,15
+kamacite_dnr_1g2,hold_slack_ns,0.003638
+kamacite_dnr_1g2,max_delays_ns,5.333
+kamacite_dnr_1g2,period_ns,0.833
+kamacite_dnr_1g2,power_mw,68.0946
+kamacite_dnr_1g2,setup_slack_ns,0.032647
+kamacite_dnr_1g2,synth_cells,91841
+kamacite_dnr_1g2,timed_endpoints,119200
+kamacite_dnr_1g2,wire_length_um,658713
 kamacite_dnr_eco1,bench_cycles,16737
 kamacite_dnr_eco1,bench_sustained_blocks,256
 kamacite_dnr_eco1,bench_sustained_cycles,6144

@@ -33,8 +33,10 @@ field clear, the block is release 1.1 bit for bit. Release 1.2 was made as
 an ECO on the routed release 1.1 database, with its RTL, model and bench
 changes kept as patches on a copy of the sources.
 
-**Release 2.0, the 1.2 GHz speed grade, is built from main and is not yet
-signed off.** It runs `clk` at 833 ps in `func` with release 1.2's
+**Release 2.0, the 1.2 GHz speed grade, is built from main. Its layout
+route_1g2_3 has SIGNOFF PASS from a whole run without the release bars
+(run record signoff_1g2), and its clean-checkout release run is still to
+come, so it is not yet released.** It runs `clk` at 833 ps in `func` with release 1.2's
 function, pins and outline, new base layers from synthesis to GDS and
 spare cells for metal-only fixes. Main's one sign-off configuration is
 signoff/kamacite_dnr_1g2.toml, which includes the locked 1.2 GHz limits;
@@ -42,9 +44,9 @@ the 1.0 GHz configuration stays at the release commits, and every locked
 limits file keeps its copy. The layout route_1g2_3 (layout inputs of
 commit 44f957b) meets the flow's own timing at every corner, and the own
 checks passed on it (run checks_1g2_3). The whole sign-off run with
-`--record` on route_1g2_3 and the clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` have not completed; the state of each is given
-under Open.
+`--record` on route_1g2_3 passed 28 checks (signoff_1g2_2, figures in
+runs/signoff.csv); the clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` has not been run.
 
 The RTL changes of release 2.0 are two output registers behind
 `out_ready` (design review R1), the beat counter copied into each unit
@@ -56,8 +58,8 @@ with their figures and runs.
 
 | Figure | Release 1.2 | Release 2.0 target | Release 2.0 measured | Run |
 |---|---|---|---|---|
-| `clk` period in `func` at SS | 1,000 ps | 833 ps (locked) | setup +27.7 ps, hold at FF +5.7 / +4.7 ps (func / shift), flow's own timing; the sign-off's timing checks alone passed on route_1g2_0 (+29.4 / +6.1 ps) | route_1g2_3; route_1g2_0 |
-| Power at TT, sustained, `OUTPUT_RANGE` clear | 61.5 mW | at most 72.0 mW (cells at most 46.5 mW) | not yet measured | open |
+| `clk` period in `func` at SS | 1,000 ps | 833 ps (locked) | sign-off setup +32.6 ps, hold +3.6 ps; SIGNOFF PASS | signoff_1g2_2 on route_1g2_3 |
+| Power at TT, sustained, `OUTPUT_RANGE` clear | 61.5 mW | at most 72.0 mW (cells at most 46.5 mW) | 68.1 mW | signoff_1g2_2 |
 | Placed cells, spares included | 105,303 | at most 115,000 | 110,494 | route_1g2_3 |
 | Outline, signal pins, pin order, M7 bands, bump feed points | release 1.2 | unchanged | unchanged: pin table line for line, 128 signal pins on their tracks, 21 bands, 192 feed points | route_1g2_2 and route_1g2_3, floorplan and views checks |
 | Clock-pin slew, each corner and mode | 62.2 ps SS | at most 60 ps | 55.1 ps SS, 42.3 ps TT, 40.5 ps FF (every pin of the tree) | route_1g2_3, clock report |
@@ -127,10 +129,10 @@ section 4; design review, E1).
 These items stand, and are stated by the sign-off command or by the run
 records. signoff/pending holds no row.
 
-- Release 2.0 is not signed off. The whole sign-off run with `--record`
-  on route_1g2_3 is recorded in run record signoff_1g2 with its state, and
-  the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of release 2.0
-  has not been run. A first whole run on route_1g2_2 was stopped after 24
+- Release 2.0 is not released. The whole sign-off run with `--record` on
+  route_1g2_3 gave SIGNOFF PASS without the release bars (run record
+  signoff_1g2), and the clean-checkout `make signoff
+  SIGNOFF_FLAGS=--release` of release 2.0 has not been run. A first whole run on route_1g2_2 was stopped after 21
   checks had passed (slack, clocks, electrical, power, bench, coverage,
   equiv, lvs and the rest that had ended), because route_1g2_3 replaced
   that layout. No ECO stage was needed on the routed database.
