@@ -38,3 +38,4 @@ route_1g2_3,2026-12-26,44f957b,GDS,0.0,0.0,4.7,2,0,110494,-,restitch keeps synch
 func_1g2,2026-12-26,9635d16,function checks,-,-,-,-,-,-,-,sign-off lock; design; bench; coverage and mutants at 0.833 ns: PASS; lines 1426 of 1426; branches 527 of 527; mutants 30 of 30 and 20 of 20
 checkfaults_1g2_1,2026-12-26,67262b0,own checks,-,-,-,-,-,-,-,make signoff-checks passes on route_1g2_2 and make signoff-check-faults catches 15 of 15 bad inputs
 checks_1g2_3,2026-12-26,c2fb459,own checks,-,-,-,-,-,-,-,make signoff-checks passes on route_1g2_3: clock report 55.1 ps at SS with port registers -12.1 to +3.4 ps; loop +124.0 ps (compare) at SS and +12.8 ps hold at FF; spares within 16.54 um; synchronizers whole in the placed and final chains
+signoff_1g2_2,2026-12-26,c2fb459,sign-off,0.0,0.0,3.6,2,0,110494,-,whole sign-off run with --record on route_1g2_3 (no release bars): SIGNOFF PASS with 28 checks; setup +32.6 ps; power 68.1 mW; IR 1.06%; faults 17 of 17; 1 h 57 min
