@@ -172,7 +172,8 @@ channel $inst west $stack_channel
 # ---------------------------------------------------------------------------
 
 # Each bank is centred on an open M7 band, under the M9 straps and their
-# via stacks.
+# via stacks. The narrower east band lies inside the last open band, so
+# only the whole bands count here.
 set reserved {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -181,6 +182,14 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set reserved [lsort -integer -index 0 $reserved]
+set band_width [expr {[lindex $reserved 0 1] - [lindex $reserved 0 0]}]
+set whole {}
+foreach band $reserved {
+  if {[lindex $band 1] - [lindex $band 0] == $band_width} {
+    lappend whole $band
+  }
+}
+set reserved $whole
 
 set open_centres {}
 foreach west [lrange $reserved 0 end-1] east [lrange $reserved 1 end] {

@@ -697,22 +697,38 @@ def check_reservation(design):
     bands = sorted(blockage["box"] for blockage in design["blockages"] if blockage["layer"] == "M7")
     problems = []
     firsts = []
+    whole = []
+    partial = []
+    reserved_tracks = set()
     for box in bands:
         inside = [index for index, x in enumerate(tracks) if box[0] < x < box[2]]
-        if len(inside) != RESERVED_TRACKS:
-            problems.append(f"band at {box[0]:.3f} um holds {len(inside)} tracks")
+        reserved_tracks.update(inside)
         if not (near(box[1], die[1], 0.001) and near(box[3], die[3], 0.001)):
             problems.append(f"band at {box[0]:.3f} um does not span the die")
-        if inside:
+        if len(inside) == RESERVED_TRACKS:
+            whole.append(box)
             firsts.append(inside[0])
+        elif inside:
+            partial.append((box, len(inside)))
+        else:
+            problems.append(f"band at {box[0]:.3f} um holds no track")
     pitches = {second - first for first, second in zip(firsts, firsts[1:])}
     if pitches and pitches != {RESERVATION_PITCH}:
         problems.append(f"pitches {sorted(pitches)} tracks")
     if not firsts or firsts[0] >= RESERVATION_PITCH or firsts[-1] + RESERVATION_PITCH + RESERVED_TRACKS <= count:
         problems.append("the bands do not cover the whole width")
+    if len(partial) > 1:
+        problems.append(f"{len(partial)} bands of other widths")
+    extra = "".join(f", and one of {size} tracks at {box[0]:.3f} to {box[2]:.3f} um" for box, size in partial)
     report(not problems and bands, "M7 reservation",
-           f"{len(bands)} bands of {RESERVED_TRACKS} tracks on a {RESERVATION_PITCH}-track pitch"
+           f"{len(whole)} bands of {RESERVED_TRACKS} tracks on a {RESERVATION_PITCH}-track pitch{extra}"
            if not problems and bands else "; ".join(problems[:4]) or "no M7 blockages")
+
+    # The requirement is a share of all the vertical M7 tracks over the die.
+    share = len(reserved_tracks) / count if count else 0.0
+    report(3 * len(reserved_tracks) >= count, "M7 share",
+           f"{len(reserved_tracks)} of {count} tracks reserved ({100 * share:.2f}%), "
+           f"a third is {-(-count // 3)}")
 
     reserved = [(box[0], box[2]) for box in bands]
     crossing = []
@@ -732,7 +748,7 @@ def check_reservation(design):
                     crossing.append(f"{net} {wire['layer']} strap at x {low:.3f}")
     report(not crossing, "M7 bands kept free", "M9 straps and their via stacks in the open bands"
            if not crossing else "; ".join(crossing[:4]))
-    return [(first[1] + second[0]) / 2 for first, second in zip(reserved, reserved[1:])]
+    return [(first[2] + second[0]) / 2 for first, second in zip(whole, whole[1:])]
 
 
 # ---------------------------------------------------------------------------

@@ -106,7 +106,7 @@ def read_config(path):
 def read_band_rule(path):
     text = Path(path).read_text()
     rule = {}
-    for key in ("band_tracks", "band_period", "band_start"):
+    for key in ("band_tracks", "band_period", "band_start", "edge_tracks"):
         match = re.search(rf"^\s*set\s+{key}\s+(\d+)\s*$", text, re.M)
         if not match:
             raise ValueError(f"{path} sets no {key}")
@@ -277,6 +277,13 @@ def expected_bands(design, tech_widths, rule):
         last = first + rule["band_tracks"] - 1
         bands.append(((start + first * step - half) / scale, (start + last * step + half) / scale))
         first += rule["band_period"]
+
+    # east band, centred in the open band after the last whole one
+    first = first - rule["band_start"] - rule["edge_tracks"] // 2
+    last = first + rule["edge_tracks"] - 1
+    if first < 0 or last >= count:
+        raise ValueError(f"the east band, tracks {first} to {last}, lies outside the {count} tracks")
+    bands.append(((start + first * step - half) / scale, (start + last * step + half) / scale))
     return bands
 
 
@@ -718,8 +725,9 @@ def main():
 
     if design is not None:
         bands = expected_bands(design, tech_widths, rule)
-        info("m7 reservation", f"{len(bands)} bands of {rule['band_tracks']} tracks every {rule['band_period']}, "
-             f"from track {rule['band_start']} of {design['tracks'][1]} at {design['tracks'][2]} nm pitch")
+        info("m7 reservation", f"{len(bands) - 1} bands of {rule['band_tracks']} tracks every {rule['band_period']}, "
+             f"from track {rule['band_start']} of {design['tracks'][1]} at {design['tracks'][2]} nm pitch, "
+             f"and an east band of {rule['edge_tracks']}")
         if "lef" in parts:
             open_bands = check_abstract(abstract, config, ports, design, bands)
             for index, (low, high) in enumerate(open_bands):

@@ -258,6 +258,7 @@ check-spares:
 #   slvt-share     every LVT cell swapped for its SLVT twin
 #   utilization    a flow configuration frozen at 40% utilization, under what the cells take
 #   chain-cut      the placed DEF with one design flip-flop cut from its chain
+#   m7-share       the placed DEF without its east M7 band, under a third
 #   spare-far      one spare group moved onto another, its square left bare
 #   spare-untied   a spare NAND2 input on a design flip-flop's output
 #   spare-chained  a spare flip-flop's scan input on a design flip-flop's output
@@ -279,6 +280,7 @@ checks-faults: $(CHECK_CELLS)
 	sed -e 's/^export CORE_UTILIZATION *= *.*/export CORE_UTILIZATION  = 40/' flow/config.mk > $(FAULT_WORK)/config.mk
 	grep -q '^export CORE_UTILIZATION  = 40$$' $(FAULT_WORK)/config.mk
 	python3 tests/checks/break_def.py cut-flop $(PLACED_DEF) $(FAULT_WORK)/cut_flop.def
+	python3 tests/checks/break_def.py no-east-band $(PLACED_DEF) $(FAULT_WORK)/no_east_band.def
 	python3 tests/checks/break_def.py spare-far $(CHECK_DEF) $(FAULT_WORK)/spare_far.def
 	python3 tests/checks/break_def.py spare-untied $(CHECK_DEF) $(FAULT_WORK)/spare_untied.def
 	python3 tests/checks/break_def.py spare-chained $(CHECK_DEF) $(FAULT_WORK)/spare_chained.def
@@ -305,6 +307,9 @@ checks-faults: $(CHECK_CELLS)
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v || failed=1; \
 	$(FAULT_EXPECT) chain-cut 'FAIL  chains complete' $(FAULT_WORK)/chain_cut.log \
 	  python3 scripts/check_floorplan.py --def $(FAULT_WORK)/cut_flop.def --config flow/config.mk \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v || failed=1; \
+	$(FAULT_EXPECT) m7-share 'FAIL  M7 share' $(FAULT_WORK)/m7_share.log \
+	  python3 scripts/check_floorplan.py --def $(FAULT_WORK)/no_east_band.def --config flow/config.mk \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v || failed=1; \
 	$(FAULT_EXPECT) spare-far 'FAIL  spare reach' $(FAULT_WORK)/spare_far.log \
 	  python3 scripts/check_spares.py --def $(FAULT_WORK)/spare_far.def || failed=1; \

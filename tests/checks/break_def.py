@@ -12,6 +12,7 @@
 #                  design flip-flop's output
 #   spare-chained  a spare flip-flop's scan input moved onto a design
 #                  flip-flop's output, as if stitched into a chain
+#   no-east-band   the narrowest M7 blockage (the east band) taken out
 #
 # The design flip-flop is the middle one, by name, of those that qualify.
 # Only the nets' member lists change, so a routed DEF keeps wiring that no
@@ -162,9 +163,29 @@ def spare_chained(layout):
     print(f"break_def: {spare[0]}/{spare[1]} moved onto {net}, the output of {flop}")
 
 
+def no_east_band(layout):
+    start, end = section(layout.text, "BLOCKAGES")
+    lines = layout.text[start:end].splitlines(keepends=True)
+    bands = []
+    for index, line in enumerate(lines):
+        match = re.match(r" *- LAYER M7 RECT \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \) ;", line)
+        if match:
+            bands.append((int(match.group(2)) - int(match.group(1)), index))
+    if len(bands) < 2:
+        raise SystemExit("break_def: fewer than two M7 blockages")
+    width, index = min(bands)
+    removed = lines.pop(index)
+    head = re.compile(r"^BLOCKAGES (\d+) ;", re.M)
+    count = int(head.search(layout.text).group(1))
+    text = layout.text[:start] + "".join(lines) + layout.text[end:]
+    layout.text = head.sub(f"BLOCKAGES {count - 1} ;", text, count=1)
+    print(f"break_def: M7 blockage {removed.strip()} taken out")
+
+
 def main():
     faults = {"cut-flop": cut_flop, "spare-far": spare_far,
-              "spare-untied": spare_untied, "spare-chained": spare_chained}
+              "spare-untied": spare_untied, "spare-chained": spare_chained,
+              "no-east-band": no_east_band}
     parser = argparse.ArgumentParser(description="Write a DEF with one planted fault.")
     parser.add_argument("fault", choices=sorted(faults))
     parser.add_argument("def_file", help="DEF to copy")
