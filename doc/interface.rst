@@ -26,7 +26,7 @@ The ports are listed in the table below.
 =============  ====  =====  =========  =============================================
 Port           Dir   Width  Clock      Function
 =============  ====  =====  =========  =============================================
-clk            in    1                 core clock, 1.0 GHz
+clk            in    1                 core clock, 1.2 GHz (833 ps)
 rst_n          in    1                 core reset, active low, asynchronous input
 cfg_clk        in    1                 ring clock, 100 MHz, asynchronous to clk
 cfg_rst_n      in    1                 ring reset, active low, asynchronous input
@@ -45,6 +45,10 @@ scan_en        in    1                 scan shift enable and clock-gate test ena
 scan_in        in    9                 scan chain inputs
 scan_out       out   9                 scan chain outputs
 =============  ====  =====  =========  =============================================
+
+The rules of this document hold in functional mode with ``clk`` at most
+1.2 GHz and at least twice the frequency of ``cfg_clk``, and ``cfg_clk`` at
+most 100 MHz.
 
 Chains 0 to 7 are on ``clk`` and chain 8 on ``cfg_clk``. ``scan_en`` is low
 in functional operation. The chains are stitched in the layout, so in the
