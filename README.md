@@ -66,7 +66,7 @@ with their figures and runs.
 | Port register spread | 29.3 ps | within 41.7 ps of the mean | -12.1 to +3.4 ps at SS | route_1g2_3, clock report |
 | Spare cells | none | a group within 20 um of every cell, about 0.5% | 70 groups, 490 cells and 140 tie cells (0.44%, 0.57% with ties), worst cell 16.54 um from a group | route_1g2_3, spare check |
 | Aggregation loop, no exception | +227.4 ps (compare, SS) | not negative | +124.0 ps (compare, SS), +12.8 ps hold at FF | route_1g2_3, loop report |
-| Throughput | 24 cycles per block | 24 | 24 (6,144 cycles for 256 blocks) | func_1g2 |
+| Throughput within one stripe | 24 cycles per block | 24 | 24 (6,144 cycles for 256 blocks) | func_1g2 |
 | SLVT share | 3.5% | at most 32% | 9.5% | route_1g2_3 |
 
 Main's sources carry release 1.2's function. The testbench's reset sweep
@@ -114,7 +114,7 @@ figure and run; the make goals named there are those of that commit.
 | Power at TT, sustained, OUTPUT_RANGE clear | 61.5 mW | at most 62.0 mW | 61.506 mW (macros 25.5) | eco1_signoff section 6, power and goals |
 | Every limit of release 1.1, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 31 checks, nothing open, record 19 of 19 | release_1_2 |
 | Aggregation loop, no exception | +261.7 / +39.6 ps SS, +590.4 / +13.3 ps FF (setup / hold) | slack >= 0 | the same | eco1_signoff section 5, loop slack |
-| Throughput | 24 cycles per block | 24 | 24 | eco1_signoff section 6, goals |
+| Throughput within one stripe | 24 cycles per block | 24 | 24 | eco1_signoff section 6, goals |
 | SLVT share | 3.5% | at most 32% | 3.5% (of 105,303 cells) | eco1_signoff section 5, size script |
 
 The trial synthesis of the patched RTL gave 90,873 cells, proved equal to
@@ -216,7 +216,7 @@ The release's targets are given below with the run of each figure.
 | Outline, pins, M7 bands, bump points | 261.198 x 174.960 um | unchanged | unchanged; every signal pin on the layer and track of 1.0; utilisation 51.6% | route_gates_4, floorplan and views checks; release_1_1 |
 | Every limit of 1.0, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 30 checks, nothing open, record 19 of 19 | release_1_1 |
 | SLVT share | 3.0% | at most 32% | 3.5% | route_gates_4, size script |
-| Throughput | 24 cycles per block | 24 | 24 | release_1_1, goals |
+| Throughput within one stripe | 24 cycles per block | 24 | 24 | release_1_1, goals |
 
 The trial synthesis before the layout gave 90,860 cells, proved equal to
 its RTL (run record synth_1_1). The register polarity change was tried and
@@ -241,7 +241,7 @@ given below.
 | Setup at SS, 1.0 GHz | slack >= 0 | +33.3 ps func, +593.4 ps shift | release_1_0, slack |
 | Hold at FF | slack >= 0 | +7.2 ps (func and shift) | release_1_0, slack |
 | Aggregation loop, no exception | slack >= 0 | SS +251.7 / +60.8 ps, FF +580.9 / +12.6 ps (setup / hold, worst of 4 banks and 3 path classes) | route_full_7, make signoff-checks |
-| Throughput | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | release_1_0, goals |
+| Throughput within one stripe | <= 24.0 cycles per block | 24.0 (6,144 cycles for 256 blocks) | release_1_0, goals |
 | Die area (goal) | <= 45,700 um2 | 45,699.2 um2 (261.198 x 174.960 um) | release_1_0, goals |
 | SLVT share | <= 32% of cells | 3.0% | route_full_7, make signoff-checks |
 | Clock-pin slew at TT | <= 60 ps | 27.6 ps | release_1_0, clocks |
