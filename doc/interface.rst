@@ -189,7 +189,9 @@ Bits    Field           W    Reset    Function, and capture value
 25:10   SIGMA2          W    1600     noise variance of a Walsh-Hadamard coefficient
                                       (16 x pixel variance). Capture: the register
 26      CLEAR_STATUS    W    0        1 on update clears FRAME_ERROR and SUM_HALVED
-                                      in the core. Capture: 0
+                                      in the core. An update that a later update
+                                      replaces before its transfer starts does not
+                                      clear. Capture: 0
 27      FRAME_ERROR          0        sticky: a FIRST bit disagreed with the count
 28      SUM_HALVED           0        sticky: an aggregation sum was halved
 29      CORE_READY           0        the core has applied a configuration since its
