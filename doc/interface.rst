@@ -192,7 +192,9 @@ Bits    Field           W    Reset    Function, and capture value
                                       in the core. An update that a later update
                                       replaces before its transfer starts does not
                                       clear. Capture: 0
-27      FRAME_ERROR          0        sticky: a FIRST bit disagreed with the count
+27      FRAME_ERROR          0        sticky: a FIRST bit disagreed with the count.
+                                      Set at the ``clk`` edge after the one that
+                                      accepts the pixel
 28      SUM_HALVED           0        sticky: an aggregation sum was halved
 29      CORE_READY           0        the core has applied a configuration since its
                                       last reset (stays high while a later update
