@@ -195,7 +195,9 @@ Bits    Field           W    Reset    Function, and capture value
 27      FRAME_ERROR          0        sticky: a FIRST bit disagreed with the count.
                                       Set at the ``clk`` edge after the one that
                                       accepts the pixel
-28      SUM_HALVED           0        sticky: an aggregation sum was halved
+28      SUM_HALVED           0        sticky: an aggregation sum was halved. Set
+                                      before the first output pixel whose sums were
+                                      halved leaves
 29      CORE_READY           0        the core has applied a configuration since its
                                       last reset (stays high while a later update
                                       is in flight)
