@@ -133,18 +133,18 @@ and flow control of the output stream.
 2.3 Flow control
 ----------------
 
-``in_ready`` is low while the core is in reset, until the clear sweep and
-the configuration transfer that follow a core reset are both done, while a
-line-buffer row needed by the next pixel is still in use, and while both
-stripe-table entries hold stripes in flight and the next pixel would start a
-third stripe. ``out_valid`` is low in reset and rises for each final pixel.
-Within a stripe the block sustains one reference block every 24 cycles,
-which is 2 x 32 output pixels every 384 cycles, when the input is offered
-continuously and ``out_ready`` stays high. Under the same conditions a
-stripe of H rows takes 24 x 16 x (H/2 - 1) + 528 cycles, because a stripe's
-first rows are written only after the previous stripe has left the gather,
-and its first stack waits for the previous stripe's drain (block
-specification, sections 2.4 and 2.8).
+``in_ready`` is low while the core is in reset, after a core reset until the
+clear sweep has ended and the configuration from the fresh transfer has been
+applied, while a line-buffer row needed by the next pixel is still in use,
+and while both stripe-table entries hold stripes in flight and the next
+pixel would start a third stripe. ``out_valid`` is low in reset and rises
+for each final pixel. Within a stripe the block sustains one reference block
+every 24 cycles, which is 2 x 32 output pixels every 384 cycles, when the
+input is offered continuously and ``out_ready`` stays high. Under the same
+conditions a stripe of H rows takes 24 x 16 x (H/2 - 1) + 528 cycles,
+because a stripe's first rows are written only after the previous stripe has
+left the gather, and its first stack waits for the previous stripe's drain
+(block specification, sections 2.4 and 2.8).
 
 3. Configuration ring
 =====================
@@ -256,8 +256,10 @@ in the same way, and each stripe keeps the value it started with to its
 last pixel (2.2).
 
 After a core reset the core raises a configuration-needed level, and the
-ring answers with a transfer of its current registers. CORE_READY rises once
-the core holds that configuration.
+ring answers with a transfer of its current registers. The ring raises the
+request of this transfer at the first ``cfg_clk`` edge that finds its own
+reset, the synchronized core reset and the synchronized acknowledge all low.
+CORE_READY is set in the core at the apply edge of this transfer.
 
 4. Resets
 =========
@@ -273,9 +275,10 @@ rst_n        Clears the whole datapath, the stripe table, every valid flag
              and the status bits. in_ready and out_valid fall. The ring
              registers are kept. Any configuration transfer in flight is
              abandoned on both sides. After the reset, the aggregation sums
-             are swept to zero and a fresh configuration transfer runs, and
-             in_ready rises only when both are done. Framing restarts at
-             the next pixel with FIRST.
+             are swept to zero and a fresh configuration transfer runs.
+             in_ready stays low until the clear sweep has ended and the
+             configuration from the fresh transfer has been applied.
+             Framing restarts at the next pixel with FIRST.
 cfg_rst_n    Returns the ring registers and the segment to their reset values
              and abandons any transfer in flight on both sides. The
              configuration that the core has applied, and the traffic, are
@@ -339,8 +342,8 @@ cfg_rst_n    4 cfg_clk periods and 8 clk periods, whichever is longer
 After ``cfg_rst_n`` rises, the ring master waits 4 ``cfg_clk`` cycles before
 its first ring operation, because the synchronized reset is still active for
 up to 3 edges. A pixel offered in the first cycle after ``rst_n`` rises is
-not accepted (in_ready is low until the sweep and transfer end), and is
-accepted once in_ready rises if it carries FIRST.
+not accepted (in_ready is still low), and is accepted once in_ready rises
+if it carries FIRST.
 
 5. Register groups and clock gates
 ==================================
