@@ -136,14 +136,17 @@ and flow control of the output stream.
 ``in_ready`` is low while the core is in reset, after a core reset until the
 clear sweep has ended and the configuration from the fresh transfer has been
 applied, while a line-buffer row needed by the next pixel is still in use,
-and while both stripe-table entries hold stripes in flight and the next
-pixel would start a third stripe. ``out_valid`` is low in reset and rises
-for each final pixel. Within a stripe the block sustains one reference block
-every 24 cycles, which is 2 x 32 output pixels every 384 cycles, when the
-input is offered continuously and ``out_ready`` stays high. Under the same
-conditions a stripe of H rows takes 24 x 16 x (H/2 - 1) + 528 cycles,
-because a stripe's first rows are written only after the previous stripe has
-left the gather, and its first stack waits for the previous stripe's drain
+while a line-buffer write waits for its port, and while both stripe-table
+entries hold stripes in flight and the next pixel would start a third
+stripe. It is high at every other time.
+
+``out_valid`` is low in reset and rises for each final pixel. Within a
+stripe the block sustains one reference block every 24 cycles, which is
+2 x 32 output pixels every 384 cycles, when the input is offered
+continuously and ``out_ready`` stays high. Under the same conditions a
+stripe of H rows takes 24 x 16 x (H/2 - 1) + 528 cycles, because a
+stripe's first rows are written only after the previous stripe has left
+the gather, and its first stack waits for the previous stripe's drain
 (block specification, sections 2.4 and 2.8).
 
 3. Configuration ring
