@@ -275,13 +275,15 @@ synchronously.
 Reset        Effect
 ===========  ==============================================================
 rst_n        Clears the whole datapath, the stripe table, every valid flag
-             and the status bits. in_ready and out_valid fall. The ring
-             registers are kept. Any configuration transfer in flight is
-             abandoned on both sides. After the reset, the aggregation sums
-             are swept to zero and a fresh configuration transfer runs.
-             in_ready stays low until the clear sweep has ended and the
-             configuration from the fresh transfer has been applied.
-             Framing restarts at the next pixel with FIRST.
+             and the status bits. in_ready and out_valid fall. A pixel
+             taken at the edge at which the reset acts is discarded with
+             the datapath. The ring registers are kept. Any configuration
+             transfer in flight is abandoned on both sides. After the
+             reset, the aggregation sums are swept to zero and a fresh
+             configuration transfer runs. in_ready stays low until the
+             clear sweep has ended and the configuration from the fresh
+             transfer has been applied. Framing restarts at the next pixel
+             with FIRST.
 cfg_rst_n    Returns the ring registers and the segment to their reset values
              and abandons any transfer in flight on both sides. The
              configuration that the core has applied, and the traffic, are
