@@ -790,12 +790,12 @@ included. There is no capture-mode constraint set.
 
 A shift leaves every flip-flop holding scan data. Functional operation
 starts again with both resets at their minimum length, with ``scan_en``
-low before the resets end. The resets open every gate but the
-transfer-data gate and clear every control register and strobe flip-flop,
-so the block needs nothing else to leave shift mode. The project's
-four-state check runs a shift with unknown scan data and unknown inputs,
-drops ``scan_en`` while ``clk`` is high, resets both domains and passes a
-stripe.
+low and both clocks at their functional frequencies before the resets end.
+The resets open every gate but the transfer-data gate and clear every
+control register and strobe flip-flop, so the block needs nothing else to
+leave shift mode. The project's four-state check runs a shift with
+unknown scan data and unknown inputs, drops ``scan_en`` while ``clk`` is
+high, resets both domains and passes a stripe.
 
 5. Timing
 =========
