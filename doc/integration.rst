@@ -289,7 +289,8 @@ At the nominal clocks either reset must stay low for at least 40 ns, which
 the four ``cfg_clk`` periods set at 1.2 GHz as at 1.0 GHz. After
 ``cfg_rst_n`` rises, the ring master must wait 4 ``cfg_clk`` cycles before
 its first ring operation. After ``rst_n`` rises, in_ready stays low until
-the aggregation sums are swept and a configuration transfer has run.
+the clear sweep of the aggregation sums has ended and the configuration
+from the fresh transfer has been applied.
 
 11. Spare cells
 ===============
