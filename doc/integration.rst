@@ -33,11 +33,13 @@ release (views check "lef size" of run route_1g2_2).
 2. Routing over the block
 =========================
 
-The block routes signals on M1 to M7. A third of the M7 tracks over the
-whole block is kept free for the chip's sensor pixel buses, as vertical
-bands of 64 tracks on a pitch of 192 tracks. These bands are routing
-blockages inside the block and are left open in the LEF abstract, so the
-chip router can use them. M8 and M9 carry the block's power grid.
+The block routes signals on M1 to M7. At least a third of the M7 tracks
+over the whole block is kept free for the chip's sensor pixel buses: 1,372
+of its 4,081 vertical tracks (33.6%), as 21 bands of 64 tracks on a pitch
+of 192 tracks and one band of 28 tracks near the east edge. These bands
+are routing blockages inside the block and are left open in the LEF
+abstract, so the chip router can use them. M8 and M9 carry the block's
+power grid.
 
 3. Power
 ========
@@ -161,13 +163,14 @@ order is that of release 1.2.
 ====================
 
 The M7 tracks kept for the chip's buses form 21 vertical bands of 64
-tracks, 4.064 um wide on a 12.288 um pitch, across the whole height of the
-block. The LEF abstract leaves them open on M7 and obstructs the rest of M1
-to M7. Their x spans, from the block's west edge, are given below (views
-check "lef m7 bands" of run route_1g2_2). They are equal to those of
-releases 1.0 and 1.1 (route_full_7 and route_gates_4), and none of the
-block's M7 wires of route_1g2_2 lies in a band (views check "def m7
-bands").
+tracks, 4.064 um wide on a 12.288 um pitch, and band 21 of 28 tracks, 1.760
+um wide, which lies between the VDD and VSS M9 straps east of band 20. All
+run across the whole height of the block. The LEF abstract leaves them open
+on M7 and obstructs the rest of M1 to M7. Their x spans, from the block's
+west edge, are given below (views check "lef m7 bands" of run
+route_1g2_4). Bands 0 to 20 are those of releases 1.0 to 1.2, and band 21
+is new in release 2.0. None of the block's M7 wires of route_1g2_4 lies in
+a band (views check "def m7 bands").
 
 ====  ===================  ====  ===================  ====  ===================
 Band  x (um)               Band  x (um)               Band  x (um)
@@ -179,6 +182,7 @@ Band  x (um)               Band  x (um)               Band  x (um)
 4     53.248 to 57.312     11    139.264 to 143.328   18    225.280 to 229.344
 5     65.536 to 69.600     12    151.552 to 155.616   19    237.568 to 241.632
 6     77.824 to 81.888     13    163.840 to 167.904   20    249.856 to 253.920
+                                                        21    257.152 to 258.912
 ====  ===================  ====  ===================  ====  ===================
 
 8. Clock insertion at the port registers

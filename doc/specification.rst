@@ -1068,7 +1068,7 @@ RTL freeze for release 2.0
     Declared on the RTL of commit f3b594b, after the first full pass at
     833 ps (run records trial_1g2 and route_1g2). Release 2.0 keeps the
     outline, pins, pin order, macros, M7 bands and bump points of release
-    1.2. Its RTL changes were the two output registers behind
+    1.2, and adds the east M7 band of section 6.3. Its RTL changes were the two output registers behind
     ``out_ready`` with the late selects of ``out_ready`` and ``in_valid``,
     and the beat counter copies with the forward transform's registered
     selects, each called for by the placed path classes of run record
@@ -1106,11 +1106,15 @@ floorplan check holds the placed pins to it.
 ----------------------------
 
 Signals and clocks route on M1 to M7, and power uses M8 and M9 above the
-stock rails and M5 and M6 straps. A third of the M7 tracks is reserved for
-the chip's sensor buses, as vertical M7 routing blockages of 64 tracks on a
-192-track pitch, left open in the LEF abstract. One VDD and one VSS M9 strap
-lie in each open band between the reserved ones. The static IR drop is at
-most 2% per rail, fed at the bump points of the integration notes.
+stock rails and M5 and M6 straps. At least a third of the block's 4,081
+vertical M7 tracks is reserved for the chip's sensor buses, as M7 routing
+blockages over the whole height that the LEF abstract leaves open. There
+are 21 bands of 64 tracks on a 192-track pitch, from track 64, and the
+last open band, which the whole bands leave 113 tracks short of the east
+edge, holds a further band of 28 tracks between its two M9 straps. The
+bands hold 1,372 tracks (33.6%). One VDD and one VSS M9 strap lie in each
+open band between the reserved ones. The static IR drop is at most 2% per
+rail, fed at the bump points of the integration notes.
 
 The grid has these straps. The bumps feed only every fourth M9 strap of a
 rail, so the M8 straps carry the current sideways to the others, and they
