@@ -12,12 +12,11 @@ Liberty timing models at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
 with. These notes give what the chip must provide around it.
 
 Release 2.0 is the 1.2 GHz speed grade. It keeps the function, pins, pin
-order, outline, reserved M7 bands and bump feed points of release 1.2, so
-the chip takes it in the same place. Its figures in these notes are from
-run route_1g2_2, the layout built from the layout inputs of commit 67262b0,
-unless a section names another run. The sign-off run on that layout had
-not finished when these notes were written, and no figure here is taken
-from it.
+order, outline, reserved M7 bands 0 to 20 and bump feed points of release
+1.2, so the chip takes it in the same place, and it adds reserved band 21
+(section 7). Its figures in these notes are from run route_1g2_4, the
+layout built from the layout inputs of commit b32dfa8, unless a section
+names another run.
 
 1. Placement and pins
 =====================
