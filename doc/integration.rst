@@ -27,7 +27,7 @@ both resets and the scan inputs have their pins on the west edge. The output
 stream and the scan outputs have their pins on the east edge. Pins are on M4
 and M6. The ISP front end should sit beside the west edge, because the input
 budget leaves it 400 ps. The outline is 261.198 x 174.960 um in every
-release (views check "lef size" of run route_1g2_2).
+release (views check "lef size" of run route_1g2_4).
 
 2. Routing over the block
 =========================
