@@ -138,9 +138,9 @@ The setup and hold arcs are timing checks, which a cell delay derate does
 not scale. Where the chip's sign-off asks for a reason for an instance
 derate below 5%, the reason is that the models carry the block's own
 derate. An instance left under a 5% derate is timed pessimistically at
-both ends. Its latest clock-to-output times come out 19.3 to 23.3 ps long
-and its earliest 16.7 to 18.6 ps short at SS, and 11.0 to 13.4 ps long and
-9.6 to 11.0 ps short at FF (views check of run route_1g2_2).
+both ends. Its latest clock-to-output times come out 19.0 to 22.9 ps long
+and its earliest 16.4 to 18.0 ps short at SS, and 10.9 to 13.2 ps long and
+9.5 to 10.7 ps short at FF (views check "liberty arcs" of run route_1g2_4).
 
 6. Pins
 =======
