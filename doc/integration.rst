@@ -148,7 +148,7 @@ and its earliest 16.4 to 18.0 ps short at SS, and 10.9 to 13.2 ps long and
 Every signal pin is on the west or east edge, on M4 or M6, as the LEF
 abstract of the closure layout places them. They sit where release 1.0
 put them, on the same edge, layer and track (floorplan check "pin
-positions" of run route_1g2_2). The M6 pins are 70 nm long instead of
+positions" of run route_1g2_4). The M6 pins are 70 nm long instead of
 69 nm, because the pin placer rounds that length. The table below gives
 the pins from south to north, one row for each run of neighbouring bits of
 one bus. It is generated from the LEF abstract by ``scripts/pin_table.py``.
