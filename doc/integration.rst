@@ -189,9 +189,9 @@ Band  x (um)               Band  x (um)               Band  x (um)
 
 The chip balances its clocks against the insertion delay of the block's
 port registers. The table gives the clock arrival at the registers behind
-each port group, measured from the clock pin on the routed layout of run
-route_1g2_2 with its own parasitics, one corner a session and without the
-derate (views check "insertion ss" and "insertion ff"). The last column
+each port group, measured from the clock pin on the routed layout with its
+own parasitics, one corner a session and without the derate (views check
+"insertion ss" and "insertion ff" of run route_1g2_4). The last column
 gives the mean of release 1.1 (route_gates_4). The 23 reserved inputs
 ``in_data[63:41]`` have no register.
 
@@ -199,9 +199,9 @@ gives the mean of release 1.1 (route_gates_4). The 23 reserved inputs
 Ports    Clock     Registers  SS min / mean / max (ps)  FF min / mean / max (ps)  1.1 mean SS /
                                                                                   FF (ps)
 =======  ========  =========  ========================  ========================  ==============
-in_*     clk       43         250.3 / 267.2 / 268.5     151.7 / 161.6 / 162.6     292.2 / 175.2
-out_*    clk       68         252.3 / 255.2 / 262.2     153.5 / 155.3 / 158.3     258.5 / 164.6
-ring_*   cfg_clk   33         140.7 / 142.6 / 142.9     86.8 / 88.6 / 88.9        131.3 / 79.8
+in_*     clk       43         250.2 / 266.0 / 267.2     152.0 / 160.6 / 161.7     292.2 / 175.2
+out_*    clk       68         252.1 / 255.1 / 262.5     153.6 / 155.4 / 158.7     258.5 / 164.6
+ring_*   cfg_clk   33         140.8 / 142.6 / 143.0     87.1 / 88.8 / 89.2        131.3 / 79.8
 =======  ========  =========  ========================  ========================  ==============
 
 The check takes the registers that an input reaches or that drive an
