@@ -222,7 +222,7 @@ the whole tree with the constraints' 5% derate, at the slow, typical and
 fast corners. It also holds every register of the ``in_*`` and ``out_*``
 ports to 5% of the functional period (41.7 ps) from the mean arrival of
 ``clk``'s registers, each register's arrival taken midway between its
-early and late arrival. Its figures for route_1g2_2 in the functional mode
+early and late arrival. Its figures for route_1g2_4 in the functional mode
 are given below in ps. The shift mode gives the same figures, and the
 typical corner reads the slow SPEF.
 
@@ -230,9 +230,9 @@ typical corner reads the slow SPEF.
 Corner   clk, 29,195 registers,     clk    cfg_clk, 104 registers,    clk mean  Port registers
          late min / mean / max      skew   late min / mean / max      midway    from that mean
 =======  =========================  =====  =========================  ========  ===============
-SS       286.5 / 306.7 / 330.9      44.4   181.2 / 185.7 / 187.1      283.8     -12.2 to +4.2
-TT       213.5 / 226.1 / 244.4      30.9   134.5 / 137.1 / 138.1      209.8     -9.2 to +2.9
-FF       170.3 / 181.4 / 196.6      26.3   106.7 / 109.0 / 109.9      168.7     -7.5 to +2.4
+SS       286.5 / 306.0 / 330.5      44.0   181.3 / 185.8 / 187.2      283.2     -11.7 to +3.5
+TT       212.6 / 225.7 / 244.3      31.7   134.7 / 137.3 / 138.3      209.3     -8.6 to +2.4
+FF       169.3 / 181.0 / 196.7      27.4   106.9 / 109.3 / 110.2      168.3     -7.0 to +1.9
 =======  =========================  =====  =========================  ========  ===============
 
 The fifth column is the mean of the midway arrivals over all of ``clk``'s
