@@ -244,7 +244,7 @@ The Liberty models carry the same insertion in their arcs, under the
 derate of section 5. Timed as written, with no derate on the instance,
 their setup, hold and clock-to-output figures agree with the block's own
 timing of the same arcs at both corners. The views check of run
-route_1g2_2 compared 32 arcs, with a worst difference of 0.5 ps. The clock
+route_1g2_4 compared 32 arcs, with a worst difference of 0.5 ps. The clock
 tree path arcs of ``clk`` and ``cfg_clk`` in the models are written
 without the derate, as the first table above is measured.
 
