@@ -265,7 +265,7 @@ Chain  Clock    Length      Scan input      Scan output
 =====  =======  ==========  ==============  ===============
 
 The lengths are those of the chain trace and the floorplan check of run
-route_1g2_2, 29,299 scan flip-flops in all. The 70 spare flip-flops are in
+route_1g2_4, 29,299 scan flip-flops in all. The 70 spare flip-flops are in
 no chain (section 11). The project's scan shift simulation (make
 scan-shift) flushed every chain on the routed netlist of that run. Chains
 0, 1, 3, 4 and 6 deliver their data inverted at ``scan_out``, and chains 2,
