@@ -306,17 +306,17 @@ specification, section 6.4). Their instances and tie nets are named
 are tied inside the block and their outputs are open, so they add no port,
 pin or timing arc.
 
-The spare check of run route_1g2_2 (make check-spares on its final DEF,
+The spare check of run route_1g2_4 (make check-spares on its final DEF,
 against its placed DEF) gave the figures below. Every spare cell of the
 placed layout is in the final one, fixed, with the same cell, place and
 orientation.
 
 ==========================================  ==================================
-Figure                                      route_1g2_2, final layout
+Figure                                      route_1g2_4, final layout
 ==========================================  ==================================
 Groups, each with every kind                70
 Spare cells and tie cells                   490 and 140
-Placed cells                                110,291
+Placed cells                                110,612
 Spare share (with the ties)                 0.44% (0.57%)
-Worst distance from a cell to a group       17.03 um (limit 20 um)
+Worst distance from a cell to a group       16.54 um (limit 20 um)
 ==========================================  ==================================
