@@ -39,3 +39,6 @@ func_1g2,2026-12-26,9635d16,function checks,-,-,-,-,-,-,-,sign-off lock; design;
 checkfaults_1g2_1,2026-12-26,67262b0,own checks,-,-,-,-,-,-,-,make signoff-checks passes on route_1g2_2 and make signoff-check-faults catches 15 of 15 bad inputs
 checks_1g2_3,2026-12-26,c2fb459,own checks,-,-,-,-,-,-,-,make signoff-checks passes on route_1g2_3: clock report 55.1 ps at SS with port registers -12.1 to +3.4 ps; loop +124.0 ps (compare) at SS and +12.8 ps hold at FF; spares within 16.54 um; synchronizers whole in the placed and final chains
 signoff_1g2_2,2026-12-26,c2fb459,sign-off,0.0,0.0,3.6,2,0,110494,-,whole sign-off run with --record on route_1g2_3 (no release bars): SIGNOFF PASS with 28 checks; setup +32.6 ps; power 68.1 mW; IR 1.06%; faults 17 of 17; 1 h 57 min
+route_1g2_4,2026-12-26,b32dfa8,GDS,0.0,0.0,3.8,1,0,110612,-,east M7 band of 28 tracks (1372 of 4081 tracks; 33.62%); setup +19.4 ps at SS; placement equal to route_1g2_3's
+checks_1g2_4,2026-12-26,b32dfa8,own checks,-,-,-,-,-,-,-,make signoff-checks passes on route_1g2_4: M7 share 33.62%; clock report 55.0 ps at SS with port registers -11.7 to +3.5 ps; loop +121.6 ps (compare) at SS and +12.8 ps hold at FF; spares within 16.54 um
+checkfaults_1g2_4,2026-12-26,b32dfa8,own checks,-,-,-,-,-,-,-,make signoff-check-faults catches 16 of 16 bad inputs on route_1g2_4; m7-share among them
