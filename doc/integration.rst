@@ -93,7 +93,7 @@ specification (section 4).
 The block's timing is closed with these budgets at its ports. Each budget
 counts from the clock arrival at one reference register of its clock, the
 register whose arrival lies nearest the mean over every register of that
-clock. In the hand-off SDC of run route_1g2_2 these are
+clock. In the hand-off SDC of run route_1g2_4 these are
 ``u_shrink.g_weight_lane[0].g_store[3].even_weight[2]`` for ``clk`` and
 ``u_ring.clear_status`` for ``cfg_clk``
 (``u_match.g_shadow_row[10].g_shadow_word[0].word_pixels[0][2]`` and
@@ -153,7 +153,7 @@ positions" of run route_1g2_4). The M6 pins are 70 nm long instead of
 the pins from south to north, one row for each run of neighbouring bits of
 one bus. It is generated from the LEF abstract by ``scripts/pin_table.py``.
 The table was written from the LEF abstract of run route_gates_4, and the
-LEF abstract of route_1g2_2 gives the same table line for line, so the pin
+LEF abstract of route_1g2_4 gives the same table line for line, so the pin
 order is that of release 1.2.
 
 .. include:: pin_table.rst
