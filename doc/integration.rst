@@ -109,7 +109,8 @@ ring_*          4.5 ns       4.5 ns        ring at 100 MHz
 scan_*          4.5 ns       4.5 ns        shift at 100 MHz, shift mode only
 ==============  ===========  ============  ==========================================
 
-Every port is registered inside the block, next to its pin. The timing models
+Every port but the 23 reserved inputs ``in_data[63:41]``, which the block
+ignores, is registered inside the block, next to its pin. The timing models
 are written one corner per session, from the functional constraints without
 a driving cell on any port, so the chip's own drivers and clock network are
 added by the chip's timing run.
