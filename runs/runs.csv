@@ -42,3 +42,4 @@ signoff_1g2_2,2026-12-26,c2fb459,sign-off,0.0,0.0,3.6,2,0,110494,-,whole sign-of
 route_1g2_4,2026-12-26,b32dfa8,GDS,0.0,0.0,3.8,1,0,110612,-,east M7 band of 28 tracks (1372 of 4081 tracks; 33.62%); setup +19.4 ps at SS; placement equal to route_1g2_3's
 checks_1g2_4,2026-12-26,b32dfa8,own checks,-,-,-,-,-,-,-,make signoff-checks passes on route_1g2_4: M7 share 33.62%; clock report 55.0 ps at SS with port registers -11.7 to +3.5 ps; loop +121.6 ps (compare) at SS and +12.8 ps hold at FF; spares within 16.54 um
 checkfaults_1g2_4,2026-12-26,b32dfa8,own checks,-,-,-,-,-,-,-,make signoff-check-faults catches 16 of 16 bad inputs on route_1g2_4; m7-share among them
+bench_ratio2_1,2026-12-26,e139ec6,testbench,-,-,-,-,-,-,-,make bench-reset_ring BENCH_PERIOD=5 (clk 200 MHz; cfg_clk 100 MHz): BENCH FAIL for seeds 1 and 2 with 'reset sweep: no point acts on ring edge 6; ring edges hit 2..5; 7..12' and 0 protocol failures; a listed miss
