@@ -44,9 +44,12 @@ band centres. The placed DEF of route_1g2_4 differs from that of commit
 Run route_1g2_4 took the layout inputs of commit b32dfa8 from the
 floorplan to GDS and the hand-off views with ``make final views
 route-report route-image`` (four threads to placement, eight after it),
-in 5 min 27 s after a placement of 57 s. A clean checkout of commit
-8c9ca4c rebuilt the same final DEF and netlist (same SHA-256, run record
-release_2_0).
+in 5 min 27 s after a placement of 57 s. The release run's clean
+checkout of commit e139ec6, whose layout inputs are those of b32dfa8,
+rebuilt the same final DEF (SHA-256 0fb7a59d...) and netlist
+(effb8ad5...), as did a rebuild in the working checkout at that commit,
+whose routed report gives the figures below again (run record
+release_2_0, section 2).
 
 3. Results
 ==========
