@@ -53,22 +53,23 @@ package comes on top, so the chip's budget must leave room for it.
 
 The power budget at the typical corner counts each single-port SRAM macro at
 2 mW and each two-port macro at 3 mW (24 mW in all), and the cells at an
-estimated 20 to 30 mW. Release 2.0's power and static IR drop at 1.2 GHz are
-given by the sign-off run on route_1g2_2, which has not finished. Release
-2.0's power target is at most 72.0 mW on the sustained workload at the
-typical corner (design review, section 5, R4). The figures that follow are
-release 1.1's at 1.0 GHz and stand until that run reports. The sign-off
-power on the sustained workload at the typical corner is 61.5 mW for release
-1.1 (run signoff_gates_4, layout route_gates_4): 25.5 mW for the macros,
-their leakage included, and 36.0 mW for the cells. Release 1.0 took 75.3 mW
-(run signoff_full_4, layout route_full_7), about 50 mW of it in the cells,
-twice the estimate. The static drop at the bump points is 1.00% on VDD and
-0.84% on VSS in signoff_gates_4, against 0.81% and 0.86% at release 1.0.
+estimated 20 to 30 mW. Release 2.0's target is at most 72.0 mW on the
+sustained workload at the typical corner (design review, section 5, R4).
+Its sign-off power there at 1.2 GHz is 67.96 mW (run release_2_0, layout
+route_1g2_4): 25.49 mW for the macros, their leakage included, and 42.46
+mW for the cells. Release 1.1 took 61.5 mW at 1.0 GHz (run
+signoff_gates_4, layout route_gates_4), 25.5 mW of it in the macros, and
+release 1.0 75.3 mW (run signoff_full_4, layout route_full_7). The static
+drop at the bump points is 1.037% on VDD and 1.036% on VSS (7.26 mV at
+the write clock buffer of aggregation bank 1, at x = 226.1 um and y = 80.7
+um) in release_2_0, against 1.00%
+and 0.84% at release 1.1. The macros' power and their share of the drop
+rest on typical-only macro views and are estimates.
 
 The IR analysis takes its sources at the bump points of the sign-off
 configuration (the power sources table, written by
 ``scripts/bump_sources.py`` from the routed DEF). The script gives the same
-192 points from the final DEF of route_1g2_2 as the table of release 1.2,
+192 points from the final DEF of route_1g2_4 as the table of release 1.2,
 and the release 2.0 configuration holds that table unchanged. The points lie
 on the M9 straps in four rows of three, 8 um apart, at heights 3.9 to 19.9,
 53.9 to 69.9, 103.9 to 119.9 and 153.9 to 169.9 um. VDD has 84 points in
