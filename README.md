@@ -8,23 +8,28 @@ the guide, a Walsh-Hadamard and lifting-Haar transform of the guide gives
 Wiener weights that shrink the color stack, and the filtered blocks are
 averaged back into each pixel with their stack weights. It is hardened as
 one flat ASAP7 block with ten SRAM macros: releases 1.0 to 1.2 at 1.0 GHz,
-and release 2.0, the 1.2 GHz speed grade, from main.
+and release 2.0, the 1.2 GHz speed grade, which main builds.
 
-<img src="runs/route_gates_4_floorplan.png" alt="Floorplan of run route_gates_4: macros, cells by unit, reserved M7 bands and pin sides" width="480">
+<img src="runs/route_1g2_4_floorplan.png" alt="Floorplan of run route_1g2_4, release 2.0: macros, cells by unit, reserved M7 bands and pin sides" width="480">
+
+The picture is drawn by `make floorplan-image` (scripts/floorplan_image.py)
+from the final and placed DEF of run route_1g2_4.
 
 ## Status
 
-**Releases 1.0, 1.1 and 1.2 are signed off at commits 091e0bc, 7bc48ae and
-1e89e75: SIGNOFF PASS with the release bars in a clean-checkout `make
-signoff` of each (run records release_1_0, release_1_1 and release_1_2).**
-Each is rebuilt and signed off again from a clean checkout of its own
-commit by the command below. Main's build no longer makes those layouts.
+**Releases 1.0, 1.1, 1.2 and 2.0 are signed off at commits 091e0bc,
+7bc48ae, 1e89e75 and e139ec6: SIGNOFF PASS with the release bars in a
+clean-checkout `make signoff` of each (run records release_1_0,
+release_1_1, release_1_2 and release_2_0).** Each is rebuilt and signed
+off again from a clean checkout of its own commit by the command below.
+Main builds release 2.0's layout; it no longer makes the 1.x layouts.
 
 | Release | Commit | Command in a clean checkout of the commit | Layouts built and judged | Run record |
 |---|---|---|---|---|
 | 1.0 | 091e0bc | `make signoff SIGNOFF_FLAGS=--release` | route_full_7 | release_1_0 (3 h 15 min) |
 | 1.1 | 7bc48ae | `make signoff SIGNOFF_FLAGS=--release` | route_gates_4 | release_1_1 (2 h 5 min) |
 | 1.2 | 1e89e75 | `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2 SIGNOFF_J=6` | route_gates_4, then ECO 1 on its routed database (eco1_route_2) | release_1_2 (2 h 5 min) |
+| 2.0 | e139ec6 | `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2 SIGNOFF_J=8` | route_1g2_4 | release_2_0 (38 min) |
 
 Release 1.2 added one configuration field, OUTPUT_RANGE in ring bit 30,
 which clamps every output pixel to narrow-range YCbCr (Y 64 to 940, Cb and
@@ -33,20 +38,20 @@ field clear, the block is release 1.1 bit for bit. Release 1.2 was made as
 an ECO on the routed release 1.1 database, with its RTL, model and bench
 changes kept as patches on a copy of the sources.
 
-**Release 2.0, the 1.2 GHz speed grade, is built from main. Its layout
-route_1g2_3 has SIGNOFF PASS from a whole run without the release bars
-(run record signoff_1g2), and its clean-checkout release run is still to
-come, so it is not yet released.** It runs `clk` at 833 ps in `func` with release 1.2's
-function, pins and outline, new base layers from synthesis to GDS and
-spare cells for metal-only fixes. Main's one sign-off configuration is
-signoff/kamacite_dnr_1g2.toml, which includes the locked 1.2 GHz limits;
-the 1.0 GHz configuration stays at the release commits, and every locked
-limits file keeps its copy. The layout route_1g2_3 (layout inputs of
-commit 44f957b) meets the flow's own timing at every corner, and the own
-checks passed on it (run checks_1g2_3). The whole sign-off run with
-`--record` on route_1g2_3 passed 28 checks (signoff_1g2_2, figures in
-runs/signoff.csv); the clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` has not been run.
+Release 2.0, the 1.2 GHz speed grade, is main's build. It runs `clk` at
+833 ps in `func` with release 1.2's function, pins, pin order, outline and
+bump feed points, new base layers from synthesis to GDS, and spare cells
+for metal-only fixes. It keeps reserved M7 bands 0 to 20 where release 1.2
+has them and adds band 21 near the east edge, so that 1,372 of the 4,081
+M7 tracks (33.6%), at least a third, are kept free for the chip
+(specification, section 6.3; integration notes, section 7). Main's one
+sign-off configuration is signoff/kamacite_dnr_1g2.toml, which includes
+the locked 1.2 GHz limits; the 1.0 GHz configuration stays at the release
+commits, and every locked limits file keeps its copy. The released layout
+is route_1g2_4, built from the layout inputs of commit b32dfa8; commits
+after it up to e139ec6 change documents and run records only, and the
+release run rebuilt the same final DEF and netlist (run record
+release_2_0, section 2).
 
 The RTL changes of release 2.0 are two output registers behind
 `out_ready` (design review R1), the beat counter copied into each unit
@@ -58,16 +63,17 @@ with their figures and runs.
 
 | Figure | Release 1.2 | Release 2.0 target | Release 2.0 measured | Run |
 |---|---|---|---|---|
-| `clk` period in `func` at SS | 1,000 ps | 833 ps (locked) | sign-off setup +32.6 ps, hold +3.6 ps; SIGNOFF PASS | signoff_1g2_2 on route_1g2_3 |
-| Power at TT, sustained, `OUTPUT_RANGE` clear | 61.5 mW | at most 72.0 mW (cells at most 46.5 mW) | 68.1 mW | signoff_1g2_2 |
-| Placed cells, spares included | 105,303 | at most 115,000 | 110,494 | route_1g2_3 |
-| Outline, signal pins, pin order, M7 bands, bump feed points | release 1.2 | unchanged | unchanged: pin table line for line, 128 signal pins on their tracks, 21 bands, 192 feed points | route_1g2_2 and route_1g2_3, floorplan and views checks |
-| Clock-pin slew, each corner and mode | 62.2 ps SS | at most 60 ps | 55.1 ps SS, 42.3 ps TT, 40.5 ps FF (every pin of the tree) | route_1g2_3, clock report |
-| Port register spread | 29.3 ps | within 41.7 ps of the mean | -12.1 to +3.4 ps at SS | route_1g2_3, clock report |
-| Spare cells | none | a group within 20 um of every cell, about 0.5% | 70 groups, 490 cells and 140 tie cells (0.44%, 0.57% with ties), worst cell 16.54 um from a group | route_1g2_3, spare check |
-| Aggregation loop, no exception | +227.4 ps (compare, SS) | not negative | +124.0 ps (compare, SS), +12.8 ps hold at FF | route_1g2_3, loop report |
-| Throughput within one stripe | 24 cycles per block | 24 | 24 (6,144 cycles for 256 blocks) | func_1g2 |
-| SLVT share | 3.5% | at most 32% | 9.5% | route_1g2_3 |
+| `clk` period in `func` at SS | 1,000 ps | 833 ps (locked) | sign-off setup +24.5 ps, hold +4.0 ps; SIGNOFF PASS with the release bars | release_2_0 on route_1g2_4 |
+| Power at TT, sustained, `OUTPUT_RANGE` clear | 61.5 mW | at most 72.0 mW (cells at most 46.5 mW) | 67.96 mW (macros 25.5 mW, cells 42.5 mW) | release_2_0 |
+| Placed cells, spares included | 105,303 | at most 115,000 | 110,612 | route_1g2_4 |
+| Outline, signal pins, pin order, bump feed points | release 1.2 | unchanged | unchanged: pin table line for line, 128 signal pins on their tracks, 192 feed points | route_1g2_4, floorplan and views checks (checks_1g2_4) |
+| M7 tracks kept free for the chip | 1,344 of 4,081 (32.9%), 21 bands | at least a third (1,361) | 1,372 (33.6%): bands 0 to 20 in their places and band 21 of 28 tracks | route_1g2_4, floorplan check "M7 share" (checks_1g2_4) |
+| Clock-pin slew, each corner and mode | 62.2 ps SS | at most 60 ps | 55.0 ps SS, 43.3 ps TT, 41.5 ps FF (every pin of the tree) | route_1g2_4, clock report (checks_1g2_4) |
+| Port register spread | 29.3 ps | within 41.7 ps of the mean | -11.7 to +3.5 ps at SS | route_1g2_4, clock report (checks_1g2_4) |
+| Spare cells | none | a group within 20 um of every cell, about 0.5% | 70 groups, 490 cells and 140 tie cells (0.44%, 0.57% with ties), worst cell 16.54 um from a group | route_1g2_4, spare check (checks_1g2_4) |
+| Aggregation loop, no exception | +227.4 ps (compare, SS) | not negative | +121.6 ps (compare, SS), +12.8 ps hold at FF | route_1g2_4, loop report (checks_1g2_4) |
+| Throughput within one stripe | 24 cycles per block | 24 | 24 (6,144 cycles for 256 blocks) | release_2_0, goals |
+| SLVT share | 3.5% | at most 32% | 9.3% of 109,982 standard cells | route_1g2_4, size check (checks_1g2_4) |
 
 Main's sources carry release 1.2's function. The testbench's reset sweep
 follows the ratio of the two clocks (design review, R2), and the testbench
@@ -77,26 +83,27 @@ is locked for release 2.0. The checks on main's sources are given below.
 |---|---|---|
 | Every testbench run at 0.833 ns, RTL | 12 of 12 pass | commit f3b594b |
 | Sign-off lock, design, bench, coverage, mutants at 0.833 ns | PASS; lines 1,426 of 1,426, branches 527 of 527, mutants 30 of 30 and control 20 of 20 | func_1g2, commit 9635d16 |
-| Own checks on the layout and their bad inputs | every check passes on route_1g2_3 (checks_1g2_3), and 15 of 15 bad inputs are caught on route_1g2_2 | checks_1g2_3, commit c2fb459; checkfaults_1g2_1, commit 67262b0 |
-| Equivalence of the synthesized netlist with the RTL | proved | make signoff-checks on route_1g2_2, commit 67262b0 |
-| Four-state reset of the RTL and of the final netlist | pass; the planted fault output_valid_reset fails it | make signoff-checks on route_1g2_2; commit f9329e4 |
+| Own checks on the layout and their bad inputs | every check passes on route_1g2_4, and 16 of 16 bad inputs are caught on it | checks_1g2_4 and checkfaults_1g2_4, commit b32dfa8; own checks again in release_2_0 |
+| Equivalence of the synthesized netlist with the RTL | proved | release_2_0 (make signoff-checks) |
+| Four-state reset of the RTL and of the final netlist | pass; the planted fault output_valid_reset fails it | release_2_0 (make signoff-checks); planted fault at commit f9329e4 |
 
-The main figures of the three signed-off releases are given below, each
+The main figures of the four signed-off releases are given below, each
 from its release run.
 
-| Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (release_1_2) |
-|---|---|---|---|
-| Commit | 091e0bc | 7bc48ae | 1e89e75 (layout of eco1_route_2) |
-| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
-| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW | 61.5 mW (61.506), macros 25.5 mW |
-| Synthesized cells | 113,388 | 90,850 | 90,873 (trial; the layout takes only the ECO's cones) |
-| Placed cells | 132,053 | 105,246 | 105,303 |
-| Hold buffers | 11,454 | 8,060 | 8,060 and 5 more from the ECO |
-| Utilisation of the same outline | 57.3% | 51.6% | 51.6% |
-| Setup at SS, func | +33.3 ps | +44.8 ps | +44.8 ps |
-| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps | +5.8 / +4.6 ps |
-| Static IR drop, worst rail | 0.86% | 1.00% | 1.00% |
-| Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Figure | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Release 1.2, ECO 1 (release_1_2) | Release 2.0 (release_2_0) |
+|---|---|---|---|---|
+| Commit | 091e0bc | 7bc48ae | 1e89e75 (layout of eco1_route_2) | e139ec6 (layout of route_1g2_4) |
+| `clk` period | 1,000 ps | 1,000 ps | 1,000 ps | 833 ps |
+| Sign-off verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
+| Power at TT, sustained workload | 75.3 mW, macros 25.5 mW | 61.5 mW, macros 25.5 mW | 61.5 mW (61.506), macros 25.5 mW | 68.0 mW (67.956), macros 25.5 mW |
+| Synthesized cells | 113,388 | 90,850 | 90,873 (trial; the layout takes only the ECO's cones) | 91,841 |
+| Placed cells | 132,053 | 105,246 | 105,303 | 110,612 |
+| Hold buffers | 11,454 | 8,060 | 8,060 and 5 more from the ECO | 12,166 |
+| Utilisation of the same outline | 57.3% | 51.6% | 51.6% | 52.6% |
+| Setup at SS, func | +33.3 ps | +44.8 ps | +44.8 ps | +24.5 ps |
+| Hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / +4.5 ps | +5.8 / +4.6 ps | +4.3 / +4.0 ps |
+| Static IR drop, worst rail | 0.86% | 1.00% | 1.00% | 1.04% |
+| Mutants caught, all / control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
 ### ECO 1 targets
 
@@ -129,31 +136,53 @@ section 4; design review, E1).
 These items stand, and are stated by the sign-off command or by the run
 records. signoff/pending holds no row.
 
-- Release 2.0 is not released. The whole sign-off run with `--record` on
-  route_1g2_3 gave SIGNOFF PASS without the release bars (run record
-  signoff_1g2), and the clean-checkout `make signoff
-  SIGNOFF_FLAGS=--release` of release 2.0 has not been run. A first whole run on route_1g2_2 was stopped after 21
-  checks had passed (slack, clocks, electrical, power, bench, coverage,
-  equiv, lvs and the rest that had ended), because route_1g2_3 replaced
-  that layout. No ECO stage was needed on the routed database.
+- The testbench's reset sweep misses one edge at the lowest clock ratio
+  that the interface specification allows. With `clk` at 200 MHz against
+  `cfg_clk` at 100 MHz (`make bench-reset_ring BENCH_PERIOD=5`, seeds 1
+  and 2, run bench_ratio2_1) the ring reset run ends in BENCH FAIL:
+  "reset sweep: no point acts on ring edge 6, ring edges hit 2..5,
+  7..12", with no protocol failure. No point of the sweep lands on that
+  ring edge of the acknowledge at this ratio, so the specification's
+  clock range down to twice the `cfg_clk` frequency rests on the other
+  runs and on reasoning for that edge. The run stays in as a listed miss;
+  the testbench is locked for release 2.0.
+- `in_ready` is a register, and the line-buffer and write-port reasons
+  reach it through a four-entry input queue. The interface specification
+  (section 2.3) lists when it is low; it does not say that for those
+  reasons it falls only once the queue has filled, which can be cycles
+  after the reason begins, and rises a cycle or more after the reason
+  ends. This was found by reading the RTL; no test measures the lag.
 - Synthesis rebuilds the output and input flow control by slack, so the
   RTL's last select on `out_ready` and `in_valid` is not kept: on the
   placed layout `out_ready` passes 2 cells to the valid flags and 4 to the
   read select and stripe release, and `in_valid` 7 to `in_ready`, with
   +124.3 and +28.3 ps at SS (run record trial_1g2, section 3). A module
   with fixed borders kept one select cell but cost 4,500 cells, and was
-  dropped.
-- Release 2.0 spends 12,047 hold buffers against release 1.1's 8,060 at
-  the same 10 ps repair margin. The margin derived in the specification
-  (section 5.3) is 12 ps; a route at 12 ps bought 792 more buffers and no
-  slack at the worst endpoint, so 10 ps stays. One divider register reads
-  +4.2 ps of hold at FF in `func`, under the 6 ps that the chip's flat
-  timing may take, because the repair times with `scan_en` free.
-- The worst clock-tree pin at SS reads 55.1 ps against the 60 ps limit,
-  and the macro clock branches lead their registers by 0.8 to 54.9 ps
-  against the flow's 20 ps aim; no check holds the lead (loop-margin
-  note).
-- The CI time of the 2.0 configuration was not measured.
+  dropped. Commit 72ff041's message says that `out_ready` meets one gate;
+  the placed depth is the one given here.
+- Release 2.0 spends 12,166 hold buffers (route_1g2_4) against release
+  1.1's 8,060 at the same 10 ps repair margin. The margin derived in the
+  specification (section 5.3) is 12 ps; a route at 12 ps bought 792 more
+  buffers and no slack at the worst endpoint, so 10 ps stays. Sign-off
+  hold at FF is +4.3 ps in `func` and +4.0 ps in `shift`, both at scan
+  inputs (release_2_0), under the 6 ps that the specification (section
+  5.3) keeps for the chip's flat timing, which reads hold inside a block
+  4 to 6 ps worse: the chip may see those endpoints up to 2 ps short.
+- The worst clock-tree pin at SS reads 55.0 ps against the 60 ps limit
+  (route_1g2_4), and the macro clock branches lead their registers by 0.8
+  to 54.9 ps against the flow's 20 ps aim (route_1g2_2, loop-margin note);
+  no check holds the lead.
+- Synthesis still joins the four per-field copies of each bank's halving
+  decision into one net of 68 to 72 loads. At 833 ps the loop's worst
+  class is +121.6 ps at SS and its worst hold +12.8 ps at FF on
+  route_1g2_4 (checks_1g2_4), resting on the typical-only macro view
+  (loop-margin note).
+- Band 21 of the M7 reservation is 28 tracks wide, not 64, because the
+  open band at the east edge holds the last VDD and VSS straps; the chip
+  gets 1,372 tracks, 11 more than a third (run record route_1g2_4).
+- CI's wall time on the 2.0 configuration is known only from landings:
+  CI passed in 590 s at the landing of commit 724fc0d. No step-by-step
+  timing of the lanes was taken for 2.0.
 - A ring reset alone cannot act on core edges 0 and 1 of a configuration
   transfer, because the request and the ring's synchronized reset pass
   synchronizers of the same depth into the core (interface specification,
@@ -165,7 +194,6 @@ records. signoff/pending holds no row.
   cases beside the random case), which came in with the output range and
   is left as the signed-off ECO had it. The reset sweep's two edge-wait
   tasks, one for each clock, have the same shape as well.
-
 - Release 1.1's final layout has seven synchronizer first stages followed
   in their scan chains by another flip-flop instead of their second stage
   (the chain restitch of its clock tree step), so each drives one more
@@ -175,7 +203,7 @@ records. signoff/pending holds no row.
   The check's line names at most four such links, and the earlier record
   of this item named four. Release 2.0's restitch keeps every synchronizer
   whole, and the floorplan check reads the final layout as well (run
-  record route_1g2, section 3).
+  records route_1g2, section 3, and release_2_0).
 - Most of the 1.1 hold buffers (3,832 of 8,060) sit on direct copies
   between registers on two group gates, where 1.0 had 221. By estimate
   only 51 of them are needed at zero slack, so the flow's 10 ps repair
@@ -187,18 +215,15 @@ records. signoff/pending holds no row.
   of them inside or partly under a macro, which the deck takes as a black
   box) and 17 hold 1 to 135 cells. The draw reaches windows with few cells
   seldom; how it draws was not looked into (run record drc_seeds). The ECO
-  layout was checked on the 98 windows of the sign-off's draw only.
-- Synthesis still joins the four per-field copies of each bank's halving
-  decision into one net of 68 to 72 loads. At 833 ps the loop's worst
-  class is +123.3 ps at SS and its write port hold +14.1 ps at FF on
-  route_1g2_2, resting on the typical-only macro view (loop-margin note).
+  layout and route_1g2_4 were checked on the windows of the sign-off's
+  own draw only (98 of 486 windows for route_1g2_4, release_2_0).
 - Every macro slack, and the macros' share of power and IR drop, rests on
   typical-only macro views and is an estimate.
 - The rtl check leaves about 1,300 of 89,000 compare points to 20,000
   random cycles (1,291 of 89,121 in release_1_1, 1,305 of 89,139 in
-  eco1_signoff section 6), and the rtl and equiv checks compare with
-  scan_en = 0 only. Scan shift is checked by the project's own flush of
-  all nine chains.
+  eco1_signoff section 6, 1,310 of 89,382 in release_2_0), and the rtl and equiv checks compare
+  with scan_en = 0 only. Scan shift is checked by the project's own flush
+  of all nine chains.
 - The kit has no LVS deck, so LVS traces metal to the cells' pins only.
 - The locked cell plan (104,000 cells, of which the size check allows up
   to 1.5 times) is about twice the requirements' 52,000; release 1.1
@@ -318,7 +343,8 @@ tools/README.rst.
 command and the project's own checks; `make signoff-check-faults` runs
 each own check on a bad input that it must refuse. `make signoff
 SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars,
-as the clean-checkout runs of release_1_0, release_1_1 and release_1_2 did (their
+as the clean-checkout runs of release_1_0, release_1_1, release_1_2 and
+release_2_0 did (their
 working-checkout runs called the command directly, with their own output
 folders).
 
