@@ -44,3 +44,4 @@ checks_1g2_4,2026-12-26,b32dfa8,own checks,-,-,-,-,-,-,-,make signoff-checks pas
 checkfaults_1g2_4,2026-12-26,b32dfa8,own checks,-,-,-,-,-,-,-,make signoff-check-faults catches 16 of 16 bad inputs on route_1g2_4; m7-share among them
 bench_ratio2_1,2026-12-26,e139ec6,testbench,-,-,-,-,-,-,-,make bench-reset_ring BENCH_PERIOD=5 (clk 200 MHz; cfg_clk 100 MHz): BENCH FAIL for seeds 1 and 2 with 'reset sweep: no point acts on ring edge 6; ring edges hit 2..5; 7..12' and 0 protocol failures; a listed miss
 release_2_0,2026-12-26,e139ec6,sign-off,0.0,0.0,4.0,-,0,110612,-,clean-checkout make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2 SIGNOFF_J=8 on route_1g2_4: SIGNOFF PASS with the release bars; 30 checks; setup +24.5 ps at SS; hold +4.0 ps at FF; power 67.96 mW; IR 1.037%; record 19 of 19; faults 17 of 17; own checks PASS; 38 min 12 s
+ci_2_0,2026-12-26,d4390b0,CI,-,-,-,-,-,-,-,.ci/run in a fresh clone with an empty HOME: every lane passed in 443 s (layout 335 s; function 443 s; formal 168 s); nothing else running; lock N/A without a locked copy beside the clone

@@ -180,9 +180,6 @@ records. signoff/pending holds no row.
 - Band 21 of the M7 reservation is 28 tracks wide, not 64, because the
   open band at the east edge holds the last VDD and VSS straps; the chip
   gets 1,372 tracks, 11 more than a third (run record route_1g2_4).
-- CI's wall time on the 2.0 configuration is known only from landings:
-  CI passed in 590 s at the landing of commit 724fc0d. No step-by-step
-  timing of the lanes was taken for 2.0.
 - A ring reset alone cannot act on core edges 0 and 1 of a configuration
   transfer, because the request and the ring's synchronized reset pass
   synchronizers of the same depth into the core (interface specification,
@@ -413,4 +410,8 @@ s, formal 557 s) beside a whole sign-off run of four threads. Since the
 output range joined the sources, the function lane runs the block's
 configuration only. A fresh clone of commit 5952b5a with an empty HOME
 passed `.ci/run` in 9 min 52 s (layout lane 580 s, function 591 s, formal
-395 s) with nothing else running.
+395 s) with nothing else running. On release 2.0's configuration, a fresh
+clone of commit d4390b0 with an empty HOME passed `.ci/run` in 7 min 23 s
+(layout lane 335 s, function 443 s, formal 168 s) with nothing else
+running (run ci_2_0); its lock check read N/A, as that clone had no locked
+copy beside it. The steps within each lane were not timed on 2.0.
