@@ -133,12 +133,36 @@ and flow control of the output stream.
 2.3 Flow control
 ----------------
 
-``in_ready`` is low while the core is in reset, after a core reset until the
-clear sweep has ended and the configuration from the fresh transfer has been
-applied, while a line-buffer row needed by the next pixel is still in use,
-while a line-buffer write waits for its port, and while both stripe-table
-entries hold stripes in flight and the next pixel would start a third
-stripe. It is high at every other time.
+``in_ready`` is a register. At each rising edge of ``clk`` it takes its next
+value from the state before the edge and from whether the edge takes a
+pixel. It is low after an edge before which any of the following holds:
+
+* The core is in reset, so that the reset acts at the edge (section 4).
+* Since the last core reset, the clear sweep has not ended or the
+  configuration from the fresh transfer has not been applied. At the apply
+  edge it has not yet been applied, so ``in_ready`` rises at the earliest
+  at the edge after it.
+* Both stripe-table entries hold stripes in flight, and the next pixel,
+  counted after any pixel that the edge takes, would start a third stripe.
+* Four accepted pixels wait in the input queue, or three wait and
+  ``in_ready`` is high, whether or not ``in_valid`` is high.
+
+It is high after every other edge, so it rises one cycle after the last of
+these conditions has ended.
+
+Accepted pixels wait in the input queue until the input unit takes them
+into a line-buffer word. A pixel waits while the line-buffer row that it
+goes to is still in use, and a pixel that completes a word waits while the
+previous word for that memory still waits for its port (block
+specification, section 2.4). At most four pixels wait, the one in the port
+register included. Pixels that are discarded before framing starts (2.1)
+do not wait.
+
+A stripe holds its stripe-table entry from the edge after the one that
+takes its first pixel to the edge after the one that takes its LAST output
+pixel. For the first pixel of a third stripe, ``in_ready`` therefore rises
+at the earliest at the second edge after the one that takes the older
+stripe's LAST output pixel.
 
 ``out_valid`` is low in reset and rises for each final pixel. Within a
 stripe the block sustains one reference block every 24 cycles, which is

@@ -320,10 +320,11 @@ clamped inverse output v in the layout of ``fg_color``).
 
 The input unit writes the line buffers and the matcher and gather read them.
 A reader always wins the port. A write waits in the input unit until a cycle
-in which the port is free, and ``in_ready`` falls while a write waits that
-the next pixel would need to replace. Reads never address a row that is
-being written, because of the release rules below, so the order of a read
-and a write in one cycle does not arise.
+in which the port is free, and the pixel that completes the next word for
+that memory waits in the input queue until then. The interface specification
+(section 2.3) gives how the queue holds ``in_ready``. Reads never address a
+row that is being written, because of the release rules below, so the order
+of a read and a write in one cycle does not arise.
 
 =======  =========================================  ===========================
 Memory   Word                                       Address
@@ -1108,13 +1109,13 @@ floorplan check holds the placed pins to it.
 Signals and clocks route on M1 to M7, and power uses M8 and M9 above the
 stock rails and M5 and M6 straps. At least a third of the block's 4,081
 vertical M7 tracks is reserved for the chip's sensor buses, as M7 routing
-blockages over the whole height that the LEF abstract leaves open. There
-are 21 bands of 64 tracks on a 192-track pitch, from track 64, and the
-last open band, which the whole bands leave 113 tracks short of the east
-edge, holds a further band of 28 tracks between its two M9 straps. The
-bands hold 1,372 tracks (33.6%). One VDD and one VSS M9 strap lie in each
-open band between the reserved ones. The static IR drop is at most 2% per
-rail, fed at the bump points of the integration notes.
+blockages over the whole height that the LEF abstract leaves open. There are
+21 bands of 64 tracks on a 192-track pitch, from track 64, and the last open
+band, which the whole bands leave 113 tracks short of the east edge, holds a
+further band of 28 tracks between its two M9 straps. The bands hold 1,372
+tracks (33.6%). One VDD and one VSS M9 strap lie in each open band between
+two of the 64-track bands. The static IR drop is at most 2% per rail, fed at
+the bump points of the integration notes.
 
 The grid has these straps. The bumps feed only every fourth M9 strap of a
 rail, so the M8 straps carry the current sideways to the others, and they

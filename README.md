@@ -146,12 +146,6 @@ records. signoff/pending holds no row.
   clock range down to twice the `cfg_clk` frequency rests on the other
   runs and on reasoning for that edge. The run stays in as a listed miss;
   the testbench is locked for release 2.0.
-- `in_ready` is a register, and the line-buffer and write-port reasons
-  reach it through a four-entry input queue. The interface specification
-  (section 2.3) lists when it is low; it does not say that for those
-  reasons it falls only once the queue has filled, which can be cycles
-  after the reason begins, and rises a cycle or more after the reason
-  ends. This was found by reading the RTL; no test measures the lag.
 - Synthesis rebuilds the output and input flow control by slack, so the
   RTL's last select on `out_ready` and `in_valid` is not kept: on the
   placed layout `out_ready` passes 2 cells to the valid flags and 4 to the
@@ -177,9 +171,9 @@ records. signoff/pending holds no row.
   class is +121.6 ps at SS and its worst hold +12.8 ps at FF on
   route_1g2_4 (checks_1g2_4), resting on the typical-only macro view
   (loop-margin note).
-- Band 21 of the M7 reservation is 28 tracks wide, not 64, because the
-  open band at the east edge holds the last VDD and VSS straps; the chip
-  gets 1,372 tracks, 11 more than a third (run record route_1g2_4).
+- Band 21 of the M7 reservation is 28 tracks wide, not 64, because it
+  lies between the last VDD and VSS M9 straps; the chip gets 1,372
+  tracks, 11 more than a third (run record route_1g2_4).
 - A ring reset alone cannot act on core edges 0 and 1 of a configuration
   transfer, because the request and the ring's synchronized reset pass
   synchronizers of the same depth into the core (interface specification,
