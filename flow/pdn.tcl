@@ -20,9 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 straps in the open M7 bands
 # ---------------------------------------------------------------------------
 
-# One VDD and one VSS strap in every open band, so each net repeats at the
-# band period of 192 M7 tracks (12.288 um) and every via stack from M6 to
-# M9 stays clear of the reserved tracks.
+# A VDD and VSS strap pair repeats at the band period of 192 M7 tracks
+# (12.288 um), centred between two whole bands, so every via stack from M6
+# to M9 stays clear of the reserved tracks. The east band lies between the
+# last pair.
 set reserved {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
